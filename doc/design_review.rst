@@ -1,0 +1,254 @@
+Design review
+=============
+
+Before design work the plan was checked by working concrete cases through it,
+and each fault that could be shown with a failing case was fixed in the plan
+and carried into the specification. Findings R1 to R24 come from that review,
+and S1 and S2 from a later reading of the plan against the requirements.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - finding
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R1
+     - The depth window read into the next A-line, so bins 254 and 255 took
+       the bright catheter at its start as the strongest edge at every angle
+       and the contour snapped to the rim. The last A-line of the last frame
+       waited for a beat that never came, so its contour was never sent.
+     - high
+     - The window stays inside its A-line, the first and last 8 samples get
+       strength 0, and beat 63 is finished without the next A-line.
+     - ``test=cases`` (bright catheter, dim wall), ``test=workload`` ending in
+       idle input, ``bench_frame_latency_cycles``
+   * - R2
+     - A cut frame (an early ``aline_tuser`` at pair 100, 511 A-lines, a
+       missing or extra ``aline_tlast``) never reached stage 255. The next
+       frame waited for its traceback, and ``aline_tready`` stayed low from
+       pair 64 on.
+     - high
+     - Any ``aline_tuser`` starts a frame, beats are counted and
+       ``aline_tlast`` is checked on beat 63. A cut frame is dropped, counted
+       and releases the interlocks. Beats outside a frame are discarded with
+       ``aline_tready`` high.
+     - ``test=malformed``, each case followed by good frames checked against
+       the model
+   * - R3
+     - ``presetn`` alone in the cycle that applied a write left each register
+       bit old or new. ``rst_n`` alone during a read ended it with OKAY and
+       partly cleared data, or hung the bus. An access in the first ``pclk``
+       cycle after a reset could hang.
+     - high
+     - Four-phase request and acknowledge, each reset clearing its own domain
+       and reaching the other as a synchronized level. Captured address, data
+       and read data have no reset, and ``apb_pslverr`` answers while the core
+       is in reset. The minimum reset length (4 ``pclk`` plus 4 ``clk``
+       periods) and the cycles to the first transfer are specified.
+     - ``test=resets`` (minimum-length resets alone and together in each
+       cycle of a read and a write, an access in the first cycle after each
+       reset)
+   * - R4
+     - Frame N+1's catch-up read angle ``j`` at about 797 + 8j cycles after
+       frame N's last beat, but the last cost word of angle 6 arrives at
+       about 905. Angles 6 to 63 were searched on the previous frame's costs.
+     - high
+     - Ordering rule 4 holds a stage of angle ``j`` below 64 until pair
+       ``j``'s last cost is written. The first write of rule 1 was corrected
+       to about 128j + 74 cycles.
+     - rule 4 assertion, ``test=workload`` with back-to-back frames of
+       different images
+   * - R5
+     - Channels of 30 um gave about 75 usable vertical tracks for up to 113
+       SRAM nets, so the global route overflowed in every channel.
+     - high
+     - Pin channels of at least 46 um, seven per row, one of them east of the
+       last tooth. The die grew to about 3.15 x 1.97 mm.
+     - the flow's global route of the first floorplan, congestion map in
+       ``runs/``
+   * - R6
+     - The control pins lie on both short faces (``clk0``, ``csb0``,
+       ``web0``, ``addr0[8:2]`` and ``csb1``, ``addr1[6:2]``), so a tooth flush
+       with the core edge left them unreachable, and the easternmost tooth had
+       no channel on its east face.
+     - high
+     - A 15 um gap between each tooth and the core edge, port 0's control face
+       toward the spine, and a channel east of the last tooth.
+     - floorplan check script, no unrouted net in the flow's detailed route
+   * - R7
+     - A rotated SRAM's ``vccd1`` and ``vssd1`` are met4 strips along its
+       short faces, parallel to the met5 straps. No via could form, and all
+       twelve SRAMs were left without supply.
+     - high
+     - A macro grid lays met5 straps over those strips, four per row of
+       teeth. No met4 strap crosses a macro, and the integration notes reserve
+       the met5 positions.
+     - ``signoff`` grid and macros checks
+   * - R8
+     - Frame N+1 could set or clear angle 0's shadow flag, whose window closes
+       7 to 18 cycles after the last beat, before frame N's replay read it at
+       about 18 cycles. Frame N's wrap stage then depended on the next frame.
+     - medium
+     - The flag is built in a pair register and written once, at the end of
+       the pair. Rule 1 covers the flag store.
+     - rule 1 assertion, ``test=cases`` with a shadow at angle 0 of one frame
+       only and ``SHEATH_BINS`` 0
+   * - R9
+     - A register write landed mid-frame. A penalty written 300 cycles after
+       the last beat gave frame N's replay two penalties, and a sheath change
+       mid-A-line split the shadow sum.
+     - medium
+     - Settings are taken per frame and ``ENABLE`` resets to 0. The array's
+       copy at stage 0 was later replaced by the copy at ``aline_tuser``
+       (S2).
+     - ``test=settings`` (writes in the cycle before, of and after
+       ``aline_tuser``, and during a replay)
+   * - R10
+     - The latency fallback on port 0 of the cost banks collided with frame
+       N+1's writes at about 74 to 138 and 202 to 266 cycles. A replay stage of
+       9 or 10 cycles gave a latency of 864 or 929 cycles.
+     - medium
+     - Each stage takes 8 cycles, with alternating cost buffers and
+       overlapped reads and pointer writes. The fallback reads port 0 only in
+       cycles without an edge write.
+     - rule 3 and rule 6 assertions, ``bench_frame_latency_cycles``
+   * - R11
+     - At ``DEPTH_LANES`` 8 there are 32 forward lanes, and four states a lane
+       covered only 128 states.
+     - medium
+     - Lane ``i`` owns 256 / ``FORWARD_LANES`` states, and cost loading and
+       bank ranges follow.
+     - ``test=cases`` elaborated at ``DEPTH_LANES`` 8
+   * - R12
+     - The contour had no framing. After a reset mid-contour a sink counting
+       256 words misassembled all later contours, the closure flag had no
+       place, and read data in flight were lost when ``contour_ready`` fell.
+     - medium
+     - Each word carries radius, angle, first and last bits, and the closure
+       flag on the last word. A skid buffer takes the reads in flight, and a
+       reset drops unfinished contours.
+     - ``test=backpressure`` (random ``contour_ready``), ``test=resets``
+       (``rst_n`` during contour output)
+   * - R13
+     - An outer candidate tied to 0 won at state 0, and one tied to all ones
+       wrapped in the 14-bit adder and sent the traceback to state 255. An
+       8-bit modular closure test called radii 0 and 255 adjacent.
+     - medium
+     - Outer candidates are left out, not tied off. Closure is compared
+       without wrap-around.
+     - ``test=cases`` (contours along states 0 and 255 at the seam, an
+       all-flat frame)
+   * - R14
+     - With ``contour_ready`` held low for long, the next frame's search could
+       not start, and the input's behaviour was not defined. The source has
+       only 3.5 cycles of slack an A-line.
+     - medium
+     - ``aline_tready`` falls at least the edge pipeline's depth ahead of an
+       overwrite. The bound, about 6,000 cycles a frame, is stated in the
+       interface document and the integration notes.
+     - ``test=backpressure`` (``contour_ready`` low for 5,000 and 20,000
+       cycles, random short lows), rule 5 assertion
+   * - R15
+     - In ``shift`` the reset pins reached the asynchronous resets through the
+       bypass without a budget, and leaving scan without a reset could fire a
+       register write from shifted handshake flops.
+     - medium
+     - Reset pins get budgets or written exceptions in ``shift``. Both resets
+       are held for their minimum length before ``test_mode`` falls, and
+       capture pulses one domain per pattern.
+     - ``signoff`` constrained check in ``shift``, the scan shift simulation
+       ending with the exit sequence and one frame
+   * - R16
+     - The add-compare-select step in series (add P, compare, select, add
+       cost) took about 9.0 ns at ss against 8.98 ns, and a single penalty
+       register along 2.65 mm arrived 1 to 1.5 ns late.
+     - medium
+     - Parallel compares, a step of two cycles within the 8-cycle stage, and
+       registered copies of the stage controls along the array.
+     - ``signoff`` slack (ss with 5% OCV, scan and clock gates in place)
+   * - R17
+     - The first frame after a reset had no earlier traceback to wait for,
+       and the pair buffer's first A-line could take the maximum with stale
+       contents.
+     - low
+     - A reset releases the interlock. The first A-line of a pair writes the
+       pair buffer without a maximum.
+     - ``test=resets`` (first frame after each reset from a random start
+       state)
+   * - R18
+     - The ECO 2 field reads 0 in the base. Had it reset to 0, a driver that
+       never writes it would get penalty 0 in each shadow stage.
+     - low
+     - It resets to 4, the reset value of ``STEP_PENALTY``, and the ECO
+       provisions state the outcome.
+     - ``test=settings`` on ``lcs_eco2`` with the field never written
+   * - R19
+     - An argmin of 5 cycles was too short. A chain step takes about 1.5 ns at
+       ss, and a 5-cycle tree needs about 255 comparators.
+     - low
+     - About 10 cycles and 8,000 to 12,000 cells, for a latency of about 805
+       cycles.
+     - ``bench_frame_latency_cycles``, ``signoff`` slack
+   * - R20
+     - SRAM outputs drive at most 27.6 fF (about 200 um of met2) to pins up to
+       530 um from the spine, and the address and mask pins have a 0.04 ns
+       slew limit that no cell meets.
+     - low
+     - Buffers stand in the pin channels, and those pins are listed as macro
+       pins with a reason in the sign-off configuration.
+     - ``signoff`` electrical check
+   * - R21
+     - Test pins on the south edge east of the feedthrough fell under a cost
+       bank or into the full south channels.
+     - low
+     - Test pins on the east edge, south half.
+     - floorplan check script (pin sides)
+   * - R22
+     - The IR check took the whole met5 straps as ideal supply pins and read
+       about 0 mV, but the top feeds them only at the block's east and west
+       ends. From there standard cells see about 6 to 22 mV, and tooth-end
+       straps fed only at their ends about 73 mV (4.1%).
+     - medium
+     - Feed points at the strap ends, tooth-end straps joined to the met4
+       straps in each channel, and the block's share of the drop stated in the
+       integration notes.
+     - ``signoff`` ir check with those feed points
+   * - R23
+     - The sign-off adds 6 mW to the SRAM's Liberty power (13.81 pJ an edge,
+       about 6 mW at 108 MHz), so each SRAM counts about 12 mW, not 6.
+     - low
+     - None. The check is harder than the requirement, not easier, and the
+       specification says so.
+     - ``signoff`` power and ir checks
+   * - R24
+     - The SRAM has only a 25 C typical view, and the kit's 32x256 sibling
+       reads 7.83 ns after the falling edge in its 100 C view, which would
+       miss the capture edge.
+     - low
+     - None possible in this kit. SRAM figures are marked as estimates on the
+       typical view with a 10% derate.
+     - ``signoff`` slack with the derate, Estimates in the specification
+   * - S1
+     - Frame N is in its replay when frame N+1 is cut in its first A-line and
+       frame N+2 starts. The start rule compared only adjacent frames, so
+       frame N+2's forward pass began and overwrote pointers of frame N that
+       its traceback had not yet read.
+     - high
+     - A search starts only when no earlier frame has its forward pass,
+       replay, argmin or traceback outstanding. Ordering rule 2 covers every
+       earlier frame.
+     - rule 2 assertion, ``test=malformed`` with a frame cut during an
+       earlier frame's replay
+   * - S2
+     - The edge pipeline still held the last beats of frame N when frame
+       N+1's ``aline_tuser`` loaded new settings. The array copied the penalty
+       and flat cost at stage 0, possibly thousands of cycles after the frame's
+       threshold was taken, so one frame could use two sets of settings.
+     - medium
+     - Each setting is copied at the frame's ``aline_tuser`` beat and carried
+       with that frame. Each edge pipeline stage keeps its own copy.
+     - ``test=settings`` (writes during the last beats of a frame and the
+       first beats of the next)

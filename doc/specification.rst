@@ -1,0 +1,830 @@
+Chipata-LCS specification
+=========================
+
+Chipata-LCS finds the lumen contour in each frame of an intravascular OCT
+pullback. It turns every pair of A-lines into 256 radial edge costs, runs a
+circular Viterbi search over the 256 pairs of a frame and sends out one closed
+contour of 256 radii per frame. The block is one level, ``lcs``, hardened flat
+in sky130 (sky130_fd_sc_hd) at 108 MHz with twelve
+sky130_sram_2kbyte_1rw1r_32x512_8 macros. What is seen at the ports and
+registers is in the interface document; this document defines the function
+bit for bit and the implementation that carries it.
+
+Function
+--------
+
+The function is defined on one frame: samples ``x[a][d]`` (A-line ``a`` from 0
+to 511, depth ``d`` from 0 to 1023, 8 bits unsigned) and the settings copied at
+its ``aline_tuser`` beat. The reference model in ``model/`` implements exactly
+these steps.
+
+Edge strength
+~~~~~~~~~~~~~
+
+For ``8 <= d <= 1015``::
+
+    after  = x[a][d] + x[a][d+1] + ... + x[a][d+7]
+    before = x[a][d-8] + x[a][d-7] + ... + x[a][d-1]
+    strength[a][d] = max(after - before, 0)          (11 bits)
+
+and ``strength[a][d] = 0`` for the first and the last 8 samples of an A-line.
+The window never reads another A-line.
+
+Bins and pairs
+~~~~~~~~~~~~~~
+
+Bin ``n`` (0 to 255) of A-line ``a`` is the maximum of ``strength[a][4n]`` to
+``strength[a][4n+3]``. Pair ``j`` (angle ``j``) combines A-lines ``2j`` and
+``2j+1``::
+
+    pairbin[j][n] = max(bin[2j][n], bin[2j+1][n])
+
+Costs
+~~~~~
+
+::
+
+    level[j][n] = (pairbin[j][n] >> QSHIFT) & 15        truncating quantizer
+    cost[j][n]  = 15                 if n < SHEATH_BINS
+                  15 - level[j][n]   otherwise
+
+Cost 15 is the weakest edge. The quantizer keeps bits ``QSHIFT+3`` to
+``QSHIFT`` of the strength, so a strength at or above ``16 << QSHIFT`` wraps.
+At the reset value ``QSHIFT = 7`` no strength wraps.
+
+Shadow
+~~~~~~
+
+For A-line ``a``, with ``start = 4 * SHEATH_BINS`` and
+``end = min(start + SHADOW_LENGTH, 1024)``::
+
+    sum[a]    = x[a][start] + ... + x[a][end-1]     (18 bits, 0 when end <= start)
+    shadow[a] = sum[a] < SHADOW_THRESHOLD
+    flag[j]   = shadow[2j] or shadow[2j+1]
+
+A flagged stage uses ``FLAT_COST`` for every state in place of its costs, so
+only the step penalty shapes the path across a guidewire shadow.
+
+Search
+~~~~~~
+
+The search has 320 stages. Stage ``k`` works on angle ``a(k) = k mod 256``, so
+stages 256 to 319 replay angles 0 to 63. With ``P = STEP_PENALTY``::
+
+    e[k][s] = FLAT_COST if flag[a(k)] else cost[a(k)][s]
+    m[-1][s] = 0 for every s
+    m[k][s] = e[k][s] + min(straight, down, up)
+        straight = m[k-1][s]          pointer 1
+        down     = m[k-1][s-1] + P    pointer 0, only for s >= 1
+        up       = m[k-1][s+1] + P    pointer 2, only for s <= 254
+
+States 0 and 255 have no outer candidate; it is left out, not tied to a
+constant. On a tie the straight step wins, then ``down``. The pointer of stage
+``k`` is stored at angle ``a(k)``, so the replay overwrites the pointers of
+stages 0 to 63. Metrics never exceed ``320 * 15 = 4,800``, the cost of the
+straight path, so 14 bits hold them with no normalization.
+
+Traceback and closure
+~~~~~~~~~~~~~~~~~~~~~
+
+::
+
+    state[319] = the s of least m[319][s], the lowest such s on a tie
+    state[k-1] = state[k] + ptr[a(k)][state[k]] - 1,   for k = 319 down to 65
+    closed     = |state[64] - state[319]| <= 1
+
+The contour is ``state[k]`` at angle ``a(k)`` for ``k`` from 319 down to 64,
+sent in that order: angles 63 to 0, then 255 to 64. The closure test compares
+the radii as plain numbers, so radii 0 and 255 are far apart.
+
+Sizing
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 50
+
+   * - quantity
+     - value
+     - derivation
+   * - ``DEPTH_LANES``
+     - 16
+     - one 16-sample beat a cycle
+   * - ``FORWARD_LANES``
+     - 64
+     - four per depth lane
+   * - states per forward lane
+     - 4
+     - 256 / ``FORWARD_LANES``
+   * - cycles per A-line
+     - 64
+     - 1,024 samples / 16 lanes
+   * - cycles per stage (search)
+     - 8
+     - 128 bits of cost banks a cycle; 1,024 bits a stage
+   * - stages per frame
+     - 320
+     - 256 angles and a 64-stage replay
+   * - metric width
+     - 14 bits
+     - bound 4,800 needs 13; one bit of margin
+   * - strength width
+     - 11 bits
+     - 8 x 255 = 2,040
+   * - shadow sum width
+     - 18 bits
+     - 1,024 x 255 = 261,120
+   * - pointer storage
+     - 131,072 bits
+     - 256 angles x 256 states x 2 bits, eight banks
+   * - replay cost storage
+     - 65,536 bits
+     - 64 angles x 256 bins x 4 bits, four banks
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - clock
+     - period
+     - setup uncertainty
+     - hold uncertainty
+   * - ``func``
+     - ``clk``
+     - 9.259 ns
+     - 0.278 ns
+     - 0.050 ns
+   * - ``func``
+     - ``pclk``
+     - 20.0 ns, asynchronous to ``clk``
+     - 0.600 ns
+     - 0.050 ns
+   * - ``shift``
+     - ``clk``, ``pclk``
+     - 40.0 ns
+     - 1.200 ns
+     - 0.050 ns
+
+Timing is signed off at ss_100C_1v60 with 5% OCV for setup and hold and at
+ff_n40C_1v95 for hold. The SRAM has a typical Liberty view only, so every SRAM
+arc carries a 10% derate and every figure that rests on an SRAM arc is an
+estimate. The block is one level, so its sign-off timing is flat.
+
+In ``shift``, ``scan_en`` and ``test_mode`` are 1, every flop is a scan flop,
+and every clock gate is enabled by ``scan_en`` on its test pin. Each chain
+stays inside one clock domain, so no lockup latch is needed: chains 0 to 14
+hold the ``clk`` flops and chain 15 the ``pclk`` flops. Capture uses the
+functional clocks and pulses one domain per pattern.
+
+Architecture
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 56
+
+   * - unit
+     - module
+     - function
+   * - framer
+     - ``lcs_framer``
+     - counts beats, starts and cuts frames, copies the frame settings, drives
+       ``aline_tready``
+   * - edge unit
+     - ``lcs_edge``, ``lcs_quantizer``
+     - depth window, bins, pair buffer, sheath and four quantizers
+   * - shadow detector
+     - ``lcs_shadow``
+     - window sums and pair flags
+   * - stage sequencer
+     - ``lcs_sequencer``
+     - frame schedule, every SRAM port, shadow flags, search settings
+   * - forward array
+     - ``lcs_forward_array``, ``lcs_acs_lane``
+     - 64 add-compare-select lanes of 4 states
+   * - argmin
+     - ``lcs_argmin``
+     - least metric at stage 319
+   * - traceback
+     - ``lcs_traceback``
+     - state recursion, closure, contour words
+   * - contour port
+     - ``lcs_contour_port``
+     - skid buffer and output register
+   * - register file
+     - ``lcs_apb_port``, ``lcs_regfile``
+     - APB slave in ``pclk``, registers in ``clk``, four-phase handshake
+   * - feedthrough
+     - ``lcs_feedthrough``
+     - two register stages for ``ft_in`` to ``ft_out``
+   * - wrappers
+     - ``lcs_sram``, ``lcs_clock_gate``, ``lcs_sync``, ``lcs_reset_sync``
+     - the SRAM macro, sky130_fd_sc_hd__sdlclkp, two-flop synchronizers
+
+Front end to search
+~~~~~~~~~~~~~~~~~~~
+
+The framer, edge unit and shadow detector form the front end. It hands the
+search these signals, each from a register:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - signal
+     - meaning
+   * - ``frame_start``
+     - a frame starts; ``frame_number[12:0]``, ``frame_step_penalty[3:0]``
+       and ``frame_flat_cost[3:0]`` hold its number and search settings in
+       that cycle
+   * - ``frame_cut``
+     - the frame in progress is dropped; may come in the same cycle as the
+       next ``frame_start``, and then applies to the earlier frame
+   * - ``cost_valid``
+     - ``cost_data[15:0]`` holds the costs of bins ``4 cost_lane`` to
+       ``4 cost_lane + 3`` of angle ``cost_angle[7:0]``, bin ``4 cost_lane + i``
+       in bits ``4i+3:4i``
+   * - ``pair_done``
+     - every cost of angle ``pair_angle[7:0]`` has been sent, and
+       ``pair_shadow`` is its flag
+
+Costs of a pair come during its second A-line, lanes 0 to 63 in order, one a
+cycle while beats arrive, then ``pair_done``. After ``frame_cut`` the front end
+sends nothing more of the dropped frame; costs already sent for an angle
+without ``pair_done`` are ignored.
+
+The search hands the framer ``search_busy`` (a frame is in its forward pass,
+replay, argmin or traceback), ``search_frame[12:0]`` (that frame's number) and
+``search_stage[8:0]`` (the last stage started). The framer's rule for
+``aline_tready`` is the one in the interface document.
+
+Edge unit
+~~~~~~~~~
+
+Strengths of beat ``b`` need samples ``16b-8`` to ``16b+22``, so beat ``b`` is
+worked on when beat ``b+1`` arrives, and beat 63 in the cycle after it
+arrives, whatever comes next. Each of the 16 lanes forms its strength from
+sums that cross its neighbours. The four bins of a beat are taken into the
+pair buffer (64 entries of 44 bits, one per beat) during the first A-line of
+a pair, the first A-line writing it without a maximum. During the second
+A-line each beat's bins are combined with the stored ones, the sheath is
+applied, and four quantizers give 16 bits of cost. Each pipeline stage that
+uses a setting keeps its own copy, which it takes from the frame's copy when
+the frame's first beat passes it, so the last beats of a frame keep their
+settings while the next frame starts.
+
+Shadow detector
+~~~~~~~~~~~~~~~
+
+Each beat's samples inside the window are summed and added to the A-line's
+18-bit sum. At the end of the A-line the sum is compared with the threshold.
+The pair's flag is built in a register and handed over once, with
+``pair_done``, so the next frame never changes a flag that the replay has yet
+to read.
+
+Forward array
+~~~~~~~~~~~~~
+
+Lane ``i`` owns states ``4i`` to ``4i+3``, with 14-bit metrics and 4-bit costs,
+each in two banks. The cost bank being loaded takes the next stage while the
+other is in use. The three compares of each state run in parallel on the
+metrics and the metrics plus ``P``, and the selection and the cost add follow
+in a second cycle. Each lane sends its two edge metrics to its neighbours. A
+flagged stage takes ``FLAT_COST`` in every lane. The penalty, the flat cost,
+the stage's flag and the bank selects reach the lanes through registered
+copies, one for each group of eight lanes, since one register spread along
+the 2.7 mm spine costs about 1 ns.
+
+Stage sequencer
+~~~~~~~~~~~~~~~
+
+Every stage takes exactly 8 cycles once its costs are ready. Stages 0 to 63
+and the replay read the cost banks, 128 bits a cycle; stages 64 to 255 take
+the costs from the front end. The reads of the next stage are issued during
+the current one, and the pointer writes of a stage overlap the next stage's
+compute.
+
+A frame's search starts when its ``frame_start`` has been seen, it has not
+been cut, and no earlier frame is in its forward pass, replay, argmin or
+traceback. It then copies the frame's search settings and holds them to the
+end of its replay. A cut of the frame being searched stops its search at the
+end of the current stage and frees the array. A cut of a frame waiting to be
+searched removes it. The sequencer keeps the flags of all 256 angles.
+
+Ordering rules, each a testbench assertion:
+
+#. The replay of frame N reads the costs and flag of angle ``j`` before frame
+   N+1 writes them.
+#. A frame writes no pointer before the traceback of every earlier frame has
+   ended.
+#. No SRAM address is read on either port in a cycle in which port 0 writes
+   it.
+#. A stage of angle ``j`` below 64 starts only after the last cost of pair
+   ``j`` has been written to the cost banks.
+#. A lane's cost bank is never loaded with stage ``k+1`` before the array has
+   started stage ``k``.
+#. A stage whose costs are ready lasts exactly 8 cycles.
+
+Argmin and traceback
+~~~~~~~~~~~~~~~~~~~~
+
+The argmin takes the least of four in each lane, then a pipelined tree along
+the array, with the lower state index winning a tie. The traceback reads the
+whole pointer row of a stage in one cycle (word 0 of each pointer bank on port
+0 and word 1 on port 1) a few stages ahead of the state recursion, and keeps
+the rows in flight in a short window. The recursion selects the state's
+pointer and steps one stage a cycle. Contour words pass a skid buffer deep
+enough for every read in flight, so the traceback stops without losing a row
+when ``contour_ready`` is low.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 36 22 24
+
+   * - banks
+     - contents
+     - address
+     - ports
+   * - cost banks C0 to C3
+     - raw costs of angles 0 to 63; bank ``c`` holds bins ``64c`` to
+       ``64c+63``, word ``w`` bins ``64c+8w`` to ``64c+8w+7``, bin
+       ``64c+8w+i`` in bits ``4i+3:4i``
+     - ``8 * angle + w``
+     - port 0 written by the front end, 16 bits a cycle under a byte mask;
+       port 1 read by the array
+   * - pointer banks P0 to P7
+     - pointers of one turn; bank ``b`` holds states ``32b`` to ``32b+31``,
+       word ``w`` states ``32b+16w`` to ``32b+16w+15``, state
+       ``32b+16w+i`` in bits ``2i+1:2i``
+     - ``2 * angle + w``
+     - port 0 written by the array, then read by the traceback; port 1 read
+       by the traceback
+
+Every address of every bank is used: a cost bank holds 64 angles of 8 words
+and a pointer bank 256 angles of 2 words, 512 words each. No SRAM needs a
+reset, because every word is written in a frame before that frame reads it.
+The SRAM gives read data after the falling edge of the clock and holds it for
+one cycle, so read data is captured in a flop before any logic. Its address
+and mask pins carry a 0.04 ns slew limit that no cell meets, and its outputs
+drive at most 27.6 fF, so buffers stand in the pin channels.
+
+Frame schedule and latency
+--------------------------
+
+After the last beat of frame N the array finishes stage 255 and runs the
+replay at once; the argmin and the traceback follow. Frame N+1's pairs keep
+arriving, and its costs of angles 0 to 63 go to the cost banks. Frame N+1's
+search starts when frame N's traceback has ended, then catches up at 8 cycles
+a stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step after the last beat of a frame
+     - cycles
+   * - edge window, bin, pair and quantizer pipeline
+     - 10
+   * - stage 255
+     - 8
+   * - replay, 64 stages of 8 cycles
+     - 512
+   * - argmin
+     - 10
+   * - traceback, 256 stages with its read pipeline
+     - 262
+   * - skid buffer and output register
+     - 3
+   * - total, against a limit of 900
+     - about 805
+
+The input is busy every cycle, so one A-line takes 64 cycles. Each extra
+cycle in a replay stage costs 64 cycles of latency, which is why the 8-cycle
+stage is an assertion.
+
+Floorplan
+---------
+
+The data flows from west to east. The A-line pins on the west edge feed the
+edge unit, which fills a strip along the west edge with its 16 depth lanes
+stacked from north to south beside their pins. East of the strip the
+feedthrough crosses the block in a separate column. The forward array lies
+along a central spine with lane 0 at the west end, so the cost stream passes
+the lanes in order and each lane sits beside the two lanes whose edge metrics
+it reads. The argmin tree runs along the array, and the traceback and the
+contour port stand at the east end of the spine, beside the contour pins.
+
+::
+
+             ft_in
+    +-------+-----+------------------------------------------------+
+    |       |     |   P0     P1     C1     P4     P5     C3        |
+    | edge  | ft  |                                                |
+    | unit  |     |   forward array, lane 0 ... lane 63  traceback |
+    |       |     |                                                |
+    |       |     |   C0     P2     P3     C2     P6     P7        |
+    +-------+-----+------------------------------------------------+
+      APB    ft_out
+
+Teeth
+~~~~~
+
+The twelve SRAMs stand as teeth, six in a row along the north edge and six
+along the south edge, rotated so that the 683.1 um side runs from north to
+south. Each bank stands over the lanes that it serves:
+
+.. list-table::
+   :header-rows: 1
+
+   * - position, west to east
+     - north tooth
+     - lanes
+     - south tooth
+     - lanes
+   * - 1
+     - P0
+     - 0 to 7
+     - C0
+     - 0 to 15
+   * - 2
+     - P1
+     - 8 to 15
+     - P2
+     - 16 to 23
+   * - 3
+     - C1
+     - 16 to 31
+     - P3
+     - 24 to 31
+   * - 4
+     - P4
+     - 32 to 39
+     - C2
+     - 32 to 47
+   * - 5
+     - P5
+     - 40 to 47
+     - P6
+     - 48 to 55
+   * - 6
+     - C3
+     - 48 to 63
+     - P7
+     - 56 to 63
+
+With 64 lanes along about 2.8 mm, a position covers about 10.7 lanes, so each
+bank's lanes lie under or beside its tooth.
+
+The macro's LEF places its 123 signal pins on all four faces. Once rotated,
+the two long faces carry the data of the two ports and the short faces their
+control:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 55 15
+
+   * - face of the rotated tooth
+     - pins
+     - count
+   * - port 0 long face
+     - ``din0[31:0]``, ``dout0[31:0]``, ``wmask0[3:0]``, ``addr0[1:0]``,
+       ``addr1[8:7]``
+     - 72
+   * - port 1 long face
+     - ``dout1[31:0]``, ``addr1[1:0]``, ``clk1``
+     - 35
+   * - port 0 short face, toward the spine
+     - ``clk0``, ``csb0``, ``web0``, ``addr0[8:2]``
+     - 10
+   * - port 1 short face, toward the core edge
+     - ``csb1``, ``addr1[6:2]``
+     - 6
+
+The port 0 control face turns toward the spine, so that the sequencer reaches
+those pins without passing a channel. All six teeth of a row have the same
+orientation, so each channel between two teeth takes the port 0 face of one
+and the port 1 face of the other. The six port 1 control nets of a tooth run
+along the core edge into the channel on its port 1 side.
+
+Pin channels
+~~~~~~~~~~~~
+
+A channel of at least 46 um stands on each side of every tooth, seven in a
+row, the last one east of the easternmost tooth. A channel between two teeth
+carries 72 + 35 + 6 = 113 SRAM nets from north to south toward the spine.
+The vertical layers offer 1 / 0.46 + 1 / 0.92 = 3.26 tracks per um (met2 and
+met4). About 77% of them are taken as usable, since the grid's met4 straps,
+the buffers that stand in the channel and their vias take the rest, which
+leaves 2.5 tracks per um. The 113 nets then need 45 um, so the channels are
+made 46 um wide. A 30 um channel gives about 75 usable tracks and overflows.
+
+A routing gap of 15 um separates the end of each tooth from the core edge.
+It carries the six port 1 control nets to their channel. Six met3 tracks
+take 4.1 um, and the rest of the gap leaves room to reach each met3 pin with
+a via beside it and to turn the nets into the channel. A tooth flush with the
+core edge leaves those pins unreachable.
+
+Feedthrough column
+~~~~~~~~~~~~~~~~~~
+
+The feedthrough crosses in a column about 140 um wide between the edge strip
+and the first channel. There the spine carries only the cost stream and the
+configuration, so the crossing cuts the fewest west-to-east wires. The
+column's 456 vertical tracks (140 um at 3.26 per um) take the 256 bits at 56%
+and leave room for the clock branch, the met4 straps and the repeaters.
+Register stage 1 stands near the north pins and stage 2 near the south pins,
+and the 1.9 mm path between them has a whole cycle with repeaters. The
+quantizers stand at the east side of the edge strip, beside this crossing.
+
+Outline
+~~~~~~~
+
+The outline is a rectangle of 1.6:1, long side east to west. It is sized so
+that the synthesized standard-cell area ``A_cells`` fills 54% of the core
+area left once the macros, the 15 um gaps and the pin channels are taken out
+(the core margin is left out of these figures)::
+
+    A_macro = 12 x 683.1 um x 416.54 um                      = 3.414 mm2
+    A_keep  = 14 x 46 um x 683.1 um + 2 x 15 um x 2,821 um   = 0.525 mm2
+    W x H   = A_macro + A_keep + A_cells / 0.54,   W = 1.6 x H
+
+where 2,821 um is the length of a row of teeth and channels
+(6 x 416.54 + 7 x 46). The row, the 140 um column and an edge strip of about
+200 um also set the least width, about 3.15 mm. The estimate is therefore
+about 3.15 x 1.97 mm (6.2 mm2), which holds about 1.2 mm2 of cells at 54%.
+The cell area of the first synthesis replaces it, and the outline is fixed
+at RTL freeze. The 7 mm2 limit is reached at about
+1.65 mm2 of cells (3.35 x 2.09 mm). If the measured area is smaller than the
+teeth allow, the edge unit moves into the west end of the spine before any
+channel narrows.
+
+At 1.97 mm the two tooth rows and their gaps take 2 x (683.1 + 15) = 1,396 um
+of the height, which leaves about 570 um for the spine. The sign-off's
+placement utilization counts the macros and taps as well, so it reads about
+75% on the same layout.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 40 22 14
+
+   * - interface
+     - ports
+     - edge, position
+     - pins
+   * - A-line stream
+     - ``aline_tdata[127:0]``, ``aline_tvalid``, ``aline_tready``,
+       ``aline_tlast``, ``aline_tuser``
+     - west, data in lane order with sample 0 northmost
+     - 132
+   * - core clock and reset
+     - ``clk``, ``rst_n``
+     - west, middle
+     - 2
+   * - feedthrough in
+     - ``ft_in[255:0]``
+     - north, over the feedthrough column
+     - 256
+   * - feedthrough out
+     - ``ft_out[255:0]``
+     - south, under the feedthrough column
+     - 256
+   * - contour
+     - ``contour_data[31:0]``, ``contour_valid``, ``contour_ready``
+     - east, north half, next to the spine
+     - 34
+   * - APB, its clock and reset
+     - ``apb_*``, ``pclk``, ``presetn``
+     - south, west end, under the edge strip
+     - 83
+   * - test
+     - ``scan_en``, ``test_mode``, ``scan_in[15:0]``, ``scan_out[15:0]``
+     - east, south half, next to the spine
+     - 34
+
+Pins on the north and south edges are on met2 and those on the west and east
+edges on met3. No pin stands over or under a tooth.
+
+``ft_in[i]`` and ``ft_out[i]`` sit at the same x, with bit 0 westmost on both
+edges, so each bit runs straight through the column and meets the neighbours'
+pins in their order. The 256 pins of an edge take 256 x 0.46 = 118 um of
+met2 tracks, which fits the 140 um column.
+
+Power grid
+----------
+
+Standard-cell rails are on met1 along the rows. The block grid has met4
+straps running north to south and met5 straps running east to west, and the
+block's supply pins are its met5 straps. The met5 pitch leaves room between
+the block's straps for the top's own met5 straps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 44 15 15
+
+   * - layer
+     - direction
+     - use
+     - width
+     - pitch
+   * - met1
+     - east-west
+     - cell rails along the rows
+     - the cells'
+     - 2.72 um
+   * - met4
+     - north-south
+     - straps in the edge strip, the feedthrough column, the spine and
+       every pin channel, never over a macro
+     - set by the grid script
+     - set by the grid script
+   * - met5
+     - east-west
+     - block straps and supply pins, fed at both ends
+     - set by the grid script
+     - set by the grid script
+   * - met5
+     - east-west
+     - macro straps over the tooth ends
+     - at least 1.6 um
+     - 3.4 um within a pair
+
+A rotated SRAM has its ``vccd1`` and ``vssd1`` pins as met4 strips 1.74 um
+wide along its two short faces, parallel to met5, so they take no via from a
+met4 strap. A macro grid therefore places met5 straps exactly over those
+strips: a ``vssd1`` strap and a ``vccd1`` strap at each end of a tooth row,
+four per row and eight in all. The strips' centres lie 3.4 um apart, which is
+met5's pitch, so the two straps keep met5's 1.6 um spacing. These straps are
+joined to the met4 straps in every pin channel. A 1.6 um met5 strap across
+the die is about 56 ohm from end to end (1,970 squares at 0.0285 ohm), and
+with the current of six tooth ends (about 10 mA at 6 mW per SRAM) it would
+drop about 70 mV if it were fed only at its ends.
+
+The top feeds the block at the east and west ends of its met5 straps, so the
+IR check takes its feed points there (``power.sources``) and not along the
+whole strap. Static IR drop stays within 3% of the 1.8 V supply, 54 mV, on
+each rail, with each SRAM taken as 6 mW. The sign-off adds those 6 mW to the
+power of the SRAM's Liberty view, which charges 13.81 pJ at each edge of
+``clk0`` and ``clk1`` in every cycle, about 6 mW at 108 MHz. Each SRAM
+therefore counts about 12 mW and the twelve together 144 mW (80 mA), so the
+check is harder than the limit, not easier. The limit is the block's alone,
+and the top's drop to the strap ends adds to it.
+
+Clock tree
+----------
+
+``clk`` enters in the middle of the west edge, and its trunk runs along the
+spine from west to east. Branches leave the trunk for the edge strip, the
+feedthrough column and each pin channel, and its east end feeds the
+traceback and the contour port. The period leaves 8.98 ns for a path from
+register to register after the setup uncertainty, before the 5% OCV derate.
+
+The SRAM clock pins hang on the register tree beside them and get no macro
+tree, so each macro and its read-capture flops share a branch.
+``clk0`` sits on the face toward the spine, while ``clk1`` sits at the core
+edge end of the port 1 face, about 650 um from the spine, so each channel
+branch runs the whole length of its teeth.
+
+Port registers on all four edges are balanced to within 300 ps of the mean
+arrival of all registers of the clock, because the port budgets count from
+that mean. Clock gates, one per enable group, are instantiated through
+``lcs_clock_gate``, the wrapper around sky130_fd_sc_hd__sdlclkp:
+
+.. list-table::
+   :header-rows: 1
+
+   * - enable group
+     - unit
+   * - lane metric banks
+     - forward array
+   * - lane cost registers
+     - forward array
+   * - pair buffer
+     - edge unit
+   * - traceback window
+     - traceback
+
+``pclk`` has a small tree at the south-west corner, for the APB port and its
+synchronizers. In ``shift`` both trees carry the tester clock.
+
+Scan
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 52 22
+
+   * - chain
+     - clock
+     - flops
+     - length
+   * - 0 to 14
+     - ``clk``
+     - every ``clk`` flop, the feedthrough stages included, split by
+       location into 15 chains of equal length
+     - not yet measured
+   * - 15
+     - ``pclk``
+     - the APB port and its synchronizers
+     - not yet measured
+
+Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``. The flops are
+replaced by scan flops after the floorplan and stitched by location after a
+first global placement. ``scan_en`` reaches each scan flop and each clock
+gate's test pin through a separate buffer tree. The SRAMs are outside the
+chains, and their read-capture flops are in them.
+
+``test_mode`` bypasses the reset synchronizers, so the tester drives the
+asynchronous resets from ``rst_n`` and ``presetn``. The reset pins carry
+budgets in ``shift``, or exceptions with written reasons. During shift both
+resets are held inactive.
+
+On leaving scan, both resets are asserted and held for their minimum length,
+4 ``pclk`` plus 4 ``clk`` periods, while ``test_mode`` is still 1. Only then
+does ``test_mode`` fall, and the resets are released after it. This clears
+the handshake flops before the synchronizers take over, so no shifted state
+can start a register access.
+
+ECO provisions
+--------------
+
+Two changes land as ECOs on the routed database, revision ``lcs_eco1`` on the
+base and ``lcs_eco2`` on ``lcs_eco1``. Macros, pins, the power grid and the
+clock tree stay as they are. Each ECO adds or moves at most 300 cells, and its
+new flops join existing clock leaves and scan chains.
+
+ECO 1 changes the quantizer from truncation to round-to-nearest with
+saturation, a half rounding up::
+
+    r          = 1 << (QSHIFT - 1)  if QSHIFT >= 1,  else 0
+    level[j][n] = min((pairbin[j][n] + r) >> QSHIFT, 15)
+
+The cost rule is otherwise unchanged. Each of the four quantizers gains a
+12-bit increment and a saturation test, about 50 cells, so the change is
+about 200 cells. The quantizers stand where the edge lanes feed the array,
+the most crowded part of the floorplan.
+
+ECO 2 takes the step penalty of shadow-flagged stages from a new field,
+``SEARCH.SHADOW_PENALTY`` (bits 11:8), which becomes RW in ``lcs_eco2``. It
+is copied at the frame's ``aline_tuser`` beat with the other settings and
+travels with the frame. The stage penalty register, the only point at which
+the penalty is chosen, takes ``SHADOW_PENALTY`` for a flagged stage and
+``STEP_PENALTY`` for the others. The change is four flops in the register
+file and in each copy of a frame's search settings, the read path and a
+4-bit multiplexer before the stage penalty register.
+
+``SHADOW_PENALTY`` resets to 4, the reset value of ``STEP_PENALTY``. A driver
+that never writes either field sees penalty 4 in all stages, as in the base.
+Note that a driver that changes ``STEP_PENALTY`` but never writes
+``SHADOW_PENALTY`` gets 4 in shadow stages, not the common penalty it chose.
+
+Spare cells are placed after global placement around the quantizers, the
+stage penalty register and the register file.
+
+Estimates
+---------
+
+The SRAM has one Liberty view, typical at 1.8 V and 25 C. Each SRAM arc
+carries a 10% derate, and any figure that rests on an SRAM arc or on the
+SRAM's power is an estimate. Read data leaves the macro after the falling
+edge and is captured at the next rising edge, 4.63 ns later. The view gives
+0.38 to 0.53 ns for the read, but the kit's smaller sibling
+(sky130_sram_1kbyte_1rw1r_32x256_8) reads 5.92 to 7.83 ns after the falling
+edge in its 100 C typical view, which would miss that edge. The real read
+margin at ss and 100 C is therefore unknown.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 22 26 24
+
+   * - figure
+     - estimate
+     - rests on
+     - replaced by
+   * - SRAM read and setup slack
+     - derated typical arcs
+     - the typical view
+     - no slower view exists in the kit
+   * - SRAM power in the IR check
+     - about 12 mW each
+     - the typical view and the added 6 mW
+     - the sign-off's power check, still typical
+   * - cells
+     - 88,000
+     - the units' estimates
+     - the first synthesis
+   * - outline
+     - about 3.15 x 1.97 mm
+     - about 1.2 mm2 of cells
+     - the first synthesis
+   * - frame latency
+     - about 805 cycles
+     - the frame schedule
+     - ``bench_frame_latency_cycles``
