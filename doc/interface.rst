@@ -116,9 +116,8 @@ Ports
      - tester
      - scan chain outputs
 
-Every output is driven from a flip-flop, except ``ft_out`` which comes from the
-second feedthrough stage and ``scan_out`` which comes from the last flop of each
-chain. In functional mode ``scan_en`` and ``test_mode`` are held at 0.
+Every output is driven from a flip-flop. ``ft_out`` comes from the second
+feedthrough stage and ``scan_out`` from the last flop of each chain. In functional mode ``scan_en`` and ``test_mode`` are held at 0.
 
 A-line stream
 -------------
@@ -236,9 +235,10 @@ power-up. Neither reset, nor any register setting, affects the feedthrough.
 APB port
 --------
 
-The port is an APB3 slave on ``pclk``. Every transfer has at least four wait
-states, since it is carried out in the ``clk`` domain through a four-phase
-request and acknowledge. ``apb_pready`` and ``apb_pslverr`` are registered.
+The port is an APB3 slave on ``pclk``. Every transfer that is carried out has
+at least four wait states, since it is carried out in the ``clk`` domain
+through a four-phase request and acknowledge. A transfer refused because the
+core is in reset ends in its first cycle. ``apb_pready`` and ``apb_pslverr`` are registered.
 ``apb_pslverr`` is 1 only where this section says so. A transfer starts in
 any cycle in which ``apb_psel`` is high and the port is idle, whether
 ``apb_penable`` is high or not, and ends in the cycle in which ``apb_pready``
@@ -247,7 +247,10 @@ of the transfer.
 
 A transfer ends with ``apb_pslverr`` high and has no effect when the core
 reset is active, as seen in the ``pclk`` domain, at its start or at any time
-before it is carried out. A transfer to an address that no register occupies
+before it is carried out. A write that the ``clk`` domain carries out just
+before ``rst_n`` falls, and whose acknowledge is lost to the reset, also ends
+with ``apb_pslverr``; the reset then clears the register anyway. The master
+must hold ``apb_psel`` until ``apb_pready``, as APB requires. A transfer to an address that no register occupies
 reads 0, writes nothing and ends without an error.
 
 Registers
@@ -392,15 +395,23 @@ domain as a synchronized level. ``test_mode`` bypasses both synchronizers.
        ``rst_n`` rises, or later
      - an APB transfer that starts at the fifth rising edge of ``pclk``
        after ``presetn`` rises, or later; one that starts at the third or
-       fourth edge ends with ``apb_pslverr``
+       fourth edge ends with ``apb_pslverr``, and one that is presented
+       earlier starts at the third edge
 
 During a ``presetn`` pulse the ``clk`` domain keeps every register, so a write
 is either carried out whole or not at all. The captured address, write data
 and read data have no reset, which is why a reset can cancel a transfer but
 never alter it.
 
+A transfer that starts at the third ``pclk`` edge after ``rst_n`` rises is
+carried out or refused depending on the phase of the two clocks. A reset
+release that falls within a synchronizer flop's setup or hold window may take
+one edge more than the table gives.
+
 Each reset must be held low for at least 4 ``pclk`` periods plus 4 ``clk``
-periods (117 ns). That covers the two-flop synchronizer of the domain that
+periods (117 ns), with both clocks running. A shorter core reset that the
+``pclk`` domain misses can leave an open transfer waiting for ever, since a
+request that is still high when the core reset ends is never taken. That covers the two-flop synchronizer of the domain that
 sees the other domain's reset level (three edges at most), the four-phase
 handshake returning to idle in both domains, and the ``clk`` domain taking or
 dropping a request that was raised just before ``presetn`` fell. Both resets
