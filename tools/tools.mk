@@ -1,0 +1,70 @@
+# synthesis, place and route, simulation and equivalence tools, and the recipes that run them
+
+SYNTHESIZER := gatesyn
+ROUTER := laypnr
+SIMULATOR := poppy
+EQUIVALENCE := eqcheck
+
+SYNTH_TIMEOUT ?= 3600
+STAGE_TIMEOUT ?= 14400
+SIM_TIMEOUT ?= 1800
+EQUIV_TIMEOUT ?= 7200
+
+# synthesis: $(1) netlist, $(2) reports folder
+define synthesize
+	rm -rf $(2)/stages
+	mkdir -p $(2)
+	LCS_TOP=$(TOP) LCS_RTL="$(RTL)" LCS_SDC=$(SDC) LCS_PLATFORM=$(PLATFORM) \
+	LCS_NETLIST=$(1) LCS_REPORTS=$(2) LCS_SYNTH_THREADS=$(SYNTH_THREADS) \
+	timeout $(SYNTH_TIMEOUT) $(SYNTHESIZER) --run-record $(2)/run.json tools/synth.tcl 2>&1 | tee $(2)/synth.log
+endef
+
+# one layout stage: $(1) stage name
+define run_stage
+	LCS_BUILD=$(BUILD) LCS_NETLIST=$(BUILD)/synth.v LCS_SDC=$(SDC) \
+	LCS_THREADS=$(LCS_THREADS) LCS_PLATFORM=$(PLATFORM) \
+	timeout $(STAGE_TIMEOUT) $(ROUTER) -no_init -threads $(LCS_THREADS) -exit flow/$(1).tcl 2>&1 | tee $(BUILD)/$(1).log
+endef
+
+# four-state simulation with the kit's cell models: $(1) file list, $(2) top, $(3) seed, $(4) log, $(5) plusargs
+SIM_THREADS ?= 4
+SIM_CELL_MODELS := $(KIT)/sky130_fd_sc_hd/verilog/primitives.v $(KIT)/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v
+
+define simulate
+	timeout $(SIM_TIMEOUT) $(SIMULATOR) sim --threads $(SIM_THREADS) -DFUNCTIONAL -DUNIT_DELAY= -nospecify \
+	  $(addprefix -v ,$(SIM_CELL_MODELS)) -f $(1) $(5) --top $(2) --seed $(3) 2>&1 | tee $(4)
+endef
+
+# equivalence of a netlist with the RTL: $(1) netlist, $(2) stages of its synthesis, $(3) folder.
+# the checker refuses paths through links and inputs in its working folder, so it runs in the
+# real folder on copies one level below; where the reference holds x, as its findings tell,
+# the netlist may take any value there
+define prove_equivalence
+	rm -rf $(3)
+	mkdir -p $(3)/in
+	cp $(KIT_LIB) $(3)/in/cells.lib
+	cp $(PLATFORM)/$(SRAM)_TT_1p8V_25C.lib $(3)/in/sram.lib
+	cp $(1) $(3)/in/net.v
+	cp -r $(2) $(3)/in/stages
+	$(SYNTHESIZER) ref --top $(TOP) --lib $(3)/in/cells.lib --lib $(3)/in/sram.lib \
+	  -o $(3)/in/ref.v --findings $(3)/in/ref.findings $(RTL)
+	printf '%s\n' \
+	  "input_paths:" \
+	  "  - ['in/ref.v', 'in/ref.v.boxes']" \
+	  "  - ['in/net.v', 'in/ref.v.boxes']" \
+	  "verilog_design1_top: '$(TOP)'" \
+	  "verilog_design2_top: '$(TOP)'" \
+	  "liberty_files: ['in/cells.lib', 'in/sram.lib']" \
+	  "mode: replace" \
+	  "golden_x: $$(grep -qE '^(x|undriven|full_case|parallel_case) ' $(3)/in/ref.findings && echo dont_care || echo free)" \
+	  "coarse_cells: true" \
+	  "clock: ['clk', 'pclk']" \
+	  "control_rule: off" \
+	  "reset: {rst_n: 0, presetn: 0}" \
+	  "reset_cycles: 8" \
+	  "hints: ['in/stages']" \
+	  "budget_wall_s: $(EQUIV_TIMEOUT)" \
+	  "report_json: report.json" \
+	  "log_file: equivalence.log" > $(3)/job.yaml
+	cd $$(realpath $(3)) && timeout $$(( $(EQUIV_TIMEOUT) + 300 )) $(EQUIVALENCE) --config job.yaml
+endef
