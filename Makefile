@@ -1,0 +1,144 @@
+SHELL := bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+TOP := lcs
+BUILD := build/lcs
+SYNTH_REPORTS := build/synth
+LCS_THREADS := 8
+SYNTH_THREADS := 8
+
+PDK_ROOT ?= /opt/pdk
+KIT := $(PDK_ROOT)/sky130A/libs.ref
+KIT_LIB := $(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+TECH_LEF := $(KIT)/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
+CELL_LEF := $(KIT)/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef
+SRAM := sky130_sram_2kbyte_1rw1r_32x512_8
+KIT_SRAM_LEF := $(KIT)/sky130_sram_macros/lef/$(SRAM).lef
+KIT_SRAM_LIB := $(KIT)/sky130_sram_macros/lib/$(SRAM)_TT_1p8V_25C.lib
+
+FLOW_HOME ?= /opt/orfs/flow
+KIT_PLATFORM := $(FLOW_HOME)/platforms/sky130hd
+LAYOUT_LEFS := $(KIT_PLATFORM)/lef/sky130_fd_sc_hd.tlef $(KIT_PLATFORM)/lef/sky130_fd_sc_hd_merged.lef
+LAYOUT_GDS := $(KIT_PLATFORM)/gds/sky130_fd_sc_hd.gds $(KIT)/sky130_sram_macros/gds/$(SRAM).gds
+
+PLATFORM := $(BUILD)/platform
+SRAM_VIEWS := $(PLATFORM)/$(SRAM).lef $(PLATFORM)/$(SRAM)_TT_1p8V_25C.lib
+
+RTL := $(sort $(wildcard rtl/*.sv))
+SDC := constraints/func.sdc
+SDC_HELPER := /opt/signoff/sdc.tcl
+SIGNOFF_CONFIG := signoff/lcs.toml
+
+STAGES := floorplan pdn place cts route finish
+FLOW_SHARED := $(filter-out $(STAGES:%=flow/%.tcl),$(sort $(wildcard flow/*.tcl)))
+
+include tools/tools.mk
+
+.PHONY: all synth $(STAGES) early bench function model-test ci equivalence check-floorplan picture clean FORCE
+
+all: finish
+
+# run-time sram views
+$(BUILD)/platform.digest: FORCE
+	@scripts/stamp.sh $@ scripts/sram_views.tcl $(KIT_SRAM_LEF) $(KIT_SRAM_LIB)
+
+$(SRAM_VIEWS) &: $(BUILD)/platform.digest
+	tclsh scripts/sram_views.tcl $(PLATFORM)
+
+# synthesis
+$(BUILD)/synth.digest: $(SRAM_VIEWS) FORCE
+	@scripts/stamp.sh $@ tools/synth.tcl tools/tools.mk $(RTL) $(SDC) $(SDC_HELPER) $(KIT_LIB) $(TECH_LEF) \
+	  $(CELL_LEF) $(SRAM_VIEWS) "RTL=$(RTL)" SYNTH_THREADS=$(SYNTH_THREADS)
+
+$(BUILD)/synth.v: $(BUILD)/synth.digest
+	$(call synthesize,$@,$(SYNTH_REPORTS))
+	tclsh scripts/unit_cells.tcl $@ > $(SYNTH_REPORTS)/units.txt
+
+synth: $(BUILD)/synth.v
+
+# layout stages
+# each reads the database of the stage before it (floorplan reads the netlist) and writes its own
+# database and a DEF for sign-off; it reruns only when the content of one of its inputs changed
+define layout_stage
+$(BUILD)/$(1).digest: $(2) $(SRAM_VIEWS) FORCE
+	@test -f flow/$(1).tcl || { echo "flow/$(1).tcl: not yet written"; exit 1; }
+	@scripts/stamp.sh $$@ flow/$(1).tcl $(FLOW_SHARED) $(2) $(SDC) $(SDC_HELPER) $(SRAM_VIEWS) tools/tools.mk \
+	  LCS_THREADS=$(LCS_THREADS)
+
+$(BUILD)/$(1).odb $(BUILD)/$(1).def &: $(BUILD)/$(1).digest
+	$(call run_stage,$(1))
+	@test -f $(BUILD)/$(1).odb -a -f $(BUILD)/$(1).def || { echo "flow/$(1).tcl wrote no $(BUILD)/$(1).odb and $(BUILD)/$(1).def"; exit 1; }
+
+$(1): $(BUILD)/$(1).odb
+endef
+
+$(eval $(call layout_stage,floorplan,$(BUILD)/synth.v))
+$(eval $(call layout_stage,pdn,$(BUILD)/floorplan.odb))
+$(eval $(call layout_stage,place,$(BUILD)/pdn.odb))
+$(eval $(call layout_stage,cts,$(BUILD)/place.odb))
+$(eval $(call layout_stage,route,$(BUILD)/cts.odb))
+$(eval $(call layout_stage,finish,$(BUILD)/route.odb))
+
+# gds
+$(BUILD)/gds.digest: $(BUILD)/finish.def $(SRAM_VIEWS) FORCE
+	@scripts/stamp.sh $@ scripts/merge_gds.py $(BUILD)/finish.def $(KIT_PLATFORM)/sky130hd.lyt $(LAYOUT_LEFS) $(LAYOUT_GDS) \
+	  $(PLATFORM)/$(SRAM).lef
+
+$(BUILD)/finish.gds: $(BUILD)/gds.digest
+	klayout -zz -rd layout_def=$(BUILD)/finish.def -rd stream=$@ -rd tech=$(KIT_PLATFORM)/sky130hd.lyt \
+	  -rd lefs="$(LAYOUT_LEFS) $(PLATFORM)/$(SRAM).lef" -rd libraries="$(LAYOUT_GDS)" -r scripts/merge_gds.py
+
+finish: $(BUILD)/finish.gds
+
+# sign-off
+# the early check runs on the placed design once there is one, else on the netlist
+EARLY_FROM ?= $(or $(wildcard $(BUILD)/place.def),$(BUILD)/synth.v)
+
+early: $(EARLY_FROM)
+	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_FROM)
+
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+
+# the bench and its mutants, with their own report folder
+function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j 8 --out build/signoff/function
+
+model-test:
+	python3 -m pytest -q tests
+	python3 tests/cases/gen_frames.py --check --out tests/cases
+
+# what every landing runs: the model, the bench and mutants, the flow as far as it goes,
+# the early sign-off on the placed design and the floorplan targets
+ci:
+	$(MAKE) model-test
+	$(MAKE) function
+	$(MAKE) place
+	$(MAKE) early EARLY_FROM=$(BUILD)/place.def
+	$(MAKE) check-floorplan
+
+EQUIVALENCE_NETLIST ?= $(BUILD)/synth.v
+
+equivalence: $(EQUIVALENCE_NETLIST)
+	$(call prove_equivalence,$(EQUIVALENCE_NETLIST),$(SYNTH_REPORTS)/stages,$(SYNTH_REPORTS)/equivalence)
+
+# floorplan and scan targets on the placed design
+check-floorplan: $(BUILD)/place.def
+	@test -f scripts/check_floorplan.tcl || { echo "scripts/check_floorplan.tcl: not yet written"; exit 1; }
+	openroad -no_init -exit scripts/check_floorplan.tcl
+
+# picture of the furthest layout
+PICTURE_FROM ?= $(lastword $(wildcard $(STAGES:%=$(BUILD)/%.def)))
+PICTURE := $(BUILD)/lcs.png
+
+picture:
+	@test -n "$(PICTURE_FROM)" || { echo "picture: no layout yet, run make floorplan first"; exit 1; }
+	LCS_DEF=$(PICTURE_FROM) LCS_PICTURE=$(PICTURE) LCS_LEFS="$(LAYOUT_LEFS) $(PLATFORM)/$(SRAM).lef" \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit scripts/picture.tcl
+
+clean:
+	rm -rf $(BUILD) $(SYNTH_REPORTS)
+
+FORCE:
