@@ -1,0 +1,292 @@
+source [file dirname [info script]]/common.tcl
+
+read_verilog $::env(LCS_NETLIST)
+link_design lcs
+
+# scan flops from the start, so the outline counts their area
+source [file dirname [info script]]/scan_replace.tcl
+
+set block [ord::get_db_block]
+set sram_master [[ord::get_db] findMaster $sram]
+
+# synthesized standard-cell area
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock]} {
+    set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+  }
+}
+puts [format "floorplan: standard-cell area %.0f um2 in %d instances" $cell_area [llength [$block getInsts]]]
+
+# floorplan figures
+set fill 0.54
+set aspect 1.6
+# Pin channels need at least 46 um. With eight tiles (52.66 um) the first
+# global route of the block left three channel mouths a track over the
+# derated capacity, so the channels get nine.
+set channel_min 53.0
+set edge_gap 15.0
+set feedthrough_width 140.0
+set strip_min 40.0
+set site_width 0.46
+set row_height 2.72
+set margin_x [expr {12 * $site_width}]
+set margin_y [expr {2 * $row_height}]
+set halo_x 3.0
+
+# a tooth is the SRAM turned by 90 degrees
+set tooth_width [um [$sram_master getHeight]]
+set tooth_height [um [$sram_master getWidth]]
+
+# Global-route tiles are 15 met2 pitches. Each tooth's east and west
+# faces stand the same small step outside a tile line, so the tiles that
+# hold its data pins stay mostly free.
+set tile 6.9
+set tooth_tiles [expr {int(floor($tooth_width / $tile))}]
+set face_step [expr {($tooth_width - $tooth_tiles * $tile) / 2.0}]
+set channel_tiles [expr {int(ceil(($channel_min + 2 * $face_step) / $tile))}]
+set channel [expr {$channel_tiles * $tile - 2 * $face_step}]
+set tooth_pitch [expr {$tooth_tiles + $channel_tiles}]
+
+proc snap_up {value origin step} {
+  return [expr {$origin + ceil(($value - $origin) / $step - 1e-9) * $step}]
+}
+
+# narrowest edge strip that keeps the planned fill
+set band_height [expr {$tooth_height + 2 * $edge_gap}]
+for {set strip $strip_min} {1} {set strip [expr {$strip + $site_width}]} {
+  set first_line [expr {int(ceil(($margin_x + $strip + $feedthrough_width + $channel_min + $face_step) / $tile))}]
+  set core_right [expr {($first_line + 5 * $tooth_pitch) * $tile - $face_step + $tooth_width + $channel}]
+  set core_right [snap_up $core_right $margin_x $site_width]
+  set die_width [expr {$core_right + $margin_x}]
+  set core_width [expr {$core_right - $margin_x}]
+  set core_height [expr {$die_width / $aspect - 2 * $margin_y}]
+  set band_width [expr {$core_right - ($first_line * $tile - $face_step - $channel)}]
+  set free [expr {$core_width * $core_height - 2 * $band_width * $band_height}]
+  if {$cell_area <= $fill * $free} {
+    break
+  }
+}
+
+# The teeth's data pins sit 0.19 um past a 0.68 um step along each long
+# face, so a bottom edge 0.15 um past a met3 track puts every one of them on
+# a track. The top edge stands 0.8 to 1.5 um past a tile line, which keeps
+# the tiles at the control pins mostly free.
+proc tooth_bottom_fits {bottom} {
+  set top [expr {round(($bottom + $::tooth_height) * 1000)}]
+  set past_line [expr {$top % round($::tile * 1000)}]
+  set past_track [expr {round($bottom * 1000 - 150) % 680}]
+  return [expr {$past_line >= 800 && $past_line <= 1500 && $past_track == 0}]
+}
+
+proc tooth_bottom_near {start direction} {
+  set bottom [expr {round($start * 200) / 200.0}]
+  while {![tooth_bottom_fits $bottom]} {
+    set bottom [expr {$bottom + $direction * 0.005}]
+  }
+  return $bottom
+}
+
+# The router puts rows on whole row heights from the die's corner, so the
+# core starts on one.
+set south_bottom [tooth_bottom_near [expr {$margin_y + $edge_gap}] 1]
+set core_bottom [expr {floor(($south_bottom - $edge_gap) / $row_height + 1e-9) * $row_height}]
+set rows [expr {round($core_height / $row_height)}]
+set north_bottom [tooth_bottom_near [expr {$core_bottom + $rows * $row_height - $edge_gap - $tooth_height}] -1]
+set rows [expr {int(ceil(($north_bottom + $tooth_height + $edge_gap - $core_bottom) / $row_height - 1e-9))}]
+set core_top [expr {$core_bottom + $rows * $row_height}]
+set die_height [expr {$core_top + $core_bottom}]
+set gap_south [expr {$south_bottom - $core_bottom}]
+set gap_north [expr {$core_top - $north_bottom - $tooth_height}]
+set halo_y [expr {max($gap_south, $gap_north)}]
+
+initialize_floorplan \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $margin_x $core_bottom $core_right $core_top] \
+  -site unithd
+
+set core [$block getCoreArea]
+if {abs([um [$core yMin]] - $core_bottom) > 0.001 || abs([um [$core yMax]] - $core_top) > 0.001} {
+  error "floorplan: the core was moved to [um [$core yMin]] [um [$core yMax]]"
+}
+
+# tracks of the kit
+make_tracks li1 -x_offset 0.23 -x_pitch 0.46 -y_offset 0.17 -y_pitch 0.34
+make_tracks met1 -x_offset 0.17 -x_pitch 0.34 -y_offset 0.17 -y_pitch 0.34
+make_tracks met2 -x_offset 0.23 -x_pitch 0.46 -y_offset 0.23 -y_pitch 0.46
+make_tracks met3 -x_offset 0.34 -x_pitch 0.68 -y_offset 0.34 -y_pitch 0.68
+make_tracks met4 -x_offset 0.46 -x_pitch 0.92 -y_offset 0.46 -y_pitch 0.92
+make_tracks met5 -x_offset 1.70 -x_pitch 3.40 -y_offset 1.70 -y_pitch 3.40
+
+# teeth west to east, port 0's control face toward the spine
+set north_teeth {u_ptr0 u_ptr1 u_cost1 u_ptr4 u_ptr5 u_cost3}
+set south_teeth {u_cost0 u_ptr2 u_ptr3 u_cost2 u_ptr6 u_ptr7}
+for {set column 0} {$column < 6} {incr column} {
+  set x [expr {($first_line + $column * $tooth_pitch) * $tile - $face_step}]
+  set x [expr {round($x * 200) / 200.0}]
+  foreach bank [list [lindex $north_teeth $column] [lindex $south_teeth $column]] \
+          y [list $north_bottom $south_bottom] orientation {R90 R270} {
+    set inst [sram_named $bank]
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
+    $inst setPlacementStatus FIRM
+  }
+}
+set teeth_west [expr {$first_line * $tile - $face_step}]
+set teeth_east [expr {$teeth_west + 5 * $tooth_pitch * $tile + $tooth_width}]
+set feedthrough_west [expr {$margin_x + $strip}]
+
+# no rows at the teeth or in their routing gaps
+cut_rows -halo_width_x $halo_x -halo_width_y $halo_y -row_min_width 14
+tapcell -distance 14 -tapcell_master sky130_fd_sc_hd__tapvpwrvgnd_1 \
+  -halo_width_x $halo_x -halo_width_y $halo_y -row_min_width 14
+
+proc ports_like {pattern} {
+  set names {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[string match $pattern [$bterm getName]]} {
+      lappend names [$bterm getName]
+    }
+  }
+  return [lsort -dictionary $names]
+}
+
+# The first feedthrough stage stands under the north pins and the second
+# over the south pins, so the whole cycle between them covers the run.
+proc bus_stage {port} {
+  set net [[[ord::get_db_block] findBTerm $port] getNet]
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] ne "CLK" && [[$iterm getInst] findITerm CLK] ne "NULL"} {
+      return [$iterm getInst]
+    }
+  }
+  error "no register on $port"
+}
+
+foreach side {north south} ports [list [ports_like {ft_in\[*}] [ports_like {ft_out\[*}]] {
+  set registers [lmap port $ports {bus_stage $port}]
+  set area 0.0
+  foreach register $registers {
+    set master [$register getMaster]
+    set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
+  }
+  set depth [expr {max(40.0, ceil($area / (0.5 * $feedthrough_width) / $row_height) * $row_height)}]
+  set stage_depth($side) $depth
+  if {$side eq "north"} {
+    set box [list $feedthrough_west [expr {$core_top - $depth}] [expr {$feedthrough_west + $feedthrough_width}] $core_top]
+  } else {
+    set box [list $feedthrough_west $core_bottom [expr {$feedthrough_west + $feedthrough_width}] [expr {$core_bottom + $depth}]]
+  }
+  set region [odb::dbRegion_create $block feedthrough_$side]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region {*}[lmap value $box {dbu $value}]
+  set group [odb::dbGroup_create $region feedthrough_$side]
+  foreach register $registers {
+    $group addInst $register
+  }
+  puts [format "floorplan: feedthrough stage %s: %d registers in %.1f x %.1f um" $side [llength $registers] $feedthrough_width $depth]
+}
+
+# The bus takes about four fifths of the column's vertical tracks, so the
+# column between the two stages takes repeaters only. A partial blockage
+# would serve better, but the placer treats it as a full one and the taps
+# under it then fail the placement check.
+create_blockage -region [list $feedthrough_west [expr {$core_bottom + $stage_depth(south)}] \
+  [expr {$feedthrough_west + $feedthrough_width}] [expr {$core_top - $stage_depth(north)}]] -soft
+
+# The placer would fill the channels with logic whose wires then crowd
+# the mouths, so soft blockages leave the channels to repair buffers.
+set spine_bottom [expr {$south_bottom + $tooth_height}]
+set spine_top $north_bottom
+for {set opening 0} {$opening < 7} {incr opening} {
+  set east [expr {$teeth_west + $opening * $tooth_pitch * $tile}]
+  set west [expr {$east - $channel}]
+  if {$opening == 6} {
+    set west $teeth_east
+    set east $core_right
+  }
+  create_blockage -region [list $west $core_bottom $east [expr {$spine_bottom + $halo_y}]] -soft
+  create_blockage -region [list $west [expr {$spine_top - $halo_y}] $east $core_top] -soft
+}
+
+# pins
+proc on_track {value offset pitch} {
+  return [expr {$offset + round(($value - $offset) / $pitch) * $pitch}]
+}
+
+proc place_pin_row {names edge from to} {
+  set count [llength $names]
+  set step [expr {$count > 1 ? ($to - $from) / ($count - 1) : 0}]
+  set index 0
+  foreach name $names {
+    set along [expr {$from + $index * $step}]
+    switch $edge {
+      west  { set layer met3; set location [list 0 [on_track $along 0.34 0.68]] }
+      east  { set layer met3; set location [list $::die_width [on_track $along 0.34 0.68]] }
+      south { set layer met2; set location [list [on_track $along 0.23 0.46] 0] }
+      north { set layer met2; set location [list [on_track $along 0.23 0.46] $::die_height] }
+    }
+    set size {0.14 1.2}
+    if {$layer eq "met3"} {
+      set size {1.2 0.3}
+    }
+    place_pin -pin_name $name -layer $layer -location $location -pin_size $size -force_to_die_boundary
+    incr index
+  }
+}
+
+# A-line stream, north to south in sample order, clock and reset at mid
+# height. At the narrowest die the edge unit moves into the west end of the
+# spine, and its pins stay beside it.
+set west_top [expr {$core_top - 20}]
+set west_bottom [expr {$core_bottom + 20}]
+if {$strip <= $strip_min} {
+  set west_top [expr {$spine_top - $halo_y}]
+  set west_bottom [expr {$spine_bottom + $halo_y}]
+}
+set west_pins [concat \
+  [lrange [ports_like {aline_tdata\[*}] 0 63] \
+  aline_tvalid aline_tlast aline_tuser clk rst_n aline_tready \
+  [lrange [ports_like {aline_tdata\[*}] 64 127]]
+place_pin_row $west_pins west $west_top $west_bottom
+
+set middle [expr {$die_height / 2}]
+set contour_pins [concat contour_valid contour_ready [ports_like {contour_data\[*}]]
+place_pin_row $contour_pins east [expr {$middle + 5.44}] [expr {$middle + 5.44 + 2.72 * ([llength $contour_pins] - 1)}]
+set test_pins [concat scan_en test_mode [ports_like {scan_in\[*}] [ports_like {scan_out\[*}]]
+place_pin_row $test_pins east [expr {$middle - 5.44}] [expr {$middle - 5.44 - 2.72 * ([llength $test_pins] - 1)}]
+
+# the bus runs straight through the column, bit 0 westmost
+set bus_pitch 0.46
+set bus_width [llength [ports_like {ft_in\[*}]]
+set bus_west [expr {$feedthrough_west + ($feedthrough_width - ($bus_width - 1) * $bus_pitch) / 2}]
+set bus_west [on_track $bus_west 0.23 0.46]
+set bus_east [expr {$bus_west + ($bus_width - 1) * $bus_pitch}]
+place_pin_row [ports_like {ft_in\[*}] north $bus_west $bus_east
+place_pin_row [ports_like {ft_out\[*}] south $bus_west $bus_east
+
+set apb_pins [concat pclk presetn [ports_like {apb_p*}]]
+set apb_pitch 0.92
+if {$margin_x + 2 + [llength $apb_pins] * $apb_pitch > $bus_west - 2} {
+  set apb_pitch 0.46
+}
+place_pin_row $apb_pins south [expr {$margin_x + 2}] [expr {$margin_x + 2 + ([llength $apb_pins] - 1) * $apb_pitch}]
+
+# summary
+set core_area [expr {($core_right - $margin_x) * ($core_top - $core_bottom)}]
+set band_width [expr {$core_right - ($teeth_west - $channel)}]
+set free [expr {$core_area - 2 * $band_width * $band_height}]
+puts [format "floorplan: die %.2f x %.2f um (%.3f mm2, aspect %.3f), core %.2f %.2f %.2f %.2f" \
+  $die_width $die_height [expr {$die_width * $die_height / 1e6}] [expr {$die_width / $die_height}] \
+  $margin_x $core_bottom $core_right $core_top]
+puts [format "floorplan: edge strip %.2f, feedthrough column %.2f to %.2f, channels %.2f, edge gaps south %.2f north %.2f" \
+  $strip $feedthrough_west [expr {$feedthrough_west + $feedthrough_width}] $channel $gap_south $gap_north]
+puts [format "floorplan: free area %.0f um2, cells fill %.1f%% of it" $free [expr {100 * $cell_area / $free}]]
+foreach inst [srams] {
+  set box [$inst getBBox]
+  puts [format "floorplan: %-18s %-5s %9.3f %9.3f %9.3f %9.3f" [$inst getName] [$inst getOrient] \
+    [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+}
+
+write_db $build/floorplan.odb
+write_def $build/floorplan.def

@@ -1,0 +1,152 @@
+source [file dirname [info script]]/common.tcl
+
+read_db $build/pdn.odb
+read_sdc $::env(LCS_SDC)
+
+# 5% OCV, and 10% more on the SRAM's typical arcs
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */$sram]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */$sram]
+
+set_routing_layers -signal met1-met4 -clock met3-met4
+
+# conb_1 next to some cells breaks npc.2
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
+# target density a tenth over the cells' share of the unblocked rows
+set block [ord::get_db_block]
+set free_rows 0.0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set area [expr {double([$box dx]) * [$box dy]}]
+  foreach blockage [$block getBlockages] {
+    set cover [$blockage getBBox]
+    set dx [expr {min([$box xMax], [$cover xMax]) - max([$box xMin], [$cover xMin])}]
+    set dy [expr {min([$box yMax], [$cover yMax]) - max([$box yMin], [$cover yMin])}]
+    if {$dx > 0 && $dy > 0} {
+      set area [expr {$area - double($dx) * $dy}]
+    }
+  }
+  set free_rows [expr {$free_rows + $area}]
+}
+set movable 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock] && ![$inst isFixed]} {
+    set movable [expr {$movable + double([$master getWidth]) * [$master getHeight]}]
+  }
+}
+set density [expr {min(0.9, max(0.6, $movable / $free_rows + 0.1))}]
+puts [format "place: cells take %.1f%% of the free rows, target density %.2f" [expr {100 * $movable / $free_rows}] $density]
+
+global_placement -timing_driven -density $density
+
+# scan chains by location, after a first global placement
+source [file dirname [info script]]/scan_stitch.tcl
+
+estimate_parasitics -placement
+repair_design
+detailed_placement
+
+# setup repair on placed wires; the edge window's adder chains miss by about 0.5 ns without it
+estimate_parasitics -placement
+puts "place: timing at ss_100C_1v60 with ideal clocks, before setup repair"
+report_worst_slack -max
+report_tns
+repair_timing -setup
+detailed_placement
+check_placement
+
+# report
+set cell_area 0.0
+set cells 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [string match *tapvpwrvgnd* [$master getName]]} {
+    continue
+  }
+  set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+  incr cells
+}
+set row_area 0.0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set row_area [expr {$row_area + [um [$box dx]] * [um [$box dy]]}]
+}
+report_design_area
+puts [format "place: %d cells, %.0f um2, %.1f%% of the row area" $cells $cell_area [expr {100 * $cell_area / $row_area}]]
+
+estimate_parasitics -placement
+puts "place: timing at ss_100C_1v60 with ideal clocks"
+report_worst_slack -max
+report_tns
+report_checks -path_delay max -group_path_count 3 -format end
+report_checks -path_delay max -group_path_count 1 -fields {slew cap fanout}
+
+write_db $build/place.odb
+write_def $build/place.def
+
+# The layer adjustments are those that served macro-heavy blocks of this
+# kit, and the clock is left out until it is a tree.
+set_global_routing_layer_adjustment met1 0.45
+set_global_routing_layer_adjustment met2 0.35
+set_global_routing_layer_adjustment met3 0.1
+set_global_routing_layer_adjustment met4 0.1
+global_route -allow_congestion -skip_large_fanout_nets 1000 -congestion_report_file $build/place_congestion.rpt
+
+# regions of the floorplan
+set core [$block getCoreArea]
+set teeth {}
+foreach inst [srams] {
+  set box [$inst getBBox]
+  lappend teeth [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+}
+set teeth_west [tcl::mathfunc::min {*}[lmap tooth $teeth {lindex $tooth 0}]]
+set spine_bottom [tcl::mathfunc::min {*}[lmap tooth $teeth {expr {[lindex $tooth 3] < [um [$core yMax]] / 2 ? [lindex $tooth 3] : 1e9}}]]
+set spine_top [tcl::mathfunc::max {*}[lmap tooth $teeth {expr {[lindex $tooth 1] > [um [$core yMax]] / 2 ? [lindex $tooth 1] : 0}}]]
+set bus_x [lmap bterm [$block getBTerms] {
+  if {![string match ft_in* [$bterm getName]]} continue
+  um [[$bterm getBBox] xMin]
+}]
+set bus_west [expr {[tcl::mathfunc::min {*}$bus_x] - 10}]
+set bus_east [expr {[tcl::mathfunc::max {*}$bus_x] + 10}]
+
+proc region_of {x y} {
+  if {$x < $::bus_west} {
+    return "edge strip"
+  }
+  if {$x < $::teeth_west - 46} {
+    return "feedthrough column"
+  }
+  if {$y > $::spine_bottom && $y < $::spine_top} {
+    return "spine"
+  }
+  set row [expr {$y > $::spine_top ? "north" : "south"}]
+  foreach tooth $::teeth {
+    lassign $tooth left bottom right top
+    if {$x >= $left && $x <= $right} {
+      return "$row teeth and edge gaps"
+    }
+  }
+  set mouth [expr {$row eq "north" ? $y < $::spine_top + 100 : $y > $::spine_bottom - 100}]
+  return [expr {$mouth ? "$row channel mouths" : "$row channels"}]
+}
+
+set over [dict create]
+set report [open $build/place_congestion.rpt]
+while {[gets $report line] >= 0} {
+  regexp {violation type: (\w+)} $line -> kind
+  regexp {capacity:(\d+) usage:(\d+)} $line -> capacity usage
+  if {[regexp {bbox = \(\s*([\d.]+),\s*([\d.]+)\s*\) - \(\s*([\d.]+),\s*([\d.]+)} $line -> x1 y1 x2 y2] && $usage > $capacity} {
+    set key "[region_of [expr {($x1 + $x2) / 2}] [expr {($y1 + $y2) / 2}]], [string tolower $kind]"
+    dict incr over "$key gcells"
+    dict incr over "$key tracks" [expr {$usage - $capacity}]
+  }
+}
+close $report
+puts "place: global-route gcells over capacity, by region"
+foreach key [lsort [dict keys $over "* gcells"]] {
+  set region [string range $key 0 end-7]
+  puts [format "place:   %-40s %5d gcells %6d tracks over" $region [dict get $over $key] [dict get $over "$region tracks"]]
+}
