@@ -288,15 +288,28 @@ to read.
 Forward array
 ~~~~~~~~~~~~~
 
-Lane ``i`` owns states ``4i`` to ``4i+3``, with 14-bit metrics and 4-bit costs,
-each in two banks. The cost bank being loaded takes the next stage while the
-other is in use. The three compares of each state run in parallel on the
-metrics and the metrics plus ``P``, and the selection and the cost add follow
-in a second cycle. Each lane sends its two edge metrics to its neighbours. A
-flagged stage takes ``FLAT_COST`` in every lane. The penalty, the flat cost,
-the stage's flag and the bank selects reach the lanes through registered
-copies, one for each group of eight lanes, since one register spread along
-the 2.7 mm spine costs about 1 ns.
+Lane ``i`` owns states ``4i`` to ``4i+3``. Its 4-bit costs are held in two
+banks, so the bank being loaded takes the next stage while the other is in
+use. Its 14-bit metrics are held in one bank: the four states of a lane share
+one add-compare-select datapath and are updated one a cycle, in state order,
+within the 8-cycle stage. Each state's three compares (straight against down,
+straight against up, down against up) run in parallel on the metrics and the
+metrics plus ``P``; the selection is registered and the cost add and metric
+write follow in the next cycle. Because a state is overwritten while the
+state above still reads it, the lowest state of each lane keeps its old metric
+for the lane below until the stage ends. A flagged stage takes ``FLAT_COST``
+in every lane. The penalty, the flat cost, the stage's flag, the update
+position and the bank selects reach the lanes through registered copies, one
+for each group of eight lanes, since one register spread along the 2.7 mm
+spine costs about 1 ns.
+
+A fully parallel array, with one datapath for each of the 256 states, was
+synthesized first and came to about 88,000 cells for the whole block, of
+which 55,000 in the forward array. It used its datapaths in 2 of the 8 cycles
+of a stage. Sharing each datapath over the four states of a lane uses 5 of
+the 8 cycles, keeps the stage at exactly 8 cycles, and removes about 20,000
+cells and their wiring from the most crowded part of the floorplan, so the
+block's planned size follows the shared array's count (see Sizing).
 
 Stage sequencer
 ~~~~~~~~~~~~~~~
@@ -314,7 +327,7 @@ end of its replay. A cut of the frame being searched stops its search at the
 end of the current stage and frees the array. A cut of a frame waiting to be
 searched removes it. The sequencer keeps the flags of all 256 angles.
 
-Ordering rules, each a testbench assertion:
+Ordering rules, each an assertion in the RTL:
 
 #. The replay of frame N reads the costs and flag of angle ``j`` before frame
    N+1 writes them.
@@ -331,8 +344,10 @@ Ordering rules, each a testbench assertion:
 Argmin and traceback
 ~~~~~~~~~~~~~~~~~~~~
 
-The argmin takes the least of four in each lane, then a pipelined tree along
-the array, with the lower state index winning a tie. The traceback reads the
+The argmin sweeps the four final metrics of each lane in four cycles after
+stage 319, keeping the least and its position, then takes a pipelined tree of
+three levels along the array, the lower state index winning a tie. The result
+is valid about 7 cycles after the sweep starts. The traceback reads the
 whole pointer row of a stage in one cycle (word 0 of each pointer bank on port
 0 and word 1 on port 1) a few stages ahead of the state recursion, and keeps
 the rows in flight in a short window. The recursion selects the state's

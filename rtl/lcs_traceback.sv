@@ -41,6 +41,7 @@ module lcs_traceback #(
   logic [1:0]             pointer_prev_q;
   logic [9:0]             window_q;
   logic [2:0]             window_index;
+  logic [13:0]            window_padded;
   logic [1:0]             pointer_next;
   logic [9:0]             window_next;
   logic [7:0]             state_next;
@@ -138,8 +139,10 @@ module lcs_traceback #(
   end
 
   // state recursion
+  // two pointer codes of 3 never occur; the padding keeps every index in range
   assign window_index = 3'(pointer_q) + 3'(pointer_prev_q);
-  assign pointer_next = window_q[window_index*2 +: 2];
+  assign window_padded = {4'b0101, window_q};
+  assign pointer_next = window_padded[window_index*2 +: 2];
   assign state_next = state_q + 8'(pointer_q) - 8'd1;
 
   always_ff @(posedge clk or negedge rst_n) begin
