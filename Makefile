@@ -36,7 +36,7 @@ FLOW_SHARED := $(filter-out $(STAGES:%=flow/%.tcl),$(sort $(wildcard flow/*.tcl)
 
 include tools/tools.mk
 
-.PHONY: all synth $(STAGES) early bench function model-test ci equivalence check-floorplan picture clean FORCE
+.PHONY: all synth $(STAGES) early bench function model-test ci equivalence check-floorplan picture doc-pictures clean FORCE
 
 all: finish
 
@@ -129,14 +129,21 @@ check-floorplan: $(BUILD)/place.def
 	@test -f scripts/check_floorplan.tcl || { echo "scripts/check_floorplan.tcl: not yet written"; exit 1; }
 	openroad -no_init -exit scripts/check_floorplan.tcl
 
-# picture of the furthest layout
+# picture of the furthest layout, with the placed congestion map
 PICTURE_FROM ?= $(lastword $(wildcard $(STAGES:%=$(BUILD)/%.def)))
 PICTURE := $(BUILD)/lcs.png
 
 picture:
 	@test -n "$(PICTURE_FROM)" || { echo "picture: no layout yet, run make floorplan first"; exit 1; }
-	LCS_DEF=$(PICTURE_FROM) LCS_PICTURE=$(PICTURE) LCS_LEFS="$(LAYOUT_LEFS) $(PLATFORM)/$(SRAM).lef" \
-	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit scripts/picture.tcl
+	LCS_DEF=$(PICTURE_FROM) LCS_PICTURE=$(PICTURE) LCS_CONGESTION=$(BUILD)/place_congestion.rpt \
+	  LCS_LEFS="$(TECH_LEF) $(CELL_LEF) $(PLATFORM)/$(SRAM).lef" \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit scripts/layout_picture.tcl
+
+# the small copies in doc/images, which the README shows
+doc-pictures: picture
+	mkdir -p doc/images
+	convert $(PICTURE) -resize 640x doc/images/layout.png
+	convert $(BUILD)/lcs_congestion.png -resize 640x doc/images/congestion.png
 
 clean:
 	rm -rf $(BUILD) $(SYNTH_REPORTS)

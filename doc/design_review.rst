@@ -23,8 +23,8 @@ and S1 and S2 from a later reading of the plan against the requirements.
      - high
      - The window stays inside its A-line, the first and last 8 samples get
        strength 0, and beat 63 is finished without the next A-line.
-     - ``test=cases`` (bright catheter, dim wall), ``test=workload`` ending in
-       idle input, ``bench_frame_latency_cycles``
+     - ``test=malformed`` (bright catheter, dim wall), every run's last frame
+       followed by idle input, ``bench_frame_latency_cycles``
    * - R2
      - A cut frame (an early ``aline_tuser`` at pair 100, 511 A-lines, a
        missing or extra ``aline_tlast``) never reached stage 255. The next
@@ -94,8 +94,8 @@ and S1 and S2 from a later reading of the plan against the requirements.
      - medium
      - The flag is built in a pair register and written once, at the end of
        the pair. Rule 1 covers the flag store.
-     - rule 1 assertion, ``test=cases`` with a shadow at angle 0 of one frame
-       only and ``SHEATH_BINS`` 0
+     - rule 1 assertion, ``test=workload`` (back-to-back frames with a shadow
+       at angle 0 of the first only and ``SHEATH_BINS`` 0)
    * - R9
      - A register write landed mid-frame. A penalty written 300 cycles after
        the last beat gave frame N's replay two penalties, and a sheath change
@@ -121,7 +121,9 @@ and S1 and S2 from a later reading of the plan against the requirements.
      - medium
      - Lane ``i`` owns 256 / ``FORWARD_LANES`` states, and cost loading and
        bank ranges follow.
-     - ``test=cases`` elaborated at ``DEPTH_LANES`` 8
+     - the front-end and search unit testbenches run at ``DEPTH_LANES`` 8; the
+       top-level bench cannot override the parameter, so no top-level run
+       covers it
    * - R12
      - The contour had no framing. After a reset mid-contour a sink counting
        256 words misassembled all later contours, the closure flag had no
@@ -139,8 +141,10 @@ and S1 and S2 from a later reading of the plan against the requirements.
      - medium
      - Outer candidates are left out, not tied off. Closure is compared
        without wrap-around.
-     - ``test=cases`` (contours along states 0 and 255 at the seam, an
-       all-flat frame)
+     - ``test=malformed`` (a contour that jumps between bins 2 and 253 at the
+       seam), ``test=backpressure`` (an open contour and an all-flat frame);
+       bins 0, 1, 254 and 255 lie in the zero-strength margins, so no frame
+       puts the contour on states 254 or 255
    * - R14
      - With ``contour_ready`` held low for long, the next frame's search could
        not start, and the input's behaviour was not defined. The source has

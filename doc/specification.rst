@@ -140,6 +140,11 @@ Sizing
    * - replay cost storage
      - 65,536 bits
      - 64 angles x 256 bins x 4 bits, four banks
+   * - planned size
+     - 60,000 cells
+     - synthesized count at ``DEPTH_LANES`` 16 (59,555 cells, 17,913 flops),
+       which is the largest accepted value; the plan's 88,000 assumed a
+       datapath for every state
 
 Clocks and modes
 ----------------
@@ -578,6 +583,16 @@ at RTL freeze. The 7 mm2 limit is reached at about
 teeth allow, the edge unit moves into the west end of the spine before any
 channel narrows.
 
+The first synthesis gives 0.78 mm2 of standard cells once the flops are
+scan flops, well under that estimate, so the die is set by its least width.
+The edge unit stands in the west end of the spine behind a 40 um strip that
+holds the APB pins, and the channels are 59.56 um (nine global-route tiles),
+since channels of eight tiles (52.66 um) left three channel mouths over the
+router's derated capacity. The die is then 3102.70 x 1933.92 um (6.000 mm2,
+aspect 1.604), and the cells fill 43.6% of the area that the formula counts
+as free. The 54% starting utilization cannot be reached with this netlist
+without narrowing the channels below what routing needs.
+
 At 1.97 mm the two tooth rows and their gaps take 2 x (683.1 + 15) = 1,396 um
 of the height, which leaves about 570 um for the spine. The sign-off's
 placement utilization counts the macros and taps as well, so it reads about
@@ -834,11 +849,11 @@ margin at ss and 100 C is therefore unknown.
    * - cells
      - 88,000
      - the units' estimates
-     - the first synthesis
+     - the first synthesis: 59,555 cells
    * - outline
      - about 3.15 x 1.97 mm
      - about 1.2 mm2 of cells
-     - the first synthesis
+     - the first synthesis: 3102.70 x 1933.92 um
    * - frame latency
      - about 805 cycles
      - the frame schedule

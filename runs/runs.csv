@@ -1,0 +1,10 @@
+run,date,commit,stage reached,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,record
+synth-1,2026-12-22,none (RTL before the shared array),synthesis,,,,,,,synthesis.rst
+synth-2,2026-12-22,4660a2f,synthesis,-1.38 (estimate),,,,,4078635,synthesis.rst
+synth-3,2026-12-22,316974b,synthesis,-1.29 (estimate),,,,,4080338,synthesis.rst
+place-1,2026-12-22,none (trial floorplans),placement,,,,"3 channel mouths over derated capacity at 52.66 um; feedthrough column about 3000 tracks over before its blockage",,,placement.rst
+place-2,2026-12-22,1bf5eef without setup repair,placement,-0.54,-5.67,,"77 gcell edges, 84 tracks over derated capacity, none over raw",,6000000,placement.rst
+place-3,2026-12-22,1bf5eef,placement,0.49,0.00,,"31 gcell edges, 34 tracks over derated capacity, none over raw; pin channels 0",,6000000,placement.rst
+bench-1,2026-12-22,4660a2f,bench,,,,,,,verification.rst
+mut-1,2026-12-22,4660a2f,coverage and mutants,,,,,,,verification.rst
+early-1,2026-12-22,16dc77a,early sign-off on place-3,,,,,,,placement.rst
