@@ -23,8 +23,10 @@ and S1 and S2 from a later reading of the plan against the requirements.
      - high
      - The window stays inside its A-line, the first and last 8 samples get
        strength 0, and beat 63 is finished without the next A-line.
-     - ``test=malformed`` (bright catheter, dim wall), every run's last frame
-       followed by idle input, ``bench_frame_latency_cycles``
+     - every run's A-lines end on their own margins; the bright-catheter case
+       is checked against the model in ``test=workload`` but is not sent
+       through the design; every run's last frame is followed by idle input,
+       ``bench_frame_latency_cycles``
    * - R2
      - A cut frame (an early ``aline_tuser`` at pair 100, 511 A-lines, a
        missing or extra ``aline_tlast``) never reached stage 255. The next
@@ -141,10 +143,11 @@ and S1 and S2 from a later reading of the plan against the requirements.
      - medium
      - Outer candidates are left out, not tied off. Closure is compared
        without wrap-around.
-     - ``test=malformed`` (a contour that jumps between bins 2 and 253 at the
-       seam), ``test=backpressure`` (an open contour and an all-flat frame);
-       bins 0, 1, 254 and 255 lie in the zero-strength margins, so no frame
-       puts the contour on states 254 or 255
+     - ``test=malformed`` (a contour along bins 251 to 253, which takes the
+       upper candidate of lane 63), ``test=backpressure`` (an open contour
+       across the seam). The all-flat frames are checked against the model
+       only. Bins 0, 1, 254 and 255 lie in the zero-strength margins, so no
+       frame puts the contour on states 254 or 255.
    * - R14
      - With ``contour_ready`` held low for long, the next frame's search could
        not start, and the input's behaviour was not defined. The source has
