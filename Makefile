@@ -36,7 +36,7 @@ FLOW_SHARED := $(filter-out $(STAGES:%=flow/%.tcl),$(sort $(wildcard flow/*.tcl)
 
 include tools/tools.mk
 
-.PHONY: all synth $(STAGES) early bench function model-test ci equivalence check-floorplan picture doc-pictures clean FORCE
+.PHONY: all synth $(STAGES) early bench function model-test ci equivalence check-floorplan picture doc-pictures gds scan-sim scan-sim-broken clean FORCE
 
 all: finish
 
@@ -83,14 +83,14 @@ $(eval $(call layout_stage,finish,$(BUILD)/route.odb))
 
 # gds
 $(BUILD)/gds.digest: $(BUILD)/finish.def $(SRAM_VIEWS) FORCE
-	@scripts/stamp.sh $@ scripts/merge_gds.py $(BUILD)/finish.def $(KIT_PLATFORM)/sky130hd.lyt $(LAYOUT_LEFS) $(LAYOUT_GDS) \
-	  $(PLATFORM)/$(SRAM).lef
+	@scripts/stamp.sh $@ scripts/gds_merge.py $(BUILD)/finish.def $(SRAM_VIEWS)
 
 $(BUILD)/finish.gds: $(BUILD)/gds.digest
-	klayout -zz -rd layout_def=$(BUILD)/finish.def -rd stream=$@ -rd tech=$(KIT_PLATFORM)/sky130hd.lyt \
-	  -rd lefs="$(LAYOUT_LEFS) $(PLATFORM)/$(SRAM).lef" -rd libraries="$(LAYOUT_GDS)" -r scripts/merge_gds.py
+	klayout -zz -r scripts/gds_merge.py -rd layout_def=$(BUILD)/finish.def -rd platform=$(PLATFORM) -rd out=$@
 
 finish: $(BUILD)/finish.gds
+
+gds: $(BUILD)/finish.gds
 
 # sign-off
 # the early check runs on the placed design once there is one, else on the netlist
@@ -123,6 +123,19 @@ EQUIVALENCE_NETLIST ?= $(BUILD)/synth.v
 
 equivalence: $(EQUIVALENCE_NETLIST)
 	$(call prove_equivalence,$(EQUIVALENCE_NETLIST),$(SYNTH_REPORTS)/stages,$(SYNTH_REPORTS)/equivalence)
+
+# scan shift through every chain of the finished netlist, and the same on a broken chain
+SCAN_SIM := $(BUILD)/scan_sim
+
+scan-sim: $(BUILD)/finish.odb
+	scripts/scan_shift_sim --netlist $(BUILD)/finish.v --chains $(BUILD)/scan_chains.txt --work $(SCAN_SIM)
+	$(call simulate,$(SCAN_SIM)/files.f,scan_shift_tb,1,$(SCAN_SIM)/run.log)
+	grep -q "scan_shift_tb: PASS" $(SCAN_SIM)/run.log
+
+scan-sim-broken: $(BUILD)/finish.odb
+	scripts/scan_shift_sim --netlist $(BUILD)/finish.v --chains $(BUILD)/scan_chains.txt --work $(SCAN_SIM)_broken --break 7:600
+	! ( $(call simulate,$(SCAN_SIM)_broken/files.f,scan_shift_tb,1,$(SCAN_SIM)_broken/run.log) )
+	grep -q "scan_shift_tb: FAIL" $(SCAN_SIM)_broken/run.log
 
 # floorplan and scan targets on the placed design
 check-floorplan: $(BUILD)/place.def

@@ -133,6 +133,9 @@ foreach inst $flops {
 
   set name [$inst getName]
   set group [$inst getGroup]
+  set placed [$inst isPlaced]
+  set location [$inst getLocation]
+  set orient [$inst getOrient]
   set pins {}
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
@@ -149,6 +152,11 @@ foreach inst $flops {
   [$scan_inst findITerm SCE] connect $scan_tie_net
   if {$group ne "NULL"} {
     $group addInst $scan_inst
+  }
+  if {$placed} {
+    $scan_inst setOrient $orient
+    $scan_inst setLocation {*}$location
+    $scan_inst setPlacementStatus PLACED
   }
   dict incr swapped "[$master getName] -> [$twin getName]"
   set added_area [expr {$added_area + [master_area $twin] - [master_area $master]}]

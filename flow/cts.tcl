@@ -1,0 +1,143 @@
+source [file dirname [info script]]/common.tcl
+
+read_db $build/place.odb
+read_sdc $::env(LCS_SDC)
+# scan_en is left free here, so that the shift paths along the chains get their hold repair
+unset_case_analysis [get_ports scan_en]
+
+set_routing_layers -signal met1-met4 -clock met3-met4
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
+# tree
+# The builder balances the gated branches against the free ones only
+# coarsely and spends skew on timing unless it is bounded, so the bound
+# keeps the port registers near the mean arrival.
+estimate_parasitics -placement
+clock_tree_synthesis -max_skew 0.15 \
+  -root_buf sky130_fd_sc_hd__clkbuf_16 \
+  -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+report_cts
+
+# port budgets now count from the built tree
+set ::clock_tree_built 1
+read_sdc $::env(LCS_SDC)
+unset_case_analysis [get_ports scan_en]
+set_propagated_clock [all_clocks]
+
+detailed_placement
+estimate_parasitics -placement
+
+# registers behind the ports, through logic but not through other registers or clock gates
+proc port_registers {} {
+  set block [ord::get_db_block]
+  set skip {clk pclk rst_n presetn scan_en test_mode}
+  set found [dict create]
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getName] in $skip || [$bterm getNet] eq "NULL" || [[$bterm getNet] getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set output [expr {[$bterm getIoType] eq "OUTPUT"}]
+    set nets [list [$bterm getNet]]
+    set seen [dict create]
+    while {[llength $nets]} {
+      set net [lindex $nets 0]
+      set nets [lrange $nets 1 end]
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] != $output} {
+          continue
+        }
+        set inst [$iterm getInst]
+        if {[dict exists $seen $inst] || [[$inst getMaster] isBlock]} {
+          continue
+        }
+        dict set seen $inst 1
+        if {[$inst findITerm CLK] ne "NULL"} {
+          if {[$inst findITerm Q] ne "NULL"} {
+            dict set found [$inst getName] 1
+          }
+          continue
+        }
+        foreach next [$inst getITerms] {
+          if {[$next isOutputSignal] != $output && [$next getNet] ne "NULL" && [[$next getNet] getSigType] eq "SIGNAL"} {
+            lappend nets [$next getNet]
+          }
+        }
+      }
+    }
+  }
+  return [dict keys $found]
+}
+
+proc clock_arrival {pin corner} {
+  with_output_to_variable text {report_arrival -scene $corner -digits 4 $pin}
+  if {![regexp {\(clk \^\) r ([-\d.]+):([-\d.]+)} $text -> early late]} {
+    return ""
+  }
+  return [expr {($early + $late) / 2}]
+}
+
+# port registers and SRAM clock pins against the mean arrival of the clk registers
+proc report_arrivals {} {
+  set registers [port_registers]
+  foreach corner {ss ff} {
+    set mean [mean_clock_arrival clk $corner]
+    set worst 0.0
+    set worst_name ""
+    foreach name $registers {
+      set arrival [clock_arrival [get_pins "[string map {\\ \\\\} $name]/CLK"] $corner]
+      if {$arrival ne "" && abs($arrival - $mean) > abs($worst)} {
+        set worst [expr {$arrival - $mean}]
+        set worst_name $name
+      }
+    }
+    puts [format "cts: %d port registers at %s, mean clk arrival %.3f ns, furthest %+.3f ns at %s" \
+      [llength $registers] $corner $mean $worst $worst_name]
+    if {abs($worst) > 0.3} {
+      puts "cts: a port register is over 0.3 ns from the mean arrival"
+    }
+    set offsets {}
+    foreach inst [srams] {
+      foreach pin {clk0 clk1} {
+        set arrival [clock_arrival [get_pins "[$inst getName]/$pin"] $corner]
+        if {$arrival ne ""} {
+          lappend offsets [format %+.3f [expr {$arrival - $mean}]]
+        }
+      }
+    }
+    puts "cts: SRAM clock pins at $corner against the mean, ns: [lsort -real $offsets]"
+  }
+}
+
+proc report_tree {title} {
+  puts "cts: $title"
+  foreach corner {ss ff} {
+    report_clock_latency -corner $corner
+    report_clock_skew -setup -corner $corner
+    report_clock_skew -hold -corner $corner
+    report_checks -path_delay max -corner $corner -group_path_count 1 -format end
+    report_checks -path_delay min -corner $corner -group_path_count 1 -format end
+  }
+  report_arrivals
+  report_worst_slack -max
+  report_tns -max
+  report_worst_slack -min
+  report_tns -min
+}
+report_tree "after the tree"
+
+# repair at both corners
+# Hold is padded to 0.15 ns because extracted wires and sign-off's own
+# corners have read the fast corner's hold worse than these estimates.
+repair_timing -setup -setup_margin 0.0
+repair_timing -hold -hold_margin 0.15
+detailed_placement
+check_placement
+
+estimate_parasitics -placement
+report_tree "after repair"
+report_checks -path_delay max -group_path_count 3 -format end
+report_checks -path_delay min -group_path_count 3 -format end
+report_check_types -max_slew -max_capacitance -violators
+
+write_db $build/cts.odb
+write_def $build/cts.def

@@ -1,0 +1,112 @@
+source [file dirname [info script]]/common.tcl
+
+read_db $build/cts.odb
+set ::clock_tree_built 1
+read_sdc $::env(LCS_SDC)
+# scan_en stays free, as in the tree stage, so that shift paths keep their hold repair
+unset_case_analysis [get_ports scan_en]
+set_propagated_clock [all_clocks]
+
+set block [ord::get_db_block]
+set_routing_layers -signal met1-met4 -clock met3-met4
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
+# global route
+# met5 carries only the supply straps, so signals stay on met1 to met4; the
+# low layers keep room for pin access and the upper ones take the long runs
+set_global_routing_layer_adjustment met1 0.45
+set_global_routing_layer_adjustment met2 0.35
+set_global_routing_layer_adjustment met3 0.1
+set_global_routing_layer_adjustment met4 0.1
+# The router stops with an error where edges are short of real tracks;
+# detailed routing on such a route only buries the problem in violations.
+# Edges over the adjusted capacity alone still have free tracks.
+proc routed_globally {} {
+  if {[catch {global_route -congestion_report_file $::build/route_congestion.rpt} message]} {
+    write_db $::build/route_overflow.odb
+    error "route: global route overflows ($message), see $::build/route_congestion.rpt"
+  }
+  set gcells 0
+  set tracks 0
+  set report [open $::build/route_congestion.rpt]
+  while {[gets $report line] >= 0} {
+    if {[regexp {capacity:(\d+) usage:(\d+)} $line -> capacity usage] && $usage > $capacity} {
+      incr gcells
+      incr tracks [expr {$usage - $capacity}]
+    }
+  }
+  close $report
+  puts "route: $gcells gcell edges over the adjusted capacity by $tracks tracks"
+}
+routed_globally
+
+# incremental timing repair
+estimate_parasitics -global_routing
+puts "route: timing on global routes, before repair"
+report_worst_slack -max
+report_worst_slack -min
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 0.0
+repair_timing -hold -hold_margin 0.15
+detailed_placement
+global_route -end_incremental
+check_placement
+routed_globally
+
+# antennas, with the SRAM inputs' gate area taken from the run-time LEF
+repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
+puts "route: [check_antennas] nets break the antenna rules after repair on global routes"
+
+estimate_parasitics -global_routing
+puts "route: timing on global routes, after repair"
+report_worst_slack -max
+report_tns -max
+report_worst_slack -min
+report_tns -min
+
+# detailed route
+detailed_route -bottom_routing_layer met1 -top_routing_layer met4 \
+  -output_drc $build/route_drc.rpt -droute_time_limit 10800 -verbose 1
+
+# report
+set violations 0
+if {[file exists $build/route_drc.rpt]} {
+  set report [open $build/route_drc.rpt]
+  while {[gets $report line] >= 0} {
+    if {[regexp {^\s*violation type:} $line]} {
+      incr violations
+    }
+  }
+  close $report
+}
+set antennas [check_antennas -report_file $build/route_antennas.rpt]
+
+set wire_length 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    incr wire_length [$wire getLength]
+  }
+}
+puts [format "route: %d router violations, %d antenna nets, %.0f um of signal wire" $violations $antennas [um $wire_length]]
+
+write_db $build/route.odb
+write_def $build/route.def
+
+# extraction drops the router's patches, so it comes after the database is written
+extract_parasitics -for_timing -ext_model_file $::env(FLOW_HOME)/platforms/sky130hd/rcx_patterns.rules
+puts "route: timing on extracted wires"
+foreach corner {ss ff} {
+  report_checks -path_delay max -corner $corner -group_path_count 1 -format end
+  report_checks -path_delay min -corner $corner -group_path_count 1 -format end
+}
+report_worst_slack -max
+report_tns -max
+report_worst_slack -min
+report_tns -min
+report_clock_skew -setup
+report_clock_skew -hold
