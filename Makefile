@@ -110,14 +110,16 @@ model-test:
 	python3 -m pytest -q tests
 	python3 tests/cases/gen_frames.py --check --out tests/cases
 
-# what every landing runs: the model, the bench and mutants, the flow as far as it goes,
-# the early sign-off on the placed design and the floorplan targets
+# what every landing runs: the model, the bench and mutants, the early sign-off on the
+# placed design, the floorplan targets, the flow to GDS and the scan shift
 ci:
 	$(MAKE) model-test
 	$(MAKE) function
 	$(MAKE) place
 	$(MAKE) early EARLY_FROM=$(BUILD)/place.def
 	$(MAKE) check-floorplan
+	$(MAKE) finish
+	$(MAKE) scan-sim
 
 EQUIVALENCE_NETLIST ?= $(BUILD)/synth.v
 

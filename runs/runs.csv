@@ -8,3 +8,5 @@ place-3,2026-12-22,1bf5eef,placement,0.49,0.00,,"31 gcell edges, 34 tracks over 
 bench-1,2026-12-22,4660a2f,bench,,,,,,,verification.rst
 mut-1,2026-12-22,4660a2f,coverage and mutants,,,,,,,verification.rst
 early-1,2026-12-22,16dc77a,early sign-off on place-3,,,,,,,placement.rst
+mut-3,2026-12-22,ef19421,coverage and mutants,,,,,,,verification.rst
+flow-1,2026-12-22,647b75d,finish and GDS,0.39 (flow's extraction),0.00,0.09 at ff,"0 edges short of tracks; 173 gcell edges, 221 tracks over the derated capacity",0,6000000,layout.rst
