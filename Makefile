@@ -36,7 +36,7 @@ FLOW_SHARED := $(filter-out $(STAGES:%=flow/%.tcl),$(sort $(wildcard flow/*.tcl)
 
 include tools/tools.mk
 
-.PHONY: all synth $(STAGES) early bench function model-test ci equivalence check-floorplan picture doc-pictures gds scan-sim scan-sim-broken clean FORCE
+.PHONY: all synth $(STAGES) early bench function model-test ci equivalence check-floorplan picture doc-pictures gds scan-sim scan-sim-broken power-sources clean FORCE
 
 all: finish
 
@@ -125,6 +125,11 @@ EQUIVALENCE_NETLIST ?= $(BUILD)/synth.v
 
 equivalence: $(EQUIVALENCE_NETLIST)
 	$(call prove_equivalence,$(EQUIVALENCE_NETLIST),$(SYNTH_REPORTS)/stages,$(SYNTH_REPORTS)/equivalence)
+
+# the IR check's feed points, at both ends of every met5 strap of the finished grid
+power-sources: $(BUILD)/finish.def
+	LCS_DEF=$(BUILD)/finish.def LCS_PLATFORM=$(PLATFORM) LCS_SOURCES=signoff/power_sources.toml \
+	  openroad -no_init -exit scripts/power_sources.tcl
 
 # scan shift through every chain of the finished netlist, and the same on a broken chain
 SCAN_SIM := $(BUILD)/scan_sim

@@ -1,4 +1,4 @@
-include = "signoff/lcs.limits.toml"
+include = ["signoff/lcs.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 # a flat block of some 60,000 cells with twelve macros takes several times a small block's run
 patience = 3
@@ -117,7 +117,7 @@ what = "unread_input"
 names = ["apb_penable"]
 reason = "a transfer starts on apb_psel whether apb_penable is high or not, as the interface specification states, so the port has no reader"
 
-[power]
-# TO FILL once the block grid is fixed: sources.<supply net> = [["met5", x, y], ...] with one feed point
-# at the east end and one at the west end of every met5 strap. Until then the IR check feeds each
-# net over its whole met5 straps, which reads far too little drop.
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "the register map ignores address bits 1:0, and no register has a field above bit 17, so those write-data bits are never stored"
