@@ -147,7 +147,7 @@ scan-sim-broken: $(BUILD)/finish.odb
 # floorplan and scan targets on the placed design
 check-floorplan: $(BUILD)/place.def
 	@test -f scripts/check_floorplan.tcl || { echo "scripts/check_floorplan.tcl: not yet written"; exit 1; }
-	openroad -no_init -exit scripts/check_floorplan.tcl
+	LCS_SCAN_REQUIRED=1 openroad -no_init -exit scripts/check_floorplan.tcl
 
 # picture of the furthest layout, with the placed congestion map
 PICTURE_FROM ?= $(lastword $(wildcard $(STAGES:%=$(BUILD)/%.def)))

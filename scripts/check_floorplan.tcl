@@ -448,10 +448,8 @@ proc scan_successor {net out_name} {
 set chains [ports {scan_in\[*}]
 set stitched 0
 foreach name $chains {
-  foreach iterm [[[$block findBTerm $name] getNet] getITerms] {
-    if {[[$iterm getMTerm] getName] eq "SCD"} {
-      set stitched 1
-    }
+  if {[lindex [scan_successor [[$block findBTerm $name] getNet] ""] 0] ne ""} {
+    set stitched 1
   }
 }
 if {$stitched} {
