@@ -74,8 +74,13 @@ Worst slack on the sign-off's own extraction, from its reports:
      - +0.12
 
 Paths that touch the SRAM are estimates, since its timing view is typical
-only. The gate-level bench passed all 24 runs (six runs from three random
-starts and from all ones) on both the synthesized and the final netlist.
+only. Every one of the gate-level bench's 48 run logs (six runs from three
+random starts and from all ones, on the synthesized and on the final
+netlist) ends in BENCH PASS, but the gatesim and drc checks had not printed
+their verdicts when this record was written: KLayout's DRC deck was at line
+604 of 912 after 47 minutes, so the run's verdict, report.json and
+runs/signoff.csv were not written in this session, and no DRC figure
+exists yet.
 
 The IR check of this run read a drop of 0.03% on each rail, because the
 configuration did not yet name feed points and the check fed each net over
