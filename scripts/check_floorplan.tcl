@@ -1,7 +1,3 @@
-# Run with openroad from the project's root. LCS_DEF and LCS_PLATFORM
-# default to the placed block, and LCS_SCAN_REQUIRED=1 fails unstitched
-# chains.
-
 set build build/lcs
 set def_file $build/place.def
 if {[info exists ::env(LCS_DEF)]} {

@@ -1,6 +1,3 @@
-# Streams the finished DEF with the layouts of the kit's cells and of the SRAM.
-# klayout -zz -r scripts/gds_merge.py -rd layout_def=DEF -rd platform=DIR -rd out=GDS
-
 import os
 import sys
 

@@ -1,9 +1,3 @@
-# Run with openroad under QT_QPA_PLATFORM=offscreen, since the router draws
-# no pictures. LCS_DEF names the layout and LCS_PICTURE the PNG; LCS_LEFS
-# (technology first) replaces the layout's own LEFs. With LCS_CONGESTION,
-# the global route's congestion report, a second PNG ending in
-# _congestion.png shows the gcells over capacity.
-
 set picture [file normalize $::env(LCS_PICTURE)]
 # narrower pictures leave out the standard cells, whose rows fall under
 # a pixel
