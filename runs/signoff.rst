@@ -39,7 +39,14 @@ checks ended::
   PASS  routing      6 of 6 items passed
   PASS  lvs          10 of 10 items passed
 
-Worst slack on the sign-off's own extraction, from its reports:
+The run ended with::
+
+  FAIL  drc          3 of 4 items passed
+          fail rule/npc.2: 30 of 'npc.2 : min. npc spacing, should be manually merged if less than : 0.27um' at (1632.16, 942.72) in lcs, (252.46, 882.80) in lcs, (2116.84, 917.84) in lcs and 27 more
+  PASS  goals        5 of 5 items passed
+  SIGNOFF FAIL lcs (not signed off): 26 passed; failed: structure, drc, electrical
+
+Worst slack on the sign-off's own extraction (report.json):
 
 .. list-table::
    :header-rows: 1
@@ -50,42 +57,38 @@ Worst slack on the sign-off's own extraction, from its reports:
      - hold, ns
    * - func
      - ss_100C_1v60
-     - +1.27
-     - +0.69
+     - +0.463
+     - +0.458
    * - func
      - tt_025C_1v80
-     - +4.74
-     - +0.31
+     - +2.346
+     - +0.225
    * - func
      - ff_n40C_1v95
-     - +6.18
-     - +0.18
+     - +3.114
+     - +0.107
    * - shift
      - ss_100C_1v60
-     - +0.69
-     - +0.46
+     - +0.689
+     - +0.458
    * - shift
      - tt_025C_1v80
-     - +4.96
-     - +0.23
+     - +4.959
+     - +0.225
    * - shift
      - ff_n40C_1v95
-     - +6.59
-     - +0.12
+     - +6.590
+     - +0.107
+
+Other figures: power 212.2 mW on the workload (143.8 mW of it the twelve
+SRAMs with the added 6 mW each, 25.6 mW the clock), clock latency 4.72 ns,
+clock skew 0.32 ns, port skew 0.13 ns, 4.73 m of signal wire, placement
+utilization 74.1% (macros and taps counted), 59,543 synthesized cells.
+runs/signoff.csv holds the recorded figures.
 
 Paths that touch the SRAM are estimates, since its timing view is typical
-only. Every one of the gate-level bench's 48 run logs (six runs from three
-random starts and from all ones, on the synthesized and on the final
-netlist) ends in BENCH PASS, but the gatesim and drc checks had not printed
-their verdicts when this record was written: KLayout's DRC deck was at line
-604 of 912 after 47 minutes, so the run's verdict, report.json and
-runs/signoff.csv were not written in this session, and no DRC figure
-exists yet.
-
-The IR check of this run read a drop of 0.03% on each rail, because the
-configuration did not yet name feed points and the check fed each net over
-its whole met5 straps. That figure does not stand; the next run feeds the
-straps at their east and west ends only.
+only. The gate-level bench passed its 48 runs (six runs from three random starts
+and from all ones, on the synthesized and on the final netlist).
 
 Causes and fixes
 ----------------
@@ -98,6 +101,10 @@ Causes and fixes
   inverters (up to 341 cells) that drives nothing. The equivalence check
   passed, since the trees feed no logic. Placement now removes such trees
   after repair: 568 cells went in the next run.
+* The 30 npc.2 markers are tie cells (conb_1) placed against cells whose
+  implant they break. Placement pads conb_1 by one site, but the pad was not
+  set in every stage that legalizes, so repair cells placed later could abut
+  a tie cell. Not yet fixed.
 * The 31 ports without a buffer are inputs and outputs where repair had
   sized the logic up to the pin. Placement now runs ``buffer_ports`` after
   stitching the scan chains. Buffers on the 512 feedthrough ports crowded the
