@@ -9,6 +9,9 @@ set_thread_count $env(LCS_SYNTH_THREADS)
 read_liberty $kit/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 read_liberty $env(LCS_PLATFORM)/${sram}_TT_1p8V_25C.lib
 
+# and2_0 beside a decap or another narrow cell breaks the kit's npc.2 rule
+set_dont_use sky130_fd_sc_hd__and2_0
+
 # wires from the technology, not the library's wire load model
 read_lef -tech $kit/techlef/sky130_fd_sc_hd__nom.tlef
 read_lef $kit/lef/sky130_fd_sc_hd.lef
