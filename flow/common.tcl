@@ -24,6 +24,7 @@ set_dont_use {
   sky130_fd_sc_hd__probe_p_*
   sky130_fd_sc_hd__probec_p_*
   sky130_fd_sc_hd__lpflow_*
+  sky130_fd_sc_hd__and2_0
 }
 
 # wire parasitics

@@ -8,7 +8,62 @@ unset_case_analysis [get_ports scan_en]
 set_routing_layers -signal met1-met4 -clock met3-met4
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
-# tree
+# trunk
+# A balanced trunk of four levels runs along the middle of the spine from the
+# west pin, and each of its four taps takes the clock pins of one quarter of
+# the die, SRAMs included, so that the builder grows only the branches.
+set block [ord::get_db_block]
+set trunk_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
+set clk_net [[$block findBTerm clk] getNet]
+set die [$block getDieArea]
+set die_west [um [$die xMin]]
+set die_east [um [$die xMax]]
+set middle [expr {([um [$die yMin]] + [um [$die yMax]]) / 2}]
+set quarter [expr {($die_east - $die_west) / 4}]
+
+proc trunk_net {name} {
+  set net [odb::dbNet_create [ord::get_db_block] $name]
+  $net setSigType CLOCK
+  return $net
+}
+
+proc trunk_buffer {name x y input output} {
+  set inst [odb::dbInst_create [ord::get_db_block] $::trunk_master $name]
+  $inst setLocation [dbu $x] [dbu $y]
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $input
+  [$inst findITerm X] connect $output
+  return $inst
+}
+
+set sinks [$clk_net getITerms]
+set root_net [trunk_net clk_trunk_root]
+set centre_net [trunk_net clk_trunk_centre]
+trunk_buffer clk_trunk_root [expr {$die_west + 20}] $middle $clk_net $root_net
+trunk_buffer clk_trunk_centre [expr {$die_west + 2 * $quarter}] $middle $root_net $centre_net
+set tap_nets {}
+foreach half {0 1} {
+  set half_net [trunk_net clk_trunk_half$half]
+  trunk_buffer clk_trunk_half$half [expr {$die_west + (2 * $half + 1) * $quarter}] $middle $centre_net $half_net
+  foreach side {0 1} {
+    set tap [expr {2 * $half + $side}]
+    set tap_net [trunk_net clk_tap$tap]
+    trunk_buffer clk_trunk_tap$tap [expr {$die_west + ($tap + 0.5) * $quarter}] $middle $half_net $tap_net
+    lappend tap_nets $tap_net
+  }
+}
+set_dont_touch [get_cells clk_trunk_*]
+set_dont_touch [get_nets clk_trunk_*]
+
+foreach iterm $sinks {
+  set box [[$iterm getInst] getBBox]
+  set x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
+  set tap [expr {min(3, max(0, int(($x - $die_west) / $quarter)))}]
+  $iterm disconnect
+  $iterm connect [lindex $tap_nets $tap]
+}
+detailed_placement
+
 # The builder balances the gated branches against the free ones only
 # coarsely and spends skew on timing unless it is bounded, so the bound
 # keeps the port registers near the mean arrival.
@@ -17,6 +72,7 @@ clock_tree_synthesis -max_skew 0.15 \
   -root_buf sky130_fd_sc_hd__clkbuf_16 \
   -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 report_cts
+
 
 # port budgets now count from the built tree
 set ::clock_tree_built 1
