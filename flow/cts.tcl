@@ -37,13 +37,13 @@ proc trunk_buffer {name x y input output} {
 }
 
 set sinks [$clk_net getITerms]
-set root_net [trunk_net clk_trunk_root]
-set centre_net [trunk_net clk_trunk_centre]
+set root_net [trunk_net clk_spine_root]
+set centre_net [trunk_net clk_spine_centre]
 trunk_buffer clk_trunk_root [expr {$die_west + 20}] $middle $clk_net $root_net
 trunk_buffer clk_trunk_centre [expr {$die_west + 2 * $quarter}] $middle $root_net $centre_net
 set tap_nets {}
 foreach half {0 1} {
-  set half_net [trunk_net clk_trunk_half$half]
+  set half_net [trunk_net clk_spine_half$half]
   trunk_buffer clk_trunk_half$half [expr {$die_west + (2 * $half + 1) * $quarter}] $middle $centre_net $half_net
   foreach side {0 1} {
     set tap [expr {2 * $half + $side}]
@@ -53,7 +53,7 @@ foreach half {0 1} {
   }
 }
 set_dont_touch [get_cells clk_trunk_*]
-set_dont_touch [get_nets clk_trunk_*]
+set_dont_touch [get_nets clk_spine_*]
 
 foreach iterm $sinks {
   set box [[$iterm getInst] getBBox]

@@ -11,6 +11,22 @@ set block [ord::get_db_block]
 set_routing_layers -signal met1-met4 -clock met3-met4
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
+# SRAM inputs
+# The macro's input pins sit on met4, and a long met4 run that reaches one
+# through a short met3 hop breaks the antenna rule in the sign-off check
+# while the router's own check passes it, so these nets keep below met4.
+set sram_inputs {}
+foreach inst [srams] {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isInputSignal] && $net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+      lappend sram_inputs [$net getName]
+    }
+  }
+}
+set_net_routing -layers met1-met3 [get_nets [lsort -unique $sram_inputs]]
+puts "route: [llength [lsort -unique $sram_inputs]] SRAM input nets kept on met1 to met3"
+
 # global route
 # met5 carries only the supply straps, so signals stay on met1 to met4; the
 # low layers keep room for pin access and the upper ones take the long runs
