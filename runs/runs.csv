@@ -12,3 +12,4 @@ mut-3,2026-12-22,ef19421,coverage and mutants,,,,,,,verification.rst
 flow-1,2026-12-22,647b75d,finish and GDS,0.39 (flow's extraction),0.00,0.09 at ff,"0 edges short of tracks; 173 gcell edges, 221 tracks over the derated capacity",0,6000000,layout.rst
 signoff-1,2026-12-22,647b75d,whole sign-off of flow-1,0.463 (sign-off extraction),0.00,0.107 at ff,0 router violations,30 npc.2 markers,6000373,signoff.rst
 flow-2,2026-12-23,0503d63,finish and GDS,0.10 (flow's extraction),0.00,0.11 at ff,"0 edges short of tracks; 137 gcell edges, 179 tracks over the derated capacity",0,6000000,signoff.rst
+mut-4,2026-12-23,46c2a32,coverage and mutants,,,,,,,verification.rst

@@ -72,3 +72,93 @@ Remaining survivors, with the judgement of each:
 * 25 (register file ``taken``) and 101 (framer ``frame_start``) without
   reset reload every cycle from a signal that the reset holds at 0, so the
   first clock edge of any reset clears them.
+
+mut-4
+-----
+
+Two frames were added to the malformed run. A frame of one beat follows its
+good frame at once, with ``SHEATH_BINS`` 255 and ``QSHIFT`` 2, and is cut by
+the next frame, so the last beats of the good frame, still in the edge unit,
+must keep the settings of their own frame. The next frame has two bands and is
+searched with no step penalty at a shift of 3. Its stronger band, on the first
+A-line of each pair, lies in forward lane 28 over angles 0 to 63 and in lane 27
+after them. A weaker band eight bins deeper lies on the second A-line. Deeper
+still, a ramp gives a run of bins at the weaker band's level, and a third band
+at bin 221 is drawn on the second A-line of odd pairs only. Each reachable
+survivor of mut-3 now moves a contour. Note that mutant 109 changes entry 55 of
+the pair buffer only (bins 220 to 223), and mutant 4 stops every bank-1 load of
+lane 27.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - first wrong contour word
+   * - 4 (lane 27 never loads cost bank 1)
+     - two-band frame, angle 1, radius 113 for 112
+   * - 24 (lower operand of lane 41)
+     - two-band frame, angle 63, radius 164 for 113
+   * - 92 (lane 28 misses its bank reads)
+     - two-band frame, angle 63, radius 152 for 113
+   * - 107 (``beat_first`` stuck at 1)
+     - good frame, angle 255, radius 251 for 252
+   * - 109 (pair buffer entry 55 written on the second A-line)
+     - two-band frame, angle 63, radius 221 for 113
+
+The malformed run now simulates about 1.05 ms instead of 0.75 ms. The six runs
+take about 60 s of CPU, against 57 s before and the 40 s that the gate-level
+and mutant runs assume. The mutant run took 927 s at four jobs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - mut-3
+     - mut-4
+   * - mutants caught, all modules
+     - 26 of 30 (86.7%)
+     - 28 of 30 (93.3%)
+   * - mutants caught, control logic
+     - 15 of 20 (75%)
+     - 18 of 20 (90%)
+   * - lines, branches
+     - 99.7%, 99.3%
+     - 99.7%, 99.3%
+
+The four remaining survivors cannot be seen at the ports.
+
+Mutant 9 sets pointer bank 3's read-pending flag in the cycle after each
+pointer write as well, which adds a capture of the macro's port 0 output. The
+macro keeps its last read word on that output while it writes, so the capture
+reloads the word the capture flop already holds. A macro that changed its
+output during a write would not show either, because the traceback takes each
+row at a fixed cycle after its own read. No pointer write falls between such a
+read and that cycle (ordering rule 2).
+
+Mutant 108 enables port 0 of pointer bank 6 in every cycle. Outside pointer
+writes the bank then reads word 0 of the current traceback angle, and its
+capture flop follows these reads. A read changes no stored word. Port 1 always
+reads word 1, so no read meets a write of the same word. In the cycle in which
+the traceback takes a row, the capture flop holds the result of the same read
+as in the design, at the same address. The value it holds at other times is
+never read.
+
+Mutant 25 leaves the register file's ``taken`` without reset. The flop still
+loads ``take`` at every clock edge, and during a core reset ``take`` is 0,
+because ``request_sync`` and ``request_seen`` are both held at 1. In functional
+mode the reset synchronizer holds the internal reset for at least two clock
+edges after any pulse, and the interface requires every reset to last 4 pclk
+plus 4 clk periods with both clocks running. The flop is therefore 0 at every
+release, and back-to-back resets start from the same state. Before the first
+edge of a reset its only reader, ``acknowledge``, is held by the reset. Only a
+core reset in test mode that contains no clock edge, which the interface
+forbids, could raise a false acknowledge.
+
+Mutant 101 leaves the framer's ``frame_start`` without reset. It also loads at
+every clock edge, from ``start``, which is 0 while ``aline_tready`` is held low
+by the reset, so it is 0 at every release. Before the first edge its readers in
+the sequencer are either held by the reset (``waiting``, ``latest_pairs``,
+``run_is_latest``) or reloaded by the next ``frame_start`` before any search
+uses them (the waiting frame's number and settings). Only a core reset in test
+mode that contains no clock edge, which the interface forbids, could queue a
+frame that never streams.
