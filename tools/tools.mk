@@ -35,18 +35,27 @@ define simulate
 	  $(addprefix -v ,$(SIM_CELL_MODELS)) -f $(1) $(5) --top $(2) --seed $(3) 2>&1 | tee $(4)
 endef
 
-# equivalence of a netlist with the RTL: $(1) netlist, $(2) stages of its synthesis, $(3) folder.
+# equivalence of a netlist with the RTL: $(1) netlist, $(2) stages of its synthesis (none for a
+# layout netlist), $(3) folder, $(4) inputs held low, $(5) outputs that only the netlist drives,
+# $(6) "differ" where the netlist is a broken copy and the checker has to find the difference.
 # the checker refuses paths through links and inputs in its working folder, so it runs in the
 # real folder on copies one level below; where the reference holds x, as its findings tell,
-# the netlist may take any value there
+# the netlist may take any value there. an answer other than the one expected fails, and so
+# does no answer (exit 2 and above)
+EQUIV_THREADS ?= 4
+EQUIV_MEMORY_GB ?= 16
+equiv_comma := ,
+equiv_space := $(subst x,,x x)
+equiv_held_low = $(subst =, ,$(subst $(equiv_space),$(equiv_comma) ,$(patsubst %,%:=0,$(strip $(1)))))
+
 define prove_equivalence
 	rm -rf $(3)
 	mkdir -p $(3)/in
 	cp $(KIT_LIB) $(3)/in/cells.lib
 	cp $(PLATFORM)/$(SRAM)_TT_1p8V_25C.lib $(3)/in/sram.lib
-	cp $(1) $(3)/in/net.v
-	cp -r $(2) $(3)/in/stages
-	$(SYNTHESIZER) ref --top $(TOP) --lib $(3)/in/cells.lib --lib $(3)/in/sram.lib \
+	$(if $(5),scripts/edit_netlist.py $(1) $(3)/in/net.v $(addprefix --drop-output ,$(5)),cp $(1) $(3)/in/net.v)
+	$(if $(2),cp -r $(2) $(3)/in/stages)
+	$(SYNTHESIZER) ref --top $(TOP) --lib $(3)/in/cells.lib --lib $(3)/in/sram.lib $(addprefix --remove-port ,$(5)) \
 	  -o $(3)/in/ref.v --findings $(3)/in/ref.findings $(RTL)
 	printf '%s\n' \
 	  "input_paths:" \
@@ -62,9 +71,14 @@ define prove_equivalence
 	  "control_rule: off" \
 	  "reset: {rst_n: 0, presetn: 0}" \
 	  "reset_cycles: 8" \
-	  "hints: ['in/stages']" \
+	  $(if $(4),"constants: {$(call equiv_held_low,$(4))}") \
+	  $(if $(2),"hints: ['in/stages']") \
+	  "threads: $(EQUIV_THREADS)" \
+	  "budget_rss_gb: $(EQUIV_MEMORY_GB)" \
 	  "budget_wall_s: $(EQUIV_TIMEOUT)" \
 	  "report_json: report.json" \
 	  "log_file: equivalence.log" > $(3)/job.yaml
-	cd $$(realpath $(3)) && timeout $$(( $(EQUIV_TIMEOUT) + 300 )) $(EQUIVALENCE) --config job.yaml
+	cd $$(realpath $(3)) && status=0 && \
+	  { timeout $$(( $(EQUIV_TIMEOUT) + 300 )) $(EQUIVALENCE) --config job.yaml || status=$$?; } && \
+	  { test $$status -eq $(if $(6),1,0) || { echo "equivalence: exit $$status, expected $(if $(6),1 (not equivalent),0 (equivalent))"; exit 1; }; }
 endef
