@@ -36,7 +36,7 @@ FLOW_SHARED := $(filter-out $(STAGES:%=flow/%.tcl),$(sort $(wildcard flow/*.tcl)
 
 include tools/tools.mk
 
-.PHONY: all synth $(STAGES) early bench function model-test ci equivalence check-floorplan picture doc-pictures gds scan-sim scan-sim-broken power-sources clean FORCE
+.PHONY: all synth $(STAGES) early bench function model-test ci signoff signoff-run negatives equivalence check-floorplan picture doc-pictures gds scan-sim scan-sim-broken power-sources clean FORCE
 
 all: finish
 
@@ -111,7 +111,8 @@ model-test:
 	python3 tests/cases/gen_frames.py --check --out tests/cases
 
 # what every landing runs: the model, the bench and mutants, the early sign-off on the
-# placed design, the floorplan targets, the flow to GDS and the scan shift
+# placed design, the floorplan targets, the flow to GDS, the layout gate, the scan shift, the
+# four-state run from reset, the clock figures and the proof of the finished netlist
 ci:
 	$(MAKE) model-test
 	$(MAKE) function
@@ -119,12 +120,49 @@ ci:
 	$(MAKE) early EARLY_FROM=$(BUILD)/place.def
 	$(MAKE) check-floorplan
 	$(MAKE) finish
+	$(MAKE) check-layout
 	$(MAKE) scan-sim
+	$(MAKE) four-state
+	$(MAKE) clock-figures
+	$(MAKE) equivalence-layout
+
+# every result from the netlist to the GDS, then the project's own checks and the whole
+# sign-off; -k runs them all and fails at the end if one failed
+OWN_CHECKS := check-floorplan check-layout scan-sim four-state clock-figures equivalence-layout
+
+signoff:
+	$(MAKE) finish
+	$(MAKE) -k $(OWN_CHECKS) signoff-run
+
+signoff-run:
+	signoff run $(SIGNOFF_CONFIG)
+
+# each of the project's own checks failing on a planted fault
+negatives:
+	$(MAKE) -k scan-sim-broken four-state-broken clock-figures-broken check-layout-broken \
+	  equivalence-layout-broken
 
 EQUIVALENCE_NETLIST ?= $(BUILD)/synth.v
 
 equivalence: $(EQUIVALENCE_NETLIST)
 	$(call prove_equivalence,$(EQUIVALENCE_NETLIST),$(SYNTH_REPORTS)/stages,$(SYNTH_REPORTS)/equivalence)
+
+# equivalence of the finished netlist with the RTL in functional mode, and the same on a copy
+# with the gate before apb_pready inverted. scan_out is left out of both designs, because only
+# the stitched chains drive it. the stages of synthesis are not passed, because the layout
+# netlist is proved faster and in less memory without them
+LAYOUT_EQUIVALENCE ?= $(BUILD)/equivalence
+
+.PHONY: equivalence-layout equivalence-layout-broken
+
+equivalence-layout: $(BUILD)/finish.odb
+	$(call prove_equivalence,$(BUILD)/finish.v,,$(LAYOUT_EQUIVALENCE),scan_en,scan_out)
+
+equivalence-layout-broken: $(BUILD)/finish.odb
+	mkdir -p $(dir $(LAYOUT_EQUIVALENCE))
+	scripts/edit_netlist.py $(BUILD)/finish.v $(LAYOUT_EQUIVALENCE)_broken.v \
+	  --invert-driver u_apb_port.apb_pready --lib $(KIT_LIB)
+	$(call prove_equivalence,$(LAYOUT_EQUIVALENCE)_broken.v,,$(LAYOUT_EQUIVALENCE)_broken,scan_en,scan_out,differ)
 
 # the IR check's feed points, at both ends of every met5 strap of the finished grid
 power-sources: $(BUILD)/finish.def
@@ -144,10 +182,64 @@ scan-sim-broken: $(BUILD)/finish.odb
 	! ( $(call simulate,$(SCAN_SIM)_broken/files.f,scan_shift_tb,1,$(SCAN_SIM)_broken/run.log) )
 	grep -q "scan_shift_tb: FAIL" $(SCAN_SIM)_broken/run.log
 
+# four-state run of the finished netlist from reset, and the same without the core reset
+FOUR_STATE := $(BUILD)/four_state
+FOUR_STATE_FILES := tb/sram_model.sv $(BUILD)/finish.v tb/reset/four_state_tb.sv
+
+.PHONY: four-state four-state-broken
+
+four-state: $(BUILD)/finish.odb
+	mkdir -p $(FOUR_STATE)
+	printf '%s\n' $(FOUR_STATE_FILES) > $(FOUR_STATE)/files.f
+	$(call simulate,$(FOUR_STATE)/files.f,four_state_tb,1,$(FOUR_STATE)/run.log)
+	grep -q "four_state_tb: PASS" $(FOUR_STATE)/run.log
+
+four-state-broken: $(BUILD)/finish.odb
+	mkdir -p $(FOUR_STATE)_broken
+	printf '%s\n' $(FOUR_STATE_FILES) > $(FOUR_STATE)_broken/files.f
+	! ( $(call simulate,$(FOUR_STATE)_broken/files.f,four_state_tb,1,$(FOUR_STATE)_broken/run.log,+no_core_reset) )
+	grep -q "four_state_tb: FAIL" $(FOUR_STATE)_broken/run.log
+
 # floorplan and scan targets on the placed design
 check-floorplan: $(BUILD)/place.def
 	@test -f scripts/check_floorplan.tcl || { echo "scripts/check_floorplan.tcl: not yet written"; exit 1; }
 	LCS_SCAN_REQUIRED=1 openroad -no_init -exit scripts/check_floorplan.tcl
+
+# clock arrival and skew of the finished layout, and the same run against a port register limit it must miss
+CLOCK_FIGURES ?= $(BUILD)/clock_figures.txt
+CLOCK_FIGURES_RUN := LCS_DEF=$(BUILD)/finish.def LCS_SPEF=$(BUILD)/finish.spef LCS_SDC=$(SDC) LCS_PLATFORM=$(PLATFORM) \
+  timeout 1800 openroad -no_init -threads 4 -exit scripts/clock_figures.tcl
+
+.PHONY: clock-figures clock-figures-broken
+
+clock-figures: $(BUILD)/finish.odb
+	LCS_FIGURES=$(CLOCK_FIGURES) $(CLOCK_FIGURES_RUN)
+
+clock-figures-broken: $(BUILD)/finish.odb
+	! LCS_FIGURES=$(CLOCK_FIGURES:.txt=_broken.txt) LCS_PORT_SKEW_LIMIT=0.001 $(CLOCK_FIGURES_RUN)
+	grep -q "^FAIL  clk port registers at ss: furthest" $(CLOCK_FIGURES:.txt=_broken.txt)
+
+# the layout gate after detailed routing, and the same gate on a copy with planted faults
+LAYOUT_CHECK := LCS_PLATFORM=$(PLATFORM) timeout 1800 openroad -no_init -threads 4 -exit scripts/check_layout.tcl
+LAYOUT_BROKEN := $(BUILD)/check_layout_broken
+
+.PHONY: check-layout check-layout-broken
+
+check-layout:
+	LCS_DEF=$(BUILD)/finish.def LCS_SPEF=$(BUILD)/finish.spef LCS_DRC_REPORT=$(BUILD)/finish_drc.rpt \
+	  LCS_SDC=$(SDC) LCS_PENDING=signoff/pending $(LAYOUT_CHECK)
+
+check-layout-broken:
+	rm -rf $(LAYOUT_BROKEN)
+	mkdir -p $(LAYOUT_BROKEN)
+	LCS_DEF=$(BUILD)/finish.def LCS_DRC_REPORT=$(BUILD)/finish_drc.rpt LCS_SDC=$(SDC) LCS_PLATFORM=$(PLATFORM) \
+	  LCS_BROKEN=$(LAYOUT_BROKEN) openroad -no_init -exit scripts/break_layout.tcl
+	! LCS_DEF=$(LAYOUT_BROKEN)/finish.def LCS_SPEF=$(BUILD)/finish.spef LCS_DRC_REPORT=$(LAYOUT_BROKEN)/finish_drc.rpt \
+	  LCS_SDC=$(LAYOUT_BROKEN)/func.sdc LCS_PENDING=$(LAYOUT_BROKEN)/pending $(LAYOUT_CHECK) | tee $(LAYOUT_BROKEN)/check.log
+	while IFS=$$'\t' read -r status name text; do \
+	  grep -F "$$status $$name:" $(LAYOUT_BROKEN)/check.log | grep -qF -- "$$text" || \
+	    { echo "check-layout-broken: no $$status line for $$name with $$text"; exit 1; }; \
+	done < $(LAYOUT_BROKEN)/planted.txt
 
 # picture of the furthest layout, with the placed congestion map
 PICTURE_FROM ?= $(lastword $(wildcard $(STAGES:%=$(BUILD)/%.def)))
