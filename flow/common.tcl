@@ -57,3 +57,64 @@ proc um {dbu} {
 proc dbu {microns} {
   return [expr {round($microns * [[ord::get_db_block] getDbUnitsPerMicron])}]
 }
+
+# Repairs can leave rebuffered trees whose root lost its driver, or whose
+# leaves lost their loads. They are removed, one level a pass, with the nets
+# that nothing joins any more.
+proc net_driven {net} {
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} {
+      return 1
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc net_loaded {net} {
+  if {[llength [$net getBTerms]]} {
+    return 1
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc remove_dead_trees {} {
+  set block [ord::get_db_block]
+  set removed 0
+  while {1} {
+    set dead {}
+    foreach inst [$block getInsts] {
+      if {![regexp {__(buf|inv)_\d+$} [[$inst getMaster] getName]] || [$inst isDoNotTouch]} {
+        continue
+      }
+      set input [[$inst findITerm A] getNet]
+      set output [$inst findITerm [expr {[$inst findITerm X] ne "NULL" ? "X" : "Y"}]]
+      set output_net [$output getNet]
+      if {$input eq "NULL" || $output_net eq "NULL" || ![net_driven $input] || ![net_loaded $output_net]} {
+        lappend dead $inst
+      }
+    }
+    if {![llength $dead]} {
+      break
+    }
+    foreach inst $dead {
+      odb::dbInst_destroy $inst
+    }
+    incr removed [llength $dead]
+  }
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && ![llength [$net getITerms]] && ![llength [$net getBTerms]]} {
+      odb::dbNet_destroy $net
+    }
+  }
+  return $removed
+}

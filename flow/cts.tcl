@@ -184,8 +184,9 @@ report_tree "after the tree"
 # repair at both corners
 # Hold is padded to 0.15 ns because extracted wires and sign-off's own
 # corners have read the fast corner's hold worse than these estimates.
-repair_timing -setup -setup_margin 0.0
+repair_timing -setup -setup_margin 0.1
 repair_timing -hold -hold_margin 0.15
+puts "cts: [remove_dead_trees] buffers and inverters of dead trees removed"
 detailed_placement
 check_placement
 

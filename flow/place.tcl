@@ -45,6 +45,11 @@ global_placement -timing_driven -density $density
 # scan chains by location, after a first global placement
 source [file dirname [info script]]/scan_stitch.tcl
 
+# every tie load gets a tie cell of its own beside it, since one tie cell
+# shared across the die gave its loads slews of 0.9 ns at sign-off
+repair_tie_fanout -separation 1 sky130_fd_sc_hd__conb_1/LO
+repair_tie_fanout -separation 1 sky130_fd_sc_hd__conb_1/HI
+
 # A buffer on every switching port, which later repairs keep. The feedthrough
 # registers stand at their own pins, and buffers there crowd the blocked
 # column and push logic into the edge strip, so those ports keep none.
@@ -76,62 +81,7 @@ report_worst_slack -max
 report_tns
 repair_timing -setup
 
-# Setup repair can leave rebuffered trees whose root lost its driver, or
-# whose leaves lost their loads. They are removed, one level a pass.
-proc net_driven {net} {
-  foreach bterm [$net getBTerms] {
-    if {[$bterm getIoType] eq "INPUT"} {
-      return 1
-    }
-  }
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return 1
-    }
-  }
-  return 0
-}
-
-proc net_loaded {net} {
-  if {[llength [$net getBTerms]]} {
-    return 1
-  }
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      return 1
-    }
-  }
-  return 0
-}
-
-set dead_cells 0
-while {1} {
-  set dead {}
-  foreach inst [$block getInsts] {
-    if {![regexp {__(buf|inv)_\d+$} [[$inst getMaster] getName]] || [$inst isDoNotTouch]} {
-      continue
-    }
-    set input [[$inst findITerm A] getNet]
-    set output [$inst findITerm [expr {[$inst findITerm X] ne "NULL" ? "X" : "Y"}]]
-    set output_net [$output getNet]
-    if {$input eq "NULL" || $output_net eq "NULL" || ![net_driven $input] || ![net_loaded $output_net]} {
-      lappend dead $inst
-    }
-  }
-  if {![llength $dead]} {
-    break
-  }
-  foreach inst $dead {
-    odb::dbInst_destroy $inst
-  }
-  incr dead_cells [llength $dead]
-}
-foreach net [$block getNets] {
-  if {![$net isSpecial] && ![llength [$net getITerms]] && ![llength [$net getBTerms]]} {
-    odb::dbNet_destroy $net
-  }
-}
-puts "place: $dead_cells buffers and inverters of dead trees removed"
+puts "place: [remove_dead_trees] buffers and inverters of dead trees removed"
 
 detailed_placement
 check_placement

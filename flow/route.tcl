@@ -63,8 +63,9 @@ report_worst_slack -max
 report_worst_slack -min
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin 0.0
+repair_timing -setup -setup_margin 0.1
 repair_timing -hold -hold_margin 0.15
+puts "route: [remove_dead_trees] buffers and inverters of dead trees removed"
 detailed_placement
 global_route -end_incremental
 check_placement
