@@ -93,7 +93,7 @@ proc remove_dead_trees {} {
   while {1} {
     set dead {}
     foreach inst [$block getInsts] {
-      if {![regexp {__(buf|inv)_\d+$} [[$inst getMaster] getName]] || [$inst isDoNotTouch]} {
+      if {![regexp {__(clk)?(buf|inv)_\d+$} [[$inst getMaster] getName]] || [$inst isDoNotTouch]} {
         continue
       }
       set input [[$inst findITerm A] getNet]
