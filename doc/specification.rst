@@ -598,6 +598,38 @@ of the height, which leaves about 570 um for the spine. The sign-off's
 placement utilization counts the macros and taps as well, so it reads about
 75% on the same layout.
 
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit 316974b, the last change to ``rtl/``. The frozen
+netlist is that of commit 445d52b, whose synthesis bars and2_0 (59,527 cells,
+17,913 flops, 0.778 mm2 of standard cells once the flops are scan flops). The
+outline is fixed on that netlist:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - die
+     - 3102.70 x 1933.92 um, 6.000 mm2
+   * - core
+     - 5.52 to 3097.18 um by 5.44 to 1928.48 um (3091.66 x 1923.04 um)
+   * - aspect ratio
+     - 1.604
+   * - area left for cells by the formula above
+     - 1.786 mm2
+   * - utilization of that area at the floorplan
+     - 43.6%
+   * - cells beside the teeth after placement
+     - 48.7%
+
+The floorplan script and the floorplan check measure the last two figures.
+The 54% rule would give a smaller die than the teeth and channels allow, so
+the outline is set by its least width and the utilization stays below 54%.
+After freeze an RTL change needs a reason from a report, a review or a
+failing test, and is recorded in ``runs/``.
+
 Pins
 ----
 
@@ -711,10 +743,16 @@ Clock tree
 ----------
 
 ``clk`` enters in the middle of the west edge, and its trunk runs along the
-spine from west to east. Branches leave the trunk for the edge strip, the
-feedthrough column and each pin channel, and its east end feeds the
-traceback and the contour port. The period leaves 8.98 ns for a path from
-register to register after the setup uncertainty, before the 5% OCV derate.
+spine from west to east. The trunk is built by the clock-tree script before
+the tree builder runs. It is a balanced tree of seven clkbuf_16 cells on the
+spine's centre line: a root beside the pin, a buffer at the middle of the
+die, one at the middle of each half and four taps at the middle of each
+quarter. Every clock pin of ``clk`` is moved to the tap of its quarter, and
+the tree builder keeps the trunk (its cells and nets are fixed), grows the
+branches below each tap into the edge strip, the feedthrough column, the
+spine and each pin channel, and balances them with the gated branches as one
+tree. The period leaves 8.98 ns for a path from register to register after
+the setup uncertainty, before the 5% OCV derate.
 
 The SRAM clock pins hang on the register tree beside them and get no macro
 tree, so each macro and its read-capture flops share a branch.
@@ -744,6 +782,33 @@ that mean. Clock gates, one per enable group, are instantiated through
 ``pclk`` has a small tree at the south-west corner, for the APB port and its
 synchronizers. In ``shift`` both trees carry the tester clock.
 
+The layout of the RTL freeze (run flow-5 in ``runs/``) measures as follows
+on the flow's extraction, from ``make clock-figures``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``clk`` at ss
+     - ``clk`` at ff
+     - ``pclk`` at ss
+   * - insertion delay, min / mean / max
+     - 4.67 / 4.87 / 5.05 ns
+     - 1.86 / 1.93 / 2.02 ns
+     - 0.80 / 0.80 / 0.80 ns
+   * - skew over the registers
+     - 0.38 ns
+     - 0.16 ns
+     - 0.01 ns
+   * - furthest port register from the mean arrival
+     - -0.18 ns
+     - -0.05 ns
+     - +0.00 ns
+   * - SRAM clock pins from the mean arrival
+     - -0.14 to +0.10 ns
+     - -0.06 to +0.06 ns
+     - none
+
 Scan
 ----
 
@@ -759,11 +824,11 @@ Scan
      - ``clk``
      - every ``clk`` flop, the feedthrough stages included, split by
        location into 15 chains of equal length
-     - not yet measured
+     - 1,189 or 1,190 flops (17,843 in all)
    * - 15
      - ``pclk``
      - the APB port and its synchronizers
-     - not yet measured
+     - 70 flops
 
 Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``. The flops are
 replaced by scan flops after the floorplan and stitched by location after a

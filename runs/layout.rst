@@ -45,3 +45,176 @@ such an enable. The latency of about 4.5 ns follows from a single tree over a
 3.1 mm die with 18,000 sinks and no hand-built trunk.
 
 The sign-off figures of this layout are in the sign-off record.
+
+flow-3
+------
+
+The netlist of commit 445d52b, which bars and2_0, went through the scripts of
+commit 863eb49 to a merged GDS. The clock now enters a trunk of seven
+clkbuf_16 cells along the middle of the spine (west pin, centre, two halves,
+four taps), and each tap takes the clock pins of one quarter of the die. The
+tree builder keeps the trunk, grows the branches below the taps and balances
+them with the gated branches and the SRAM clock pins as one tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - flow-1
+     - flow-3
+   * - cells synthesized
+     - 59,555
+     - 59,527 (no and2_0)
+   * - placed slack before repair, ss, ideal clocks
+     - -0.54 ns
+     - -0.96 ns (24 endpoints), +0.42 ns after repair
+   * - clk tree
+     - 2,016 buffers, 4.33 to 4.64 ns at ss
+     - 7 trunk and 1,835 branch buffers, 4.13 to 4.80 ns at ss
+   * - registers by quarter of the die, ss, after the tree
+     - (one tree)
+     - 4.72 to 5.01, 4.83 to 5.06, 4.72 to 5.03 and 4.85 to 5.07 ns
+   * - port registers against the mean clk arrival
+     - within 0.066 ns at ss
+     - within 0.119 ns at ss and 0.053 ns at ff
+   * - SRAM clock pins against the mean clk arrival, ss
+     - -0.085 to +0.111 ns
+     - -0.183 to +0.121 ns
+   * - setup and hold after the tree's repair
+     - +0.25 ns at ss, +0.15 ns at ff, 3,497 hold buffers
+     - +0.02 ns at ss, +0.15 ns at ff, 2,036 hold buffers
+   * - global route before and after repair
+     - 173 gcell edges over the derated capacity
+     - 93 edges (126 tracks), 140 edges (211 tracks) after repair, no edge
+       short of real tracks
+   * - antennas
+     - 904 diodes, 0 nets after detailed route
+     - 659 nets on global routes, 870 diodes and 35 jumpers, 0 nets after
+       detailed route
+   * - detailed route
+     - 0 violations, 4.73 m
+     - 2,298 violations after the first pass, 0 in the end, 4.76 m
+   * - timing on the flow's extracted wires
+     - setup +0.39 ns at ss, hold +0.09 ns at ff
+     - setup +0.37 ns at ss, hold +0.10 ns at ff
+
+The trunk itself takes 2.0 to 2.2 ns from the pin to a tap at ss, so the total
+insertion delay stays near that of the single tree. Setup at the tree is
+closer to the limit (+0.02 ns against +0.25 ns) because the skew that the
+builder spends on the gated branches grew from 226 ps to 667 ps by its own
+estimate; routing and repair recovered it to +0.37 ns.
+
+flow-3 went through the whole sign-off as signoff-2, which asked for two
+more changes in the flow (see the sign-off record).
+
+flow-4
+------
+
+The netlist of flow-3 went through the scripts of commit 6af0e6f: placement
+gives each tie load its own tie cell, the tree and routing stages remove dead
+buffer trees after their repairs, and setup repair at the tree and on global
+routes keeps 0.1 ns in hand. The nets into SRAM inputs route on met1 to met3
+since commit 59f77c7.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - flow-4
+   * - placed slack, ss, ideal clocks
+     - -0.96 ns before repair, +0.45 ns after; 56 tie cells added, 680
+       cells of dead trees removed
+   * - clk tree
+     - 7 trunk and 2,167 branch buffers, 4.37 to 4.90 ns at ss by the
+       builder's estimate
+   * - port registers and SRAM clock pins at the tree, ss
+     - within 0.090 ns and -0.018 to +0.095 ns of the mean arrival
+   * - setup and hold after the tree's repair
+     - +0.21 ns at ss, +0.15 ns at ff, 2,040 hold buffers, 55 dead cells
+       removed
+   * - global route before and after repair
+     - 84 edges over the derated capacity (111 tracks), then 75 (102); no
+       edge short of real tracks
+   * - antennas
+     - 614 nets on global routes, 767 diodes in the end, 0 nets after
+       detailed route, 0 in the open antenna check
+   * - detailed route
+     - 2,820 violations after the first pass, 0 in the end, 4.83 m of wire
+   * - timing on the flow's extracted wires (layout gate)
+     - setup +0.259 ns at ss, hold +0.103 ns at ff
+   * - scan
+     - 17,913 links intact, chains of 1,189 or 1,190 flops and one of 70
+
+Its whole sign-off (signoff-3) was stopped after 20 minutes, once the
+structure check had failed on 143 undriven inputs of clkbuf_1 cells that
+repair had used as buffers and the sweep did not take.
+
+flow-5
+------
+
+The sweep of commit 46cfdc9 takes clkbuf and clkinv cells as well. The flow
+ran again from the floorplan on the same netlist; this is the layout of the
+RTL freeze.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - flow-5
+   * - placed slack, ss, ideal clocks
+     - -0.96 ns before repair, +0.45 ns after; 1,236 dead cells removed
+   * - clk tree
+     - 7 trunk and 2,167 branch buffers, 4.37 to 4.90 ns at ss by the
+       builder's estimate, 2,021 hold buffers
+   * - setup and hold after the tree's repair
+     - +0.33 ns at ss, +0.15 ns at ff
+   * - global route before and after repair
+     - 79 edges over the derated capacity (106 tracks), then 85 (111); no
+       edge short of real tracks
+   * - antennas
+     - 582 nets on global routes, 752 diodes in the end, 0 nets after
+       detailed route, 0 in the open antenna check
+   * - detailed route
+     - 2,819, 959, 299, 107 and 28 violations after the first passes, 0 in
+       the end, 4.83 m of signal wire
+   * - layout gate on the flow's extraction
+     - setup +0.315 ns at ss, hold +0.120 ns at ff, no undriven input
+   * - scan
+     - 17,913 links intact, chains of 1,189 or 1,190 flops and one of 70
+
+The clock figures of the finished layout, from ``make clock-figures`` on the
+flow's extraction (ns):
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock, corner
+     - registers, min / mean / max
+     - spread
+     - furthest port register
+     - SRAM clock pins against the mean
+   * - clk, ss
+     - 4.673 / 4.865 / 5.055
+     - 0.381
+     - -0.180
+     - -0.138 to +0.102
+   * - clk, ff
+     - 1.857 / 1.930 / 2.017
+     - 0.160
+     - -0.054
+     - -0.056 to +0.057
+   * - pclk, ss
+     - 0.795 / 0.799 / 0.803
+     - 0.008
+     - +0.004
+     - none
+   * - pclk, ff
+     - 0.316 / 0.318 / 0.320
+     - 0.005
+     - +0.003
+     - none
+
+The timer's worst launch and capture pair reads 2.36 ns of setup skew at ss,
+because the clock gates sit high in the tree and reach their own clock pins
+about 2 ns before the registers that they gate; their enable paths carry
+that difference.

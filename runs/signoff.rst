@@ -1,5 +1,5 @@
-First whole sign-off
-====================
+Whole sign-off runs
+===================
 
 signoff-1
 ---------
@@ -101,10 +101,10 @@ Causes and fixes
   inverters (up to 341 cells) that drives nothing. The equivalence check
   passed, since the trees feed no logic. Placement now removes such trees
   after repair: 568 cells went in the next run.
-* The 30 npc.2 markers are tie cells (conb_1) placed against cells whose
-  implant they break. Placement pads conb_1 by one site, but the pad was not
-  set in every stage that legalizes, so repair cells placed later could abut
-  a tie cell. Not yet fixed.
+* The 30 npc.2 markers were first put down to tie cells. Read against the
+  placed cells, every marker lies at an edge of an and2_0, beside a decap,
+  a fill cell or another narrow cell. Synthesis and repair now bar and2_0,
+  and signoff-2 found no npc.2 marker.
 * The 31 ports without a buffer are inputs and outputs where repair had
   sized the logic up to the pin. Placement now runs ``buffer_ports`` after
   stitching the scan chains. Buffers on the 512 feedthrough ports crowded the
@@ -117,3 +117,54 @@ With these changes the flow reached GDS again (flow-2) with no router
 violation, setup +0.10 ns at ss and hold +0.11 ns at ff on the flow's
 extraction, and clk latency 4.36 to 4.58 ns with 226 ps of skew. A whole
 sign-off of that layout has not been run yet.
+
+signoff-2
+---------
+
+The same command ran on the layout of flow-3 (netlist of commit 445d52b,
+scripts of commit 59f77c7, bench of commit 9694774) in about 69 minutes at
+eight jobs. A first try on the layout of commit 863eb49 stopped with errors in
+the netlist reader, since the trunk's nets carried the names of its cells,
+and with 21 antenna failures at SRAM inputs; it was stopped and both causes
+were fixed before this run. The report lines that did not pass::
+
+  OPEN  structure    6 of 7 items passed
+          fail undriven: 193 undriven nets and pins not listed under [[allow]]: load_slew18995.A, load_slew19097.A, rebuffer1004.A, ...
+  FAIL  electrical   17 of 20 items passed
+          fail slew/func/ss_100C_1v60: 14 pins over; worst u_regfile.read_data[23]$_DFFE_PP_/D 0.8958 ns (at most 0.75), ...
+          fail pending/port_buffers: nothing fails under the pending row lcs:electrical:port_buffers: remove the row
+  FAIL  drc          3 of 4 items passed
+          fail pending/rule/npc.2: nothing fails under the pending row lcs:drc:rule/npc.2: remove the row
+
+Every other check passed: lock, design, size, bench, grid, antenna,
+crossings, equiv, parasitics, slack, corners, placement, coverage, macros,
+exceptions, constrained, clocks, sdc, routing, power, rtl, ir, gatesim,
+mutants, lvs and goals. Figures of the run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - signoff-2
+   * - worst setup, func, ss / tt / ff
+     - +0.395 / +2.326 / +3.104 ns
+   * - worst hold, func, ss / tt / ff
+     - +0.400 / +0.210 / +0.119 ns
+   * - worst setup, shift, ss / tt / ff
+     - +0.854 / +5.098 / +6.683 ns
+   * - worst hold, shift, ss / tt / ff
+     - +0.400 / +0.210 / +0.119 ns
+   * - static IR drop, feed points at both ends of the 46 met5 straps
+     - 1.387% on VDD (25.0 mV), 1.382% on VSS
+   * - power on the workload
+     - 211.6 mW
+   * - DRC
+     - no marker (density not checked by the deck run)
+
+The undriven pins are again inputs of buffers left by repair, this time at
+the tree and on global routes, where no sweep ran. The 14 slow pins are
+read-data registers whose constant input came from one tie cell shared
+across the die, and from argmin registers on the same net. The tree and
+routing stages now remove dead trees before legalizing, and placement gives
+each tie load its own tie cell (56 inserted). Both pending rows were
+dropped.

@@ -162,3 +162,44 @@ the sequencer are either held by the reset (``waiting``, ``latest_pairs``,
 uses them (the waiting frame's number and settings). Only a core reset in test
 mode that contains no clock edge, which the interface forbids, could queue a
 frame that never streams.
+
+Own checks on the layout
+------------------------
+
+The project's own checks ran on the layout of flow-4 (commit 6af0e6f). Each
+passed on the layout and failed on its planted fault (``make negatives``).
+On the layout of flow-5 (commit 46cfdc9) the layout gate, the scan shift, the
+four-state run, the clock figures and the proof passed again:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - on the layout
+     - on the planted fault
+   * - scan shift through all 16 chains, exit sequence and one frame
+     - pass
+     - chain 7 cut at flop 600: 645 errors, FAIL
+   * - four-state run from reset
+     - pass, 159 checks, no unknown control output
+     - core reset never asserted: 75 errors, FAIL
+   * - clock figures, port registers within 0.3 ns
+     - pass, furthest -0.158 ns at ss (-0.180 ns on flow-5)
+     - limit of 0.001 ns: 4 failed checks
+   * - layout gate
+     - 9 of 9 passed
+     - off-grid macro, cut supply pin, unrouted net, planted router
+       violation, unknown port in the SDC, unconstrained output and
+       negative setup each FAIL; negative hold under a pending row PENDING
+   * - proof of the finished netlist against the RTL
+     - EQUIVALENT with ``scan_en`` low (884 diodes let off)
+     - gate before ``apb_pready`` inverted: NOT-EQUIVALENT
+
+The four-state run prints ``scan_out`` rather than judging it, since the last
+flop of chains 0 to 14 holds datapath state without reset that stays unknown
+until written. The proof leaves ``scan_out`` out of both sides and holds the
+reference's unknowns (the traceback's pointer select reads past its padded
+window in type, though not in value) as free, so an x of the RTL matches any
+value there. A fault deep in the sequencer's stage decode was still
+undecided by the checker after 41 minutes, so the planted fault is one that
+reaches a port soon after reset.
