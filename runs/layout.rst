@@ -177,6 +177,8 @@ RTL freeze.
    * - detailed route
      - 2,819, 959, 299, 107 and 28 violations after the first passes, 0 in
        the end, 4.83 m of signal wire
+   * - routed wire against the legalized half-perimeter length
+     - 4.83 m against 4.41 m (+9.6%)
    * - layout gate on the flow's extraction
      - setup +0.315 ns at ss, hold +0.120 ns at ff, no undriven input
    * - scan
@@ -213,6 +215,13 @@ flow's extraction (ns):
      - 0.005
      - +0.003
      - none
+
+The global route's excess stays within the derated capacity, with real
+tracks free on every edge, so the router had no overflow to trade against
+wire length by detours ("Archer: A History-Driven Global Routing Algorithm",
+section on the congestion and wirelength trade-off). The 9.6% over the half
+perimeter holds both the Steiner trees' excess and any detour; this record
+does not separate them.
 
 The timer's worst launch and capture pair reads 2.36 ns of setup skew at ss,
 because the clock gates sit high in the tree and reach their own clock pins
