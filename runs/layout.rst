@@ -104,8 +104,13 @@ closer to the limit (+0.02 ns against +0.25 ns) because the skew that the
 builder spends on the gated branches grew from 226 ps to 667 ps by its own
 estimate; routing and repair recovered it to +0.37 ns.
 
-flow-3 went through the whole sign-off as signoff-2, which asked for two
-more changes in the flow (see the sign-off record).
+The layout that went through the whole sign-off as signoff-2 came from the
+scripts of commit 59f77c7, which keep the 661 nets into SRAM inputs on met1
+to met3 (the sign-off's antenna check had failed 21 SRAM pins of the run
+above) and rename the trunk's nets. It routed with 88 gcell edges over the
+derated capacity before repair and 106 after, no router violation, and
+setup +0.34 ns at ss and hold +0.11 ns at ff on the flow's extraction.
+signoff-2 asked for two more changes in the flow (see the sign-off record).
 
 flow-4
 ------

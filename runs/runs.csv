@@ -13,3 +13,9 @@ flow-1,2026-12-22,647b75d,finish and GDS,0.39 (flow's extraction),0.00,0.09 at f
 signoff-1,2026-12-22,647b75d,whole sign-off of flow-1,0.463 (sign-off extraction),0.00,0.107 at ff,0 router violations,30 npc.2 markers,6000373,signoff.rst
 flow-2,2026-12-23,0503d63,finish and GDS,0.10 (flow's extraction),0.00,0.11 at ff,"0 edges short of tracks; 137 gcell edges, 179 tracks over the derated capacity",0,6000000,signoff.rst
 mut-4,2026-12-23,46c2a32,coverage and mutants,,,,,,,verification.rst
+flow-3,2026-12-23,59f77c7,finish and GDS,0.34 (flow's extraction),0.00,0.11 at ff,"0 edges short of tracks; 106 gcell edges, 149 tracks over the derated capacity",0,6000000,layout.rst
+signoff-2,2026-12-23,9694774,whole sign-off of flow-3,0.395 (sign-off extraction),0.00,0.119 at ff,0 router violations,0 markers,6000373,signoff.rst
+flow-4,2026-12-23,6af0e6f,finish and GDS,0.26 (flow's extraction),0.00,0.10 at ff,"0 edges short of tracks; 75 gcell edges, 102 tracks over the derated capacity",0,6000000,layout.rst
+signoff-3,2026-12-23,6af0e6f,whole sign-off of flow-4 (stopped after structure failed),,,,,,6000373,signoff.rst
+flow-5,2026-12-23,46cfdc9,finish and GDS,0.315 (flow's extraction),0.00,0.120 at ff,"0 edges short of tracks; 85 gcell edges, 111 tracks over the derated capacity",0,6000000,layout.rst
+signoff-4,2026-12-23,46cfdc9,whole sign-off of flow-5: SIGNOFF PASS,0.297 (sign-off extraction),0.00,0.109 at ff,0 router violations,0 markers,6000373,signoff.rst

@@ -168,3 +168,112 @@ across the die, and from argmin registers on the same net. The tree and
 routing stages now remove dead trees before legalizing, and placement gives
 each tie load its own tie cell (56 inserted). Both pending rows were
 dropped.
+
+signoff-3
+---------
+
+The same command on the layout of flow-4 (commit 6af0e6f) passed electrical,
+antenna and the other checks that had ended, but structure failed on 143
+undriven inputs of clkbuf_1 cells left by repair. The run was stopped after
+20 minutes, before DRC, once the cause was found; its report is not
+recorded.
+
+signoff-4
+---------
+
+``signoff run signoff/lcs.toml --record -j 10`` ran on the layout of flow-5
+(netlist of commit 445d52b, scripts and bench of commit 46cfdc9) in 69
+minutes, DRC taking 58 of them. The report lines::
+
+  N/A   rebuilt      no [[rebuilt]] view is listed
+  N/A   frozen       the configuration freezes nothing
+  PASS  lock         2 of 2 items passed
+  PASS  design       14 of 14 items passed
+  PASS  size         2 of 2 items passed
+  PASS  bench        10 of 10 items passed
+  PASS  structure    7 of 7 items passed
+  PASS  grid         7 of 7 items passed
+  PASS  macros       7 of 7 items passed
+  PASS  antenna      1 of 1 items passed
+  PASS  coverage     3 of 3 items passed
+  PASS  crossings    6 of 6 items passed
+  PASS  equiv        6 of 6 items passed
+  PASS  placement    4 of 4 items passed
+  PASS  parasitics   3 of 3 items passed
+  PASS  electrical   19 of 19 items passed
+  PASS  slack        45 of 45 items passed
+  PASS  corners      12 of 12 items passed
+  PASS  gatesim      12 of 12 items passed
+  PASS  rtl          6 of 6 items passed
+  PASS  power        4 of 4 items passed
+  PASS  routing      6 of 6 items passed
+  PASS  ir           2 of 2 items passed
+  PASS  exceptions   3 of 3 items passed
+  PASS  clocks       16 of 16 items passed
+  PASS  constrained  19 of 19 items passed
+  PASS  sdc          23 of 23 items passed
+  PASS  mutants      2 of 2 items passed
+  PASS  lvs          10 of 10 items passed
+  PASS  drc          3 of 3 items passed
+  N/A   levels       no macro is a hardened block with a gds and no netlist
+  PASS  goals        5 of 5 items passed
+  N/A   faults       no [[fault]] is listed for this run
+  N/A   record       16 figures were written to runs/signoff.csv, not compared
+  SIGNOFF PASS lcs: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The design is signed off on this run. Figures per mode and corner (ns; no
+setup check has negative slack, so every total negative slack is 0):
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner
+     - worst setup
+     - worst hold
+   * - func, ss_100C_1v60
+     - +0.297
+     - +0.392
+   * - func, tt_025C_1v80
+     - +2.261
+     - +0.209
+   * - func, ff_n40C_1v95
+     - +3.007
+     - +0.109
+   * - shift, ss_100C_1v60
+     - +0.817
+     - +0.392
+   * - shift, tt_025C_1v80
+     - +5.048
+     - +0.209
+   * - shift, ff_n40C_1v95
+     - +6.621
+     - +0.109
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - signoff-4
+   * - static IR drop, feed points at both ends of the 46 met5 straps
+     - 1.385% on VDD (24.9 mV at ``u_cost1``), 1.381% on VSS
+   * - power on the workload, tt, func
+     - 211.7 mW: SRAMs 143.8, internal 110.5, switching 29.0, clock 25.3,
+       leakage 0.2
+   * - clock latency, skew, port skew
+     - 5.12 ns, 0.32 ns, 0.127 ns at ss (0.5 ns allowed)
+   * - clock slew at registers, tt
+     - 108.1 ps (150 ps allowed)
+   * - placement utilization (macros and taps counted)
+     - 74.0%
+   * - cells
+     - 59,515 synthesized as counted by the sign-off, 78,860 placed
+   * - bench, six runs
+     - 50 s
+
+Notes of the run that qualify it: paths that touch the SRAM are estimates,
+because its timing view is typical only, and so are its power and the IR
+drop; the DRC deck did not check density; the SRAMs are black boxes in DRC
+and LVS; the equivalence check compared with ``scan_en`` and ``test_mode``
+at 0 and left ``scan_out`` out; the mutant survivors are 9, 25, 101 and 108
+(see the verification record); the reset inputs are timed by their maximum
+delay alone. runs/signoff.csv holds the recorded figures of this run.
