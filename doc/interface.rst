@@ -117,7 +117,10 @@ Ports
      - scan chain outputs
 
 Every output is driven from a flip-flop. ``ft_out`` comes from the second
-feedthrough stage and ``scan_out`` from the last flop of each chain. In functional mode ``scan_en`` and ``test_mode`` are held at 0.
+feedthrough stage and ``scan_out`` from the last flop of each chain. In
+functional mode ``scan_en`` and ``test_mode`` are held at 0, and ``scan_out``
+carries no function: the last flop of most chains holds datapath state
+without reset, so it is unknown until written or shifted.
 
 A-line stream
 -------------
