@@ -32,11 +32,12 @@ SDC_HELPER := /opt/signoff/sdc.tcl
 SIGNOFF_CONFIG := signoff/lcs.toml
 
 STAGES := floorplan pdn place cts route finish
-FLOW_SHARED := $(filter-out $(STAGES:%=flow/%.tcl),$(sort $(wildcard flow/*.tcl)))
+FLOW_SHARED := $(filter-out $(STAGES:%=flow/%.tcl) flow/views.tcl,$(sort $(wildcard flow/*.tcl)))
 
 include tools/tools.mk
+include tools/views.mk
 
-.PHONY: all synth $(STAGES) early bench function model-test ci signoff signoff-run negatives equivalence check-floorplan picture doc-pictures gds scan-sim scan-sim-broken power-sources clean FORCE
+.PHONY: all synth $(STAGES) early bench function model-test ci signoff signoff-run negatives equivalence check-floorplan picture doc-pictures gds views check-views check-views-broken handoff scan-sim scan-sim-broken power-sources clean FORCE
 
 all: finish
 
@@ -92,6 +93,103 @@ finish: $(BUILD)/finish.gds
 
 gds: $(BUILD)/finish.gds
 
+# hand-off views
+# each timing model is written in a session with its one corner loaded, since a session with
+# several corners mixes their delays into every model
+VIEWS := $(BUILD)/views
+VIEW_MODES := func shift
+VIEW_CORNERS := ss tt ff
+VIEW_COPIES := $(VIEWS)/$(TOP).gds $(VIEWS)/$(TOP).def $(VIEWS)/$(TOP).v
+VIEW_FILES := $(foreach mode,$(VIEW_MODES),$(VIEW_CORNERS:%=$(VIEWS)/$(TOP)_$(mode)_%.lib)) \
+  $(VIEW_CORNERS:%=$(VIEWS)/$(TOP)_%.spef) $(VIEW_MODES:%=$(VIEWS)/$(TOP)_%.sdc) \
+  $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP)_pg.v $(VIEW_COPIES)
+
+$(VIEWS)/views.digest: $(BUILD)/finish.gds FORCE
+	@scripts/stamp.sh $@ flow/views.tcl tools/views.mk $(BUILD)/finish.odb $(BUILD)/finish.def $(BUILD)/finish.v \
+	  $(BUILD)/finish.gds constraints/func.sdc constraints/shift.sdc $(SDC_HELPER) $(SRAM_VIEWS) $(TECH_LEF)
+
+define view_model
+$(VIEWS)/$(TOP)_$(1)_$(2).lib $(if $(filter func,$(1)),$(VIEWS)/$(TOP)_$(2).spef) $(if $(filter ss,$(2)),$(VIEWS)/$(TOP)_$(1).sdc) &: $(VIEWS)/views.digest
+	$$(call write_view,$(2),$(1),$(VIEWS))
+endef
+
+$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_model,$(mode),$(corner)))))
+
+$(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP)_pg.v &: $(VIEWS)/views.digest
+	$(call write_view,abstract,func,$(VIEWS))
+
+$(VIEW_COPIES) &: $(VIEWS)/views.digest
+	cp $(BUILD)/finish.gds $(VIEWS)/$(TOP).gds
+	cp $(BUILD)/finish.def $(VIEWS)/$(TOP).def
+	cp $(BUILD)/finish.v $(VIEWS)/$(TOP).v
+
+views: $(VIEW_FILES)
+
+# the views against the layout: pins, size and layers of the abstract, ports of the netlists and
+# models, and the slack of every port in each model against flat timing of the layout at its
+# corner, both read by OpenSTA rather than by the tool that wrote the models
+VIEW_CHECK := $(VIEWS)/check
+VIEW_LOAD := 0.05
+VIEW_LIBRARY_ss := ss_100C_1v60
+VIEW_LIBRARY_tt := tt_025C_1v80
+VIEW_LIBRARY_ff := ff_n40C_1v95
+VIEW_SLACKS := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),\
+  $(VIEW_CHECK)/flat_$(mode)_$(corner).txt $(VIEW_CHECK)/model_$(mode)_$(corner).txt))
+
+$(VIEW_CHECK)/wrapper.v: $(VIEWS)/$(TOP).v
+	mkdir -p $(VIEW_CHECK)
+	scripts/check_views.py wrapper --netlist $< --out $@
+
+# $(1) mode, $(2) corner, $(3) model, $(4) slacks file
+flat_slacks = LCS_SIDE=flat LCS_LEFS="$(LAYOUT_LEFS) $(PLATFORM)/$(SRAM).lef" \
+  LCS_LIBS="$(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$(VIEW_LIBRARY_$(2)).lib $(PLATFORM)/$(SRAM)_TT_1p8V_25C.lib" \
+  LCS_DEF=$(VIEWS)/$(TOP).def LCS_SPEF=$(VIEWS)/$(TOP)_$(2).spef LCS_SDC=constraints/$(1).sdc LCS_LOAD=$(VIEW_LOAD) \
+  LCS_SLACKS=$(4) timeout 1800 openroad -no_init -threads 4 -exit scripts/view_slacks.tcl > $(4:.txt=.log)
+model_slacks = LCS_SIDE=model LCS_MODEL=$(3) LCS_WRAPPER=$(VIEW_CHECK)/wrapper.v LCS_SDC=constraints/$(1).sdc \
+  LCS_LOAD=$(VIEW_LOAD) LCS_SLACKS=$(4) timeout 600 sta -no_init -exit scripts/view_slacks.tcl > $(4:.txt=.log)
+
+define view_check
+$(VIEW_CHECK)/flat_$(1)_$(2).txt: $(VIEWS)/$(TOP)_$(2).spef $(VIEWS)/$(TOP).def scripts/view_slacks.tcl
+	mkdir -p $(VIEW_CHECK)
+	$$(call flat_slacks,$(1),$(2),,$$@)
+
+$(VIEW_CHECK)/model_$(1)_$(2).txt: $(VIEWS)/$(TOP)_$(1)_$(2).lib $(VIEW_CHECK)/wrapper.v scripts/view_slacks.tcl
+	$$(call model_slacks,$(1),$(2),$$<,$$@)
+endef
+
+$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_check,$(mode),$(corner)))))
+
+check-views: $(VIEW_FILES) $(VIEW_SLACKS)
+	scripts/check_views.py views --views $(VIEWS) --layout-def $(BUILD)/finish.def --modes $(VIEW_MODES) \
+	  --corners $(VIEW_CORNERS) | tee $(VIEW_CHECK)/views.txt
+	status=0; for mode in $(VIEW_MODES); do for corner in $(VIEW_CORNERS); do \
+	  scripts/check_views.py slacks --flat $(VIEW_CHECK)/flat_$${mode}_$${corner}.txt \
+	    --model $(VIEW_CHECK)/model_$${mode}_$${corner}.txt --mode $$mode \
+	    | tee $(VIEW_CHECK)/slacks_$${mode}_$${corner}.txt || status=1; \
+	done; done; exit $$status
+
+# the views, the routed database and the sign-off's timing, power and IR reports of one
+# revision, once the sign-off has passed on this layout and the views have passed their check
+HANDOFF := build/handoff/$(TOP)
+SIGNOFF_REPORT := build/signoff/$(TOP)
+
+handoff: check-views
+	scripts/handoff.py --revision $(TOP) --views $(VIEWS) --database $(BUILD)/finish.odb \
+	  --signoff $(SIGNOFF_REPORT) --view-check $(VIEW_CHECK) --judged $(BUILD)/finish.def $(BUILD)/finish.gds \
+	  --out $(HANDOFF)
+
+# the same checks on planted faults: the slow model in place of the fast one, and an abstract
+# with a pin moved by 1 um and met5 obstructed
+check-views-broken: $(VIEW_FILES) $(VIEW_CHECK)/flat_func_ff.txt $(VIEW_CHECK)/wrapper.v
+	$(call model_slacks,func,ff,$(VIEWS)/$(TOP)_func_ss.lib,$(VIEW_CHECK)/model_func_ff_broken.txt)
+	! scripts/check_views.py slacks --flat $(VIEW_CHECK)/flat_func_ff.txt \
+	  --model $(VIEW_CHECK)/model_func_ff_broken.txt --mode func | tee $(VIEW_CHECK)/slacks_broken.txt
+	grep -q "^FAIL  .*port slacks within" $(VIEW_CHECK)/slacks_broken.txt
+	! scripts/check_views.py views --views $(VIEWS) --layout-def $(BUILD)/finish.def --modes $(VIEW_MODES) \
+	  --corners $(VIEW_CORNERS) --plant | tee $(VIEW_CHECK)/views_broken.txt
+	grep -q "^FAIL  every signal pin of the abstract" $(VIEW_CHECK)/views_broken.txt
+	grep -q "^FAIL  met5 has no obstruction" $(VIEW_CHECK)/views_broken.txt
+
 # sign-off
 # the early check runs on the placed design once there is one, else on the netlist
 EARLY_FROM ?= $(or $(wildcard $(BUILD)/place.def),$(BUILD)/synth.v)
@@ -112,7 +210,8 @@ model-test:
 
 # what every landing runs: the model, the bench and mutants, the early sign-off on the
 # placed design, the floorplan targets, the flow to GDS, the layout gate, the scan shift, the
-# four-state run from reset, the clock figures and the proof of the finished netlist
+# four-state run from reset, the clock figures, the proof of the finished netlist, and the
+# hand-off views with their check
 ci:
 	$(MAKE) model-test
 	$(MAKE) function
@@ -125,10 +224,12 @@ ci:
 	$(MAKE) four-state
 	$(MAKE) clock-figures
 	$(MAKE) equivalence-layout
+	$(MAKE) views
+	$(MAKE) -j 3 check-views
 
 # every result from the netlist to the GDS, then the project's own checks and the whole
 # sign-off; -k runs them all and fails at the end if one failed
-OWN_CHECKS := check-floorplan check-layout scan-sim four-state clock-figures equivalence-layout
+OWN_CHECKS := check-floorplan check-layout scan-sim four-state clock-figures equivalence-layout check-views
 
 signoff:
 	$(MAKE) finish
@@ -140,7 +241,7 @@ signoff-run:
 # each of the project's own checks failing on a planted fault
 negatives:
 	$(MAKE) -k scan-sim-broken four-state-broken clock-figures-broken check-layout-broken \
-	  equivalence-layout-broken
+	  equivalence-layout-broken check-views-broken
 
 EQUIVALENCE_NETLIST ?= $(BUILD)/synth.v
 
