@@ -108,8 +108,25 @@ $(VIEWS)/views.digest: $(BUILD)/finish.gds FORCE
 	@scripts/stamp.sh $@ flow/views.tcl tools/views.mk $(BUILD)/finish.odb $(BUILD)/finish.def $(BUILD)/finish.v \
 	  $(BUILD)/finish.gds constraints/func.sdc constraints/shift.sdc $(SDC_HELPER) $(SRAM_VIEWS) $(TECH_LEF)
 
+# The parasitics come from OpenROAD's extractor on the finished DEF, with the kit's RC rules and
+# cut resistances, which reproduces the sign-off's own files; the router's extractor read 8.5%
+# more wire capacitance at ss.
+VIEW_RULES_ss := max
+VIEW_RULES_tt := nom
+VIEW_RULES_ff := min
+
+define view_parasitics
+$(VIEWS)/$(TOP)_$(1).spef: $(VIEWS)/views.digest scripts/extract_spef.tcl
+	mkdir -p $(VIEWS)
+	LCS_LEFS="$(LAYOUT_LEFS) $(PLATFORM)/$(SRAM).lef" LCS_DEF=$(BUILD)/finish.def LCS_TECH_LEF=$(TECH_LEF) \
+	  LCS_RULES=$(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$(VIEW_RULES_$(1)).calibre \
+	  LCS_SPEF=$$@ timeout 1800 openroad -no_init -exit scripts/extract_spef.tcl > $(VIEWS)/$(1)_parasitics.log
+endef
+
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_parasitics,$(corner))))
+
 define view_model
-$(VIEWS)/$(TOP)_$(1)_$(2).lib $(if $(filter func,$(1)),$(VIEWS)/$(TOP)_$(2).spef) $(if $(filter ss,$(2)),$(VIEWS)/$(TOP)_$(1).sdc) &: $(VIEWS)/views.digest
+$(VIEWS)/$(TOP)_$(1)_$(2).lib $(if $(filter ss,$(2)),$(VIEWS)/$(TOP)_$(1).sdc) &: $(VIEWS)/views.digest $(VIEWS)/$(TOP)_$(2).spef
 	$$(call write_view,$(2),$(1),$(VIEWS))
 endef
 

@@ -32,49 +32,14 @@ if {$view eq "abstract"} {
 
 # one corner
 set kit_lib $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
-set kit_rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane
-set corners {
-  ss {library ss_100C_1v60 rules max}
-  tt {library tt_025C_1v80 rules nom}
-  ff {library ff_n40C_1v95 rules min}
-}
-set corner [dict get $corners $view]
-read_liberty $kit_lib/sky130_fd_sc_hd__[dict get $corner library].lib
+set libraries {ss ss_100C_1v60 tt tt_025C_1v80 ff ff_n40C_1v95}
+read_liberty $kit_lib/sky130_fd_sc_hd__[dict get $libraries $view].lib
 # the SRAM has a typical view only, so every corner reads it
 read_liberty [glob $platform/${sram}_TT*.lib]
 
-# The layout's technology LEF carries lower via3 and via4 resistances than
-# the kit's own technology LEF, so every cut layer takes the kit's value.
-set tech_lef [open $::env(LCS_TECH_LEF)]
-set layer ""
-while {[gets $tech_lef line] >= 0} {
-  if {[regexp {^LAYER\s+(\S+)\s*$} $line -> layer]} {
-    set cut 0
-  } elseif {[regexp {^\s+TYPE\s+CUT\s*;} $line]} {
-    set cut 1
-  } elseif {$layer ne "" && $cut && [regexp {^\s+RESISTANCE\s+([0-9.]+)\s*;} $line -> ohms]} {
-    set tech_layer [[ord::get_db_tech] findLayer $layer]
-    if {$tech_layer ne "NULL"} {
-      $tech_layer setResistance $ohms
-      puts "views: $layer at $ohms ohm a cut"
-    }
-  }
-}
-close $tech_lef
-
-# parasitics
+# parasitics of the corner, extracted from the finished DEF
+read_spef $views/lcs_$view.spef
 set mode $::env(LCS_MODE)
-extract_parasitics -ext_model_file $kit_rules/rules.openrcx.sky130A.[dict get $corner rules].calibre
-if {$mode eq "func"} {
-  set spef $views/lcs_$view.spef
-} else {
-  set spef $views/work/lcs_${mode}_$view.spef
-}
-write_spef $spef
-read_spef $spef
-if {$mode ne "func"} {
-  file delete $spef
-}
 
 # The model is written without the ports' driving cell and load, because
 # those would enter every arc of the model; the top sets its own.
