@@ -7,9 +7,13 @@ macros. It takes A-lines from the adjacent FFT block on its west edge and sends
 one contour of 256 words a frame from its east edge. Software sets it up over
 APB at the south-west corner. The chip's 256-bit bus from the FFT block to the
 storage DMA passes through it from the north edge to the south edge on two
-register stages. The outline is about 3.15 x 1.97 mm, an estimate until the
-first synthesis. Figures marked "not yet measured" come from the sign-off runs
-and are filled in from them.
+register stages. The outline is 3102.70 x 1933.92 um (6.000 mm2, aspect
+1.604), fixed at RTL freeze on the netlist of commit 445d52b.
+
+The measured figures below come from the signed-off layout of run flow-5
+(commit 46cfdc9) and from its sign-off, signoff-4, and each names its run as
+the table of runs does. Figures that rest on the SRAM's typical-only timing
+view or power are estimates.
 
 Ports and budgets
 -----------------
@@ -75,8 +79,56 @@ setup uncertainty, before the 5% OCV derate. Budgets count from the mean
 clock arrival at the block's registers. Minimum external delays are 0 ns,
 with a hold uncertainty of 50 ps. Inputs are taken as driven by
 sky130_fd_sc_hd__buf_2, and outputs as loaded with 10 fF. Every output comes
-from a flop. Pins on the north and south edges are on met2, those on the west
-and east edges on met3. Their coordinates are in the LEF view (not yet built).
+from a flop.
+
+Pin positions
+~~~~~~~~~~~~~
+
+Pins on the north and south edges are met2 rectangles 0.14 um wide and
+1.2 um deep, and those on the west and east edges are met3 rectangles 1.2 um
+deep and 0.3 um wide, each touching its edge of the die. Positions are the
+pin centres in um from the south-west corner of the die, as placed in the
+layout of flow-5. Each pin sits on a routing track of its layer (met2 every
+0.46 um, met3 every 0.68 um).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 40
+
+   * - edge
+     - pins, in order
+     - position
+   * - west (x = 0.60)
+     - ``aline_tdata[0]`` to ``aline_tdata[63]``, ``aline_tvalid``,
+       ``aline_tlast``, ``aline_tuser``, ``clk``, ``rst_n``,
+       ``aline_tready``, ``aline_tdata[64]`` to ``aline_tdata[127]``, from
+       north to south
+     - y = 1212.78 (``aline_tdata[0]``) to 721.14 (``aline_tdata[127]``),
+       3.40 or 4.08 um apart, with ``aline_tdata[63]`` at 980.22,
+       ``aline_tvalid`` 976.82, ``aline_tlast`` 972.74, ``aline_tuser``
+       969.34, ``clk`` 965.26, ``rst_n`` 961.86, ``aline_tready`` 957.78,
+       ``aline_tdata[64]`` 954.38
+   * - east (x = 3102.10), contour
+     - ``contour_valid``, ``contour_ready``, ``contour_data[0]`` to
+       ``contour_data[31]``, from south to north
+     - y = 972.74, 975.46, then 978.18 to 1062.50, 2.72 um apart
+   * - east (x = 3102.10), test
+     - ``scan_en``, ``test_mode``, ``scan_in[0]`` to ``scan_in[15]``,
+       ``scan_out[0]`` to ``scan_out[15]``, from north to south
+     - y = 961.86, 959.14, then 956.42 to 915.62 and 912.90 to 872.10,
+       2.72 um apart
+   * - south (y = 0.60), APB
+     - ``pclk``, ``presetn``, ``apb_paddr[0]`` to ``apb_paddr[11]``,
+       ``apb_penable``, ``apb_prdata[0]`` to ``apb_prdata[31]``,
+       ``apb_pready``, ``apb_psel``, ``apb_pslverr``, ``apb_pwdata[0]`` to
+       ``apb_pwdata[31]``, ``apb_pwrite``, from west to east
+     - x = 7.59 (``pclk``) to 45.31 (``apb_pwrite``), 0.46 um apart
+   * - north (y = 1933.32) and south (y = 0.60), feedthrough
+     - ``ft_in[0]`` to ``ft_in[255]`` and ``ft_out[0]`` to
+       ``ft_out[255]``, from west to east
+     - as given under Feedthrough
+
+The LEF view carries the same pins.
 
 Clocks and resets
 -----------------
@@ -87,15 +139,20 @@ Clocks and resets
    * - clock
      - ``func``
      - ``shift``
-     - insertion delay
+     - insertion delay at ss / tt / ff
    * - ``clk``
      - 108 MHz (9.259 ns)
      - tester clock, 25 MHz
-     - not yet measured
+     - 5.12 / 2.83 / 1.85 ns
    * - ``pclk``
      - 50 MHz, asynchronous to ``clk``
      - tester clock, 25 MHz
-     - not yet measured
+     - 0.89 / 0.50 / 0.34 ns
+
+The insertion delay is the mean clock arrival at the registers of the clock,
+from its pin, on the sign-off's extraction (signoff-4). It is the same in
+both modes. At ss the sign-off reads 0.32 ns of ``clk`` skew over the registers, and
+the furthest port register 0.127 ns from the mean arrival (signoff-4).
 
 Both resets are active low, asserted asynchronously, and released through a
 two-flop synchronizer inside the block. Each must be held low for at least
@@ -129,7 +186,8 @@ offered, and the rest covers the edge pipeline and the registered decision.
 
 The last word of a frame's contour leaves within 900 cycles of the frame's
 last beat while ``contour_ready`` is high and the frame's search has not been
-held by an earlier contour.
+held by an earlier contour. The testbench's sustained workload measures 797
+cycles and one A-line every 64.0 cycles (signoff-4).
 
 Feedthrough
 -----------
@@ -141,51 +199,112 @@ power-up, and no reset or register setting affects the bus. Both stages are in
 the scan chains, so ``ft_out`` carries scan data during shift.
 
 ``ft_in[i]`` and ``ft_out[i]`` sit at the same x, bit 0 westmost on both
-edges, so that the bus runs straight in the neighbours' bit order. The 256
-pins of an edge lie in the feedthrough column, about 140 um wide, east of the
-edge unit.
+edges, so that the bus runs straight in the neighbours' bit order. The pins
+lie over the feedthrough column, which is 140 um wide (x = 45.52 to
+185.52 um) and crosses the block west of the first SRAM of each row.
 
 .. list-table::
    :header-rows: 1
 
    * - item
      - value
-   * - x of ``ft_in[0]`` and ``ft_out[0]``
-     - set by the pin script
+   * - x of ``ft_in[i]`` and ``ft_out[i]``
+     - 56.81 + 0.46 i um, from 56.81 (bit 0) to 174.11 (bit 255)
    * - pin pitch
-     - set by the pin script
+     - 0.46 um, one met2 track
+   * - y of the pin centres
+     - 1933.32 um (``ft_in``, north), 0.60 um (``ft_out``, south)
 
 Layers and power
 ----------------
 
 The block routes signals on met1 to met4 and obstructs those layers over its
-whole area. The top may route over it on met5 only, between the block's
-straps. The block's supply pins are its met5 straps, which run east to west
-across the block and are fed by the top at their east and west ends.
+whole area. met5 carries the block's supply straps and no signal wire. The
+top may route over the block on met5 only, between the block's straps.
 
-Eight met5 straps over the SRAMs' tooth ends are reserved: a ``vssd1`` and a
-``vccd1`` strap at each end of the north and the south row of teeth, 3.4 um
-apart within a pair. They supply the macros, which have no other
-connection to the grid, and the top must keep its own met5 off these
-positions.
+The block's supply pins are its met5 straps on the nets ``VDD`` and ``VSS``,
+to which the SRAMs' ``vccd1`` and ``vssd1`` pins are joined. Every strap runs
+east to west across the whole die, from x = 0 to 3102.70 um, and is fed by
+the top at its east and west ends. Each net has 23 straps: 19 in regular
+pairs and 4 over the SRAMs' tooth ends.
+
+The eight tooth-end straps lie exactly over the macros' ``vssd1`` and
+``vccd1`` strips at both ends of the north and the south row of teeth, 3.4 um
+apart within a pair. They supply the macros, which have no other connection
+to the grid, and they are joined to the met4 straps of every pin channel.
 
 .. list-table::
    :header-rows: 1
+   :widths: 34 66
 
    * - item
      - value
    * - supply and ground net names
-     - set by the grid script
-   * - met5 strap width
-     - set by the grid script
-   * - met5 strap pitch, and the free positions for the top's straps
-     - set by the grid script
-   * - y of the eight reserved tooth-end straps
-     - set by the floorplan and grid scripts
+     - ``VDD`` and ``VSS``
+   * - regular met5 straps
+     - 3.2 um wide, in 19 pairs at a pitch of 95.2 um, ``VDD`` centre at
+       y = 110.64 + 95.2 k um (k = 0 to 18), ``VSS`` centre 6.8 um above it
+   * - tooth-end met5 straps
+     - 1.74 um wide, centres at y = 24.14 (``VSS``) and 27.54 (``VDD``),
+       699.38 (``VDD``) and 702.78 (``VSS``), 1231.82 (``VSS``) and
+       1235.22 (``VDD``), 1907.06 (``VDD``) and 1910.46 (``VSS``)
    * - block power at 108 MHz, sustained workload
-     - not yet measured
+     - 211.7 mW at tt in ``func``, of which the SRAMs take 143.8 mW, their
+       Liberty power with 6 mW added to each (signoff-4, estimate)
    * - block static IR drop, from the strap ends
-     - not yet measured
+     - 1.385% (24.9 mV) on ``VDD``, at ``u_cost1``, and 1.381% (24.9 mV) on
+       ``VSS``, at ``u_ptr3`` (signoff-4, estimate)
+
+The power comes from the activity of the sustained workload without cell
+delays, so glitch power is left out. It and the IR drop rest on the SRAM's
+typical Liberty power, so both are estimates.
+
+The top's met5 may use the bands below, which are the parts of the block's
+height left free of the block's met5 once met5's spacing of 1.6 um is kept
+from every strap. A top strap of width w fits anywhere in a band with its
+centre from the band's lower bound plus w/2 to its upper bound less w/2. The
+block's met5 tracks lie at y = 1.7 + 3.4 n um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 14 46
+
+   * - open band, y in um
+     - width, um
+     - between
+   * - 0 to 21.67
+     - 21.67
+     - the south edge and the ``VSS`` tooth-end strap at 24.14
+   * - 30.01 to 107.44
+     - 77.43
+     - the ``VDD`` tooth-end strap at 27.54 and the first regular pair
+   * - 120.64 + 95.2 k to 202.64 + 95.2 k, k = 0 to 5
+     - 82.00
+     - regular pairs k and k + 1
+   * - 691.84 to 696.91
+     - 5.07
+     - regular pair 6 and the ``VDD`` tooth-end strap at 699.38
+   * - 705.25 to 773.84
+     - 68.59
+     - the ``VSS`` tooth-end strap at 702.78 and regular pair 7
+   * - 120.64 + 95.2 k to 202.64 + 95.2 k, k = 7 to 10
+     - 82.00
+     - regular pairs k and k + 1
+   * - 1167.84 to 1229.35
+     - 61.51
+     - regular pair 11 and the ``VSS`` tooth-end strap at 1231.82
+   * - 1237.69 to 1249.84
+     - 12.15
+     - the ``VDD`` tooth-end strap at 1235.22 and regular pair 12
+   * - 120.64 + 95.2 k to 202.64 + 95.2 k, k = 12 to 17
+     - 82.00
+     - regular pairs k and k + 1
+   * - 1834.24 to 1904.59
+     - 70.35
+     - the last regular pair and the ``VDD`` tooth-end strap at 1907.06
+   * - 1912.93 to 1933.92
+     - 20.99
+     - the ``VSS`` tooth-end strap at 1910.46 and the north edge
 
 The block's static IR drop is limited to 3% of 1.8 V, 54 mV on each rail,
 measured from the east and west ends of its met5 straps, with each SRAM taken
@@ -215,7 +334,15 @@ Hand-off views
 --------------
 
 Each revision is delivered: the base ``lcs``, ``lcs_eco1`` and ``lcs_eco2``.
-The paths are those that the Makefile writes.
+``make views`` writes the views of the base into ``build/lcs/views/``, and
+``make check-views`` checks the pins and size of the LEF view against the
+layout and each Liberty model against flat timing of the layout at its
+corner. ``make handoff`` collects the views, the layout database and the
+sign-off's timing and IR reports into ``build/handoff/lcs/``. The ECO
+revisions will follow the same layout of folders (``build/lcs_eco1/views/``
+and ``build/handoff/lcs_eco1/``, and likewise for ``lcs_eco2``), but neither
+has been built yet. The note on where routing congestion arose and how it was
+closed (Chipata-LCS routing congestion) goes with the hand-off.
 
 .. list-table::
    :header-rows: 1
@@ -223,23 +350,85 @@ The paths are those that the Makefile writes.
 
    * - view
      - content
-     - path
+     - path in ``build/lcs/views/``
    * - GDS
      - the layout with the SRAM macros merged
-     - not yet built
+     - ``lcs.gds``
+   * - DEF
+     - the finished layout
+     - ``lcs.def``
    * - LEF
-     - abstract with pins, met1 to met4 obstructions and the met5 supply
-       straps
-     - not yet built
-   * - Liberty
-     - timing at ss_100C_1v60 and ff_n40C_1v95, functional mode
-     - not yet built
+     - abstract with the die outline, the signal pins, met1 to met4
+       obstructed over the whole die, and met5 left to the supply strap pins
+       so that the top's met5 straps can pass between them
+     - ``lcs.lef``
    * - netlist
-     - final Verilog netlist
-     - not yet built
+     - Verilog netlist without the fill, decap and tap cells
+     - ``lcs.v``
+   * - netlist for LVS
+     - Verilog netlist with the supply pins and every physical cell, for
+       the top's LVS
+     - ``lcs_pg.v``
+   * - Liberty
+     - timing models, ``func`` and ``shift`` at ss, tt and ff
+     - ``lcs_func_ss.lib``, ``lcs_func_tt.lib``, ``lcs_func_ff.lib``,
+       ``lcs_shift_ss.lib``, ``lcs_shift_tt.lib``, ``lcs_shift_ff.lib``
    * - SPEF
-     - parasitics at the maximum and minimum RC corners
-     - not yet built
+     - parasitics at ss, tt and ff
+     - ``lcs_ss.spef``, ``lcs_tt.spef``, ``lcs_ff.spef``
    * - SDC
-     - constraints for ``func`` and ``shift``
-     - not yet built
+     - the constraints of ``func`` and ``shift`` as the timer resolved them
+     - ``lcs_func.sdc``, ``lcs_shift.sdc``
+
+The corners are those of the sign-off. The parasitics of each are extracted
+from the finished DEF with the kit's calibre RC rules for that corner and the
+cut resistances of the kit's technology LEF, as the sign-off extracts them.
+The three files equal the sign-off's own parasitics of signoff-4 but for
+their date line.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner in the file names
+     - library corner
+     - RC rules
+   * - ``ss``
+     - ss_100C_1v60
+     - maximum
+   * - ``tt``
+     - tt_025C_1v80
+     - nominal
+   * - ``ff``
+     - ff_n40C_1v95
+     - minimum
+
+Liberty models
+~~~~~~~~~~~~~~
+
+The six Liberty models describe the block's ports in the functional mode
+``func`` and the scan shift mode ``shift``, each at ss, tt and ff with the
+parasitics of its corner. Each model is written by a run of the timer that
+has only its own corner loaded, so that no other corner's delays can enter
+it (a fast model with slow clock-to-output times would hide hold misses at
+the top). The models are written from the mode's constraints without the
+driving cell and load of the ports, so the top's own drivers and loads apply
+and are not counted twice.
+
+The clock-to-output arcs of the models carry no on-chip variation derate,
+while their setup and hold checks already include the block's 5% derate.
+The top must therefore apply its own cell-delay derate to the block's arcs,
+as it does to its own cells. Timed that way, with propagated clocks, no
+external delay and 50 fF on every output, each model gives every port the
+slack that flat timing of the layout gives at the same corner, within 14 ps
+at ss, 8 ps at tt and 2 ps at ff over 1,534 port checks in ``func`` and
+1,550 in ``shift`` (views-1, on the layout of flow-5). The
+resets' hold, and in ``func`` the setup from ``scan_in``, are cut by the
+mode's constraints and have no arc.
+
+Path exceptions given with ``-through`` or ``-to`` are left out of the
+models, so a model can be tighter than the block's own timing, and the timer
+warns where it leaves one out. In ``func``, for example, the setup false path
+to ``scan_out`` is not carried. The SRAM has a typical Liberty view only,
+from which every corner's model takes the SRAM's arcs, so the models are
+estimates wherever an SRAM arc counts, like the block's own timing of the
+paths through an SRAM.

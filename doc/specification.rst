@@ -543,7 +543,9 @@ the buffers that stand in the channel and their vias take the rest, which
 leaves 2.5 tracks per um. The 113 nets then need 45 um, so the channels are
 made 46 um wide. A 30 um channel gives about 75 usable tracks and overflows.
 
-A routing gap of 15 um separates the end of each tooth from the core edge.
+A routing gap of at least 15 um separates the end of each tooth from the core
+edge (15.79 um in the north row and 16.47 um in the south row of the frozen
+layout).
 It carries the six port 1 control nets to their channel. Six met3 tracks
 take 4.1 um, and the rest of the gap leaves room to reach each met3 pin with
 a via beside it and to turn the nets into the channel. A tooth flush with the
@@ -555,11 +557,21 @@ Feedthrough column
 The feedthrough crosses in a column about 140 um wide between the edge strip
 and the first channel. There the spine carries only the cost stream and the
 configuration, so the crossing cuts the fewest west-to-east wires. The
-column's 456 vertical tracks (140 um at 3.26 per um) take the 256 bits at 56%
-and leave room for the clock branch, the met4 straps and the repeaters.
+column's 456 vertical tracks (140 um at 3.26 per um on met2 and met4) take the
+256 bits at 56% and leave room for the clock branch, the met4 straps and the
+repeaters. The bits enter and leave on met2, whose 304 tracks they fill to
+84%.
+
+In the frozen layout the edge unit stands in the west end of the spine (see
+Outline), so the column lies at the west end of the block, at x = 45.52 to
+185.52 um, between the 40 um strip at the west edge and the edge unit. The
+wires that cross it from west to east are then the A-line stream, the clock
+and reset from the west pins and the APB port's wires.
 Register stage 1 stands near the north pins and stage 2 near the south pins,
 and the 1.9 mm path between them has a whole cycle with repeaters. The
 quantizers stand at the east side of the edge strip, beside this crossing.
+In the frozen layout they stand with the edge unit in the spine, at about
+x = 330 to 800 um.
 
 Outline
 ~~~~~~~
@@ -664,7 +676,7 @@ Pins
      - 34
    * - APB, its clock and reset
      - ``apb_*``, ``pclk``, ``presetn``
-     - south, west end, under the edge strip
+     - south, west end, under the 40 um strip at the west edge
      - 83
    * - test
      - ``scan_en``, ``test_mode``, ``scan_in[15:0]``, ``scan_out[15:0]``
@@ -705,17 +717,18 @@ the block's straps for the top's own met5 straps.
      - north-south
      - straps in the edge strip, the feedthrough column, the spine and
        every pin channel, never over a macro
-     - set by the grid script
-     - set by the grid script
+     - 1.6 um
+     - 47.61 um a net, ``VSS`` half a pitch east of ``VDD``
    * - met5
      - east-west
-     - block straps and supply pins, fed at both ends
-     - set by the grid script
-     - set by the grid script
+     - block straps and supply pins, fed at both ends, in ``VDD`` and
+       ``VSS`` pairs 6.8 um apart
+     - 3.2 um
+     - 95.2 um a pair
    * - met5
      - east-west
      - macro straps over the tooth ends
-     - at least 1.6 um
+     - 1.74 um
      - 3.4 um within a pair
 
 A rotated SRAM has its ``vccd1`` and ``vssd1`` pins as met4 strips 1.74 um

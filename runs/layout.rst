@@ -104,8 +104,9 @@ closer to the limit (+0.02 ns against +0.25 ns) because the skew that the
 builder spends on the gated branches grew from 226 ps to 667 ps by its own
 estimate; routing and repair recovered it to +0.37 ns.
 
-The layout that went through the whole sign-off as signoff-2 came from the
-scripts of commit 59f77c7, which keep the 661 nets into SRAM inputs on met1
+The table above is the run of commit 863eb49. The layout that the runs
+table lists as flow-3, and that went through the whole sign-off as
+signoff-2, came from the scripts of commit 59f77c7, which keep the 661 nets into SRAM inputs on met1
 to met3 (the sign-off's antenna check had failed 21 SRAM pins of the run
 above) and rename the trunk's nets. It routed with 88 gcell edges over the
 derated capacity before repair and 106 after, no router violation, and

@@ -1,0 +1,84 @@
+Hand-off views
+==============
+
+views-1
+-------
+
+``make -j 4 views``, ``make -j 3 check-views``, ``make check-views-broken``
+and ``make handoff`` ran on the signed-off layout of flow-5 (its finished DEF
+and GDS are the files that signoff-4 read) with the scripts of commit
+ca6ecd5. The views took 1 min 49 s, the check and its planted faults 4 min
+57 s, and the hand-off folder, 74 files and 1.0 GB, 25 s.
+
+The first build extracted the parasitics with the router's own extractor and
+the kit's calibre rules. Its wire capacitance did not match the sign-off's
+on the same layout and rules:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - router's extractor
+     - sign-off (signoff-4)
+     - OpenROAD's extractor on the finished DEF
+   * - ss, maximum rules
+     - 978.8 pF
+     - 902.2 pF
+     - 902.2 pF
+   * - tt, nominal rules
+     - 870.5 pF
+     - 824.1 pF
+     - 824.1 pF
+   * - ff, minimum rules
+     - 773.2 pF
+     - 739.6 pF
+     - 739.6 pF
+
+The higher capacitance makes the fast models slower than the signed-off
+layout, which would hide hold misses at the top. The parasitics now come from
+OpenROAD's extractor on the finished DEF with the cut resistances of the
+kit's technology LEF (the layout's own LEF has 0.38 ohm for via3 and
+0.006 ohm for via4, against 3.41 and 0.38 ohm), and each file equals the
+sign-off's but for its date line. The router writes the models from them.
+
+The check times each model in a wrapper and the layout flat, both with
+OpenSTA, with propagated clocks, the mode's clocks, held test pins and
+derates, no external delay and 50 fF on every output. The models' arcs carry
+no derate of their own, so the model side sets the same cell and net derate,
+as a top would. Worst difference of a port's slack, with a limit of 25 ps
+(0.3% of the core period):
+
+.. list-table::
+   :header-rows: 1
+
+   * - model
+     - port checks
+     - worst difference
+   * - ``func`` ss, tt, ff
+     - 1,534 each
+     - 14.1 ps (``contour_data[18]``), 7.8 ps, 2.3 ps
+   * - ``shift`` ss, tt, ff
+     - 1,550 each
+     - 14.1 ps, 7.8 ps, 2.3 ps
+
+Before the derate was set on the model side, the outputs differed by up to
+0.38 ns at ss while the inputs agreed within 2 ps, which is how the missing
+derate in the arcs was found. The resets' hold paths in both modes, and in
+``func`` the setup paths from ``scan_in``, exist only in the flat timing,
+because the mode's constraints cut them. The router warns that the models
+leave out exceptions given with ``-through`` or ``-to``.
+
+``check-views-broken`` timed the ss model in place of the ff one, and the
+check failed on all 1,534 port checks (worst 5.37 ns at
+``contour_data[0]``). An abstract with one pin moved by 1 um and an
+obstruction added on met5 failed on exactly those two items.
+
+A fast model written in a session with both the ss and the ff corner loaded,
+each with its own parasitics, passed the same check (worst 2.0 ps), so the
+router did not mix the corners' delays on this block. Its tables used the
+ss corner's load indices. The views are still written one corner a session.
+
+Not checked here: the GDS against the LEF abstract beyond the pin shapes
+and size (the sign-off's LVS and DRC judged the GDS), LVS of the netlist
+with supplies, and the resolved SDC files, which were written and not read
+back.
