@@ -376,6 +376,6 @@ doc-pictures: picture
 	convert $(BUILD)/lcs_congestion.png -resize 640x doc/images/congestion.png
 
 clean:
-	rm -rf $(BUILD) $(SYNTH_REPORTS)
+	rm -rf $(BUILD) $(SYNTH_REPORTS) $(HANDOFF)
 
 FORCE:
