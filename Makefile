@@ -187,11 +187,12 @@ check-views: $(VIEW_FILES) $(VIEW_SLACKS)
 
 # the views, the routed database and the sign-off's timing, power and IR reports of one
 # revision, once the sign-off has passed on this layout and the views have passed their check
-HANDOFF := build/handoff/$(TOP)
-SIGNOFF_REPORT := build/signoff/$(TOP)
+REVISION ?= $(TOP)
+HANDOFF := build/handoff/$(REVISION)
+SIGNOFF_REPORT := build/signoff/$(REVISION)
 
 handoff: check-views
-	scripts/handoff.py --revision $(TOP) --views $(VIEWS) --database $(BUILD)/finish.odb \
+	scripts/handoff.py --revision $(REVISION) --views $(VIEWS) --database $(BUILD)/finish.odb \
 	  --signoff $(SIGNOFF_REPORT) --view-check $(VIEW_CHECK) --judged $(BUILD)/finish.def $(BUILD)/finish.gds \
 	  --out $(HANDOFF)
 
