@@ -4,7 +4,9 @@ Design review
 Before design work the plan was checked by working concrete cases through it,
 and each fault that could be shown with a failing case was fixed in the plan
 and carried into the specification. Findings R1 to R24 come from that review,
-and S1 and S2 from a later reading of the plan against the requirements.
+S1 and S2 from a later reading of the plan against the requirements, and E1
+to E5 from the review of the ECO provisions after the base layout had been
+signed off without the plan's spare cells.
 
 .. list-table::
    :header-rows: 1
@@ -259,3 +261,51 @@ and S1 and S2 from a later reading of the plan against the requirements.
        with that frame. Each edge pipeline stage keeps its own copy.
      - ``test=settings`` (writes during the last beats of a frame and the
        first beats of the next)
+   * - E1
+     - The plan places spare cells after global placement, and the base was
+       routed and signed off without them. Its netlist is frozen, so neither
+       ECO can be a metal-only change on the base masks, and every new cell
+       takes base-layer sites.
+     - medium
+     - None for the base, whose netlist froze at its sign-off. The
+       specification's ECO provisions state the cost, and the ECO scripts
+       place new cells in fill and decap space near their loads.
+     - ECO provisions in the specification; the ``[frozen]`` checks of each
+       ECO's sign-off, not yet run
+   * - E2
+     - The provisions said that a spare flop would need a clock leaf and a
+       chain place as well. Spare flops placed after global placement would
+       have been clocked and stitched with the base, while each of ECO 2's 16
+       new flops adds a sink to a leaf, which the frozen clock tree item
+       reports as a change.
+     - medium
+     - The sentence is corrected, and ECO 2's configuration lists its new
+       flops as clock tree exceptions with their reason.
+     - ``lcs_eco2`` sign-off, frozen clock tree item, not yet run
+   * - E3
+     - No ``[frozen]`` table was stated. ECO 1 removes the base quantizers'
+       106 cells, which the placement item counts, and nothing else in the
+       sign-off holds an ECO to 300 cells.
+     - medium
+     - The provisions give each ECO's kept items, the removed cells as
+       exceptions with reasons, a goal on cells added and moved, and base
+       cells fixed while new ones are legalized.
+     - ``lcs_eco1`` and ``lcs_eco2`` sign-off configurations, not yet
+       written
+   * - E4
+     - ECO 1 was estimated at about 200 cells. Trial synthesis of the formula
+       as written gave 283 quantizer cells, 17 under the limit.
+     - medium
+     - The change is written as the shifted value plus the last bit shifted
+       out, saturated at 15, equal for every input and 220 cells in trial
+       synthesis.
+     - eco-trial-1; the ECO 1 cell count in its sign-off, not yet run
+   * - E5
+     - The chain lengths of the specification and the scan shift run's chain
+       file hold for the base only, and the register file's nearest fill lies
+       in the feedthrough column, which a soft blockage does not keep the
+       legalizer out of.
+     - low
+     - Each revision has its own chain file and lengths, and no ECO cell is
+       placed in the column.
+     - scan shift run and placement of each ECO revision, not yet run

@@ -874,10 +874,13 @@ saturation, a half rounding up::
     r          = 1 << (QSHIFT - 1)  if QSHIFT >= 1,  else 0
     level[j][n] = min((pairbin[j][n] + r) >> QSHIFT, 15)
 
-The cost rule is otherwise unchanged. Each of the four quantizers gains a
-12-bit increment and a saturation test, about 50 cells, so the change is
-about 200 cells. The quantizers stand where the edge lanes feed the array,
-the most crowded part of the floorplan.
+The cost rule is otherwise unchanged. The same result comes from adding the
+last bit shifted out to the shifted value and saturating the sum at 15,
+which needs a 5-bit increment in place of a 12-bit one. Trial syntheses of
+the quantizer in both forms (eco-trial-1) gave the four quantizers 220 cells
+in that form and 283 in the form written above, against 106 in the base, so
+the change is written in the first form. The quantizers stand where the
+edge lanes feed the array, the most crowded part of the floorplan.
 
 ECO 2 takes the step penalty of shadow-flagged stages from a new field,
 ``SEARCH.SHADOW_PENALTY`` (bits 11:8), which becomes RW in ``lcs_eco2``. It
@@ -886,15 +889,61 @@ travels with the frame. The stage penalty register, the only point at which
 the penalty is chosen, takes ``SHADOW_PENALTY`` for a flagged stage and
 ``STEP_PENALTY`` for the others. The change is four flops in the register
 file and in each copy of a frame's search settings, the read path and a
-4-bit multiplexer before the stage penalty register.
+4-bit multiplexer before the stage penalty register. Its trial synthesis
+(eco-trial-1) has 16 flops more than the base (17,929). A whole synthesis of
+changed RTL also moves the cell counts of units that the change does not
+touch, so an ECO copies only the changed registers' fan-in cones from it
+into the routed database.
 
 ``SHADOW_PENALTY`` resets to 4, the reset value of ``STEP_PENALTY``. A driver
 that never writes either field sees penalty 4 in all stages, as in the base.
 Note that a driver that changes ``STEP_PENALTY`` but never writes
 ``SHADOW_PENALTY`` gets 4 in shadow stages, not the common penalty it chose.
 
-Spare cells are placed after global placement around the quantizers, the
-stage penalty register and the register file.
+The base layout holds no spare cells, although the plan placed them after
+global placement. The base was signed off without them and its netlist has
+been frozen since, so they are not added. Both ECOs therefore change the base
+layers as well as the metal: each new cell takes the place of fill and decap
+cells near its loads and is placed, legalized and routed by the ECO script,
+and neither revision can be a metal-only change on the base masks. Spare
+flops placed after global placement would have been clocked and stitched with
+the base. The new flops of ECO 2 are joined to an existing clock leaf and to
+a scan chain by the ECO script instead.
+
+There is room for the new cells near each change in the layout of flow-5:
+
+.. list-table::
+   :header-rows: 1
+
+   * - within 30 um of
+     - standard cells
+     - fill and decap
+   * - the 98 quantizer cells (x = 330 to 601 um, y = 849 to 998 um)
+     - 69%
+     - 30%, about 21,000 um2
+   * - the stage penalty registers
+     - 59%
+     - 33%
+   * - the register file's SEARCH bits east of the feedthrough column
+     - 14%
+     - 52%
+
+ECO 1 needs about 1,200 um2 of the space beside the quantizers. No ECO cell
+is placed in the feedthrough column (x = 45.52 to 185.52 um), whose soft
+blockage does not hold the legalizer back. Base cells are fixed while the new
+cells are legalized, and the synthesis of a change keeps the bar on and2_0
+and the tie cells' separation, since every new cell stands beside fill or
+decap.
+
+Each ECO's sign-off configuration takes the base revision's layout (the
+previous revision's for ``lcs_eco2``) as its ``[frozen]`` start and keeps its
+ports, pins and their order, outline, clock tree and placement. The clock
+tree item lists the new flops of ECO 2 as exceptions, since each adds a sink
+to an existing leaf, and the placement item lists the base cells that an ECO
+removes (the base quantizers' cells in ECO 1), each with its reason. Fill,
+decap and tap cells count in neither item. A goal holds the cells added and
+moved to 300. Each revision has its own scan chain file and chain lengths,
+since the 16 new flops of ECO 2 join the chains.
 
 Estimates
 ---------

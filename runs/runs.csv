@@ -20,3 +20,4 @@ signoff-3,2026-12-23,6af0e6f,whole sign-off of flow-4 (stopped after structure f
 flow-5,2026-12-23,46cfdc9,finish and GDS,0.315 (flow's extraction),0.00,0.120 at ff,"0 edges short of tracks; 85 gcell edges, 111 tracks over the derated capacity",0,6000000,layout.rst
 signoff-4,2026-12-23,46cfdc9,whole sign-off of flow-5: SIGNOFF PASS,0.297 (sign-off extraction),0.00,0.109 at ff,0 router violations,0 markers,6000373,signoff.rst
 views-1,2026-12-23,ca6ecd5,"hand-off views of flow-5: models within 14 ps of flat timing, parasitics equal to the sign-off's",,,,,,6000373,handoff.rst
+eco-trial-1,2026-12-23,0c51f19 (RTL with uncommitted ECO changes),synthesis of trial ECO RTL,,,,,,,synthesis.rst

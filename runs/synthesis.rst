@@ -52,3 +52,43 @@ window and the warning is gone.
 The block is therefore about 60,000 cells against the plan's 88,000, with
 ``DEPTH_LANES`` at 16, its largest accepted value. No logic was added to reach
 the planned size.
+
+eco-trial-1
+-----------
+
+While the ECO provisions were reviewed, scratch copies of the RTL with each
+change were synthesized by ``tools/synth.tcl`` at two threads, in a folder
+outside the project. The patched files are not part of the project, because
+neither ECO has been started. The copy of the frozen RTL gave the frozen
+netlist's counts again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - cells
+     - flops
+     - quantizer cells (four copies)
+   * - frozen RTL
+     - 59,527
+     - 17,913
+     - 106
+   * - ECO 1, ``min((x + r) >> QSHIFT, 15)`` as written
+     - 59,836
+     - 17,913
+     - 283
+   * - ECO 1, shifted value plus the last bit out, saturated
+     - 59,465
+     - 17,913
+     - 220
+   * - ECO 2
+     - 59,446
+     - 17,929
+     - 99
+
+The two ECO 1 forms were compared for every 11-bit strength and every shift
+by a short script, and agree. The whole-design counts move by more than the
+change, and the ECO 2 run changed the untouched quantizers from 106 to 99
+cells, because synthesis restructures the whole netlist on each run. An ECO
+therefore takes only the changed registers' fan-in cones from the new
+netlist.
