@@ -176,14 +176,38 @@ endef
 
 $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_check,$(mode),$(corner)))))
 
-check-views: $(VIEW_FILES) $(VIEW_SLACKS)
+# the resolved constraints against the project's own, on the layout at ss: $(1) constraints, $(2) slacks file
+sdc_slacks = LCS_LEFS="$(LAYOUT_LEFS) $(PLATFORM)/$(SRAM).lef" \
+  LCS_LIBS="$(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$(VIEW_LIBRARY_ss).lib $(PLATFORM)/$(SRAM)_TT_1p8V_25C.lib" \
+  LCS_DEF=$(VIEWS)/$(TOP).def LCS_SPEF=$(VIEWS)/$(TOP)_ss.spef LCS_SDC=$(1) LCS_SLACKS=$(2) \
+  timeout 1800 openroad -no_init -threads 4 -exit scripts/sdc_slacks.tcl > $(2:.txt=.log)
+
+define view_sdc_check
+$(VIEW_CHECK)/sdc_$(1)_original.txt: constraints/$(1).sdc $(VIEWS)/$(TOP)_ss.spef $(VIEWS)/$(TOP).def scripts/sdc_slacks.tcl
+	mkdir -p $(VIEW_CHECK)
+	$$(call sdc_slacks,$$<,$$@)
+
+$(VIEW_CHECK)/sdc_$(1)_resolved.txt: $(VIEWS)/$(TOP)_$(1).sdc $(VIEWS)/$(TOP)_ss.spef $(VIEWS)/$(TOP).def scripts/sdc_slacks.tcl
+	mkdir -p $(VIEW_CHECK)
+	$$(call sdc_slacks,$$<,$$@)
+endef
+
+$(foreach mode,$(VIEW_MODES),$(eval $(call view_sdc_check,$(mode))))
+
+VIEW_SDC_SLACKS := $(foreach mode,$(VIEW_MODES),$(VIEW_CHECK)/sdc_$(mode)_original.txt $(VIEW_CHECK)/sdc_$(mode)_resolved.txt)
+
+check-views: $(VIEW_FILES) $(VIEW_SLACKS) $(VIEW_SDC_SLACKS)
 	scripts/check_views.py views --views $(VIEWS) --layout-def $(BUILD)/finish.def --modes $(VIEW_MODES) \
 	  --corners $(VIEW_CORNERS) | tee $(VIEW_CHECK)/views.txt
 	status=0; for mode in $(VIEW_MODES); do for corner in $(VIEW_CORNERS); do \
 	  scripts/check_views.py slacks --flat $(VIEW_CHECK)/flat_$${mode}_$${corner}.txt \
 	    --model $(VIEW_CHECK)/model_$${mode}_$${corner}.txt --mode $$mode \
 	    | tee $(VIEW_CHECK)/slacks_$${mode}_$${corner}.txt || status=1; \
-	done; done; exit $$status
+	done; done; \
+	for mode in $(VIEW_MODES); do \
+	  scripts/check_views.py sdc --original $(VIEW_CHECK)/sdc_$${mode}_original.txt \
+	    --resolved $(VIEW_CHECK)/sdc_$${mode}_resolved.txt | tee $(VIEW_CHECK)/sdc_$${mode}.txt || status=1; \
+	done; exit $$status
 
 # the views, the routed database and the sign-off's timing, power and IR reports of one
 # revision, once the sign-off has passed on this layout and the views have passed their check
@@ -196,9 +220,10 @@ handoff: check-views
 	  --signoff $(SIGNOFF_REPORT) --view-check $(VIEW_CHECK) --judged $(BUILD)/finish.def $(BUILD)/finish.gds \
 	  --out $(HANDOFF)
 
-# the same checks on planted faults: the slow model in place of the fast one, and an abstract
-# with a pin moved by 1 um and met5 obstructed
-check-views-broken: $(VIEW_FILES) $(VIEW_CHECK)/flat_func_ff.txt $(VIEW_CHECK)/wrapper.v
+# the same checks on planted faults: the slow model in place of the fast one, an abstract with
+# a pin moved by 1 um and met5 obstructed, and resolved constraints with the A-line input budget
+# raised from 3.7 to 3.8 ns
+check-views-broken: $(VIEW_FILES) $(VIEW_CHECK)/flat_func_ff.txt $(VIEW_CHECK)/wrapper.v $(VIEW_CHECK)/sdc_func_original.txt
 	$(call model_slacks,func,ff,$(VIEWS)/$(TOP)_func_ss.lib,$(VIEW_CHECK)/model_func_ff_broken.txt)
 	! scripts/check_views.py slacks --flat $(VIEW_CHECK)/flat_func_ff.txt \
 	  --model $(VIEW_CHECK)/model_func_ff_broken.txt --mode func | tee $(VIEW_CHECK)/slacks_broken.txt
@@ -207,6 +232,12 @@ check-views-broken: $(VIEW_FILES) $(VIEW_CHECK)/flat_func_ff.txt $(VIEW_CHECK)/w
 	  --corners $(VIEW_CORNERS) --plant | tee $(VIEW_CHECK)/views_broken.txt
 	grep -q "^FAIL  every signal pin of the abstract" $(VIEW_CHECK)/views_broken.txt
 	grep -q "^FAIL  met5 has no obstruction" $(VIEW_CHECK)/views_broken.txt
+	sed 's/^\(set_input_delay\) 3\.7000 \(.*aline_tdata\)/\1 3.8000 \2/' $(VIEWS)/$(TOP)_func.sdc > $(VIEW_CHECK)/func_broken.sdc
+	! cmp -s $(VIEWS)/$(TOP)_func.sdc $(VIEW_CHECK)/func_broken.sdc
+	$(call sdc_slacks,$(VIEW_CHECK)/func_broken.sdc,$(VIEW_CHECK)/sdc_func_broken_resolved.txt)
+	! scripts/check_views.py sdc --original $(VIEW_CHECK)/sdc_func_original.txt \
+	  --resolved $(VIEW_CHECK)/sdc_func_broken_resolved.txt | tee $(VIEW_CHECK)/sdc_broken.txt
+	grep -q "^FAIL  .*worst slack of every path group and port" $(VIEW_CHECK)/sdc_broken.txt
 
 # sign-off
 # the early check runs on the placed design once there is one, else on the netlist

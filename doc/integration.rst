@@ -377,7 +377,8 @@ closed (Chipata-LCS routing congestion) goes with the hand-off.
      - parasitics at ss, tt and ff
      - ``lcs_ss.spef``, ``lcs_tt.spef``, ``lcs_ff.spef``
    * - SDC
-     - the constraints of ``func`` and ``shift`` as the timer resolved them
+     - the constraints of ``func`` and ``shift`` as the timer resolved them,
+       which time the layout as the project's own do
      - ``lcs_func.sdc``, ``lcs_shift.sdc``
 
 The corners are those of the sign-off. The parasitics of each are extracted

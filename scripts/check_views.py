@@ -285,6 +285,44 @@ def check_slacks(args):
            + (f"{worst[0]:.4f} ns at {worst[1][0]} {worst[1][1]}" if worst[1] else "0"))
 
 
+def read_group_slacks(path):
+    text = read(path)
+    if text is None:
+        return None, None
+    groups = {}
+    unconstrained = None
+    for line in text.splitlines():
+        words = line.split()
+        if len(words) == 2 and words[0] == "unconstrained":
+            unconstrained = int(words[1])
+        elif len(words) == 3 and words[1] in ("max", "min"):
+            groups.setdefault((words[0], words[1]), []).append(float(words[2]))
+        else:
+            report(False, f"{path}: unread line {line!r}")
+    return groups, unconstrained
+
+
+def check_sdc(args):
+    original, original_free = read_group_slacks(args.original)
+    resolved, resolved_free = read_group_slacks(args.resolved)
+    if original is None or resolved is None:
+        return
+    report(original_free == 0 and resolved_free == 0,
+           f"no unconstrained endpoint with either constraints ({original_free}, {resolved_free})")
+    report(set(original) == set(resolved) and len(original) > 0,
+           f"{args.resolved}: the same {sum(len(slacks) for slacks in original.values())} path groups and port checks")
+    worst = 0.0
+    for key in sorted(set(original) & set(resolved)):
+        first, second = sorted(original[key]), sorted(resolved[key])
+        if len(first) != len(second):
+            report(False, f"{key[0]} {key[1]}: {len(first)} paths with the original, {len(second)} resolved")
+            continue
+        worst = max([worst] + [abs(a - b) for a, b in zip(first, second)])
+    report(worst <= args.tolerance,
+           f"{args.resolved}: worst slack of every path group and port within {args.tolerance} ns of the original's, "
+           f"worst difference {worst:.4f} ns")
+
+
 def write_wrapper(args):
     text = read(args.netlist)
     if text is None:
@@ -322,6 +360,11 @@ slacks.add_argument("--model", required=True)
 slacks.add_argument("--mode", required=True, choices=sorted(ONE_SIDED))
 slacks.add_argument("--tolerance", type=float, default=0.025)
 slacks.set_defaults(run=check_slacks)
+sdc = commands.add_parser("sdc")
+sdc.add_argument("--original", required=True)
+sdc.add_argument("--resolved", required=True)
+sdc.add_argument("--tolerance", type=float, default=0.002)
+sdc.set_defaults(run=check_sdc)
 wrapper = commands.add_parser("wrapper")
 wrapper.add_argument("--netlist", required=True)
 wrapper.add_argument("--out", required=True)

@@ -4,6 +4,7 @@ import glob
 import hashlib
 import json
 import os
+import re
 import shutil
 import subprocess
 import sys
@@ -61,8 +62,9 @@ for path in args.judged:
         problems.append(f"{path} is not the file that the sign-off read")
 if report.get("verdict") != "PASS":
     problems.append(f"the sign-off verdict is {report.get('verdict')}, not PASS")
-checks = sorted(glob.glob(os.path.join(args.view_check, "views.txt")) + glob.glob(os.path.join(args.view_check, "slacks_*_*.txt")))
-checks = [path for path in checks if not path.endswith("_broken.txt")]
+checks = sorted(path for path in glob.glob(os.path.join(args.view_check, "*.txt"))
+                if re.fullmatch(r"views|slacks_[a-z]+_[a-z]+|sdc_[a-z]+", os.path.basename(path)[:-4])
+                and "broken" not in path)
 if not checks:
     problems.append(f"no view check results in {args.view_check}")
 for path in checks:
