@@ -78,7 +78,7 @@ each with its own parasitics, passed the same check (worst 2.0 ps), so the
 router did not mix the corners' delays on this block. Its tables used the
 ss corner's load indices. The views are still written one corner a session.
 
-The resolved constraints were then read back in place of the project's own
+With the scripts of commit d448a1d, the resolved constraints were then read back in place of the project's own
 on the layout at ss. Every path group's worst slack and every port's slack
 agreed within 0.8 ps (1,525 figures in ``func``, 1,555 in ``shift``, limit
 2 ps), and neither left an endpoint unconstrained. A copy with the A-line
