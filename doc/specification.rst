@@ -178,6 +178,11 @@ ff_n40C_1v95 for hold. The SRAM has a typical Liberty view only, so every SRAM
 arc carries a 10% derate and every figure that rests on an SRAM arc is an
 estimate. The block is one level, so its sign-off timing is flat.
 
+Placement is judged at ss_100C_1v60 with 5% OCV, the setup uncertainty and
+ideal clocks, before setup repair. Its worst setup slack should lie within
+5% of the period (-0.46 ns), so that repair, the clock tree and routing start
+from a netlist that fits its clock.
+
 In ``shift``, ``scan_en`` and ``test_mode`` are 1, every flop is a scan flop,
 and every clock gate is enabled by ``scan_en`` on its test pin. Each chain
 stays inside one clock domain, so no lockup latch is needed: chains 0 to 14
