@@ -115,7 +115,7 @@ change of those runs:
 Final figures
 -------------
 
-The signed-off layout is that of flow-5, and signoff-4 is its sign-off.
+The layout of flow-5 passed the sign-off command as signoff-4.
 
 .. list-table::
    :header-rows: 1

@@ -10,7 +10,7 @@ storage DMA passes through it from the north edge to the south edge on two
 register stages. The outline is 3102.70 x 1933.92 um (6.000 mm2, aspect
 1.604), fixed at RTL freeze on the netlist of commit 445d52b.
 
-The measured figures below come from the signed-off layout of run flow-5
+The measured figures below come from the layout of run flow-5
 (commit 46cfdc9) and from its sign-off, signoff-4, and each names its run as
 the table of runs does. Figures that rest on the SRAM's typical-only timing
 view or power are estimates.

@@ -5,7 +5,7 @@ views-1
 -------
 
 ``make -j 4 views``, ``make -j 3 check-views``, ``make check-views-broken``
-and ``make handoff`` ran on the signed-off layout of flow-5 (its finished DEF
+and ``make handoff`` ran on the layout of flow-5 (its finished DEF
 and GDS are the files that signoff-4 read) with the scripts of commit
 ca6ecd5. The views took 1 min 49 s, the check and its planted faults 4 min
 57 s, and the hand-off folder, 74 files and 1.0 GB, 25 s.
@@ -34,8 +34,8 @@ on the same layout and rules:
      - 739.6 pF
      - 739.6 pF
 
-The higher capacitance makes the fast models slower than the signed-off
-layout, which would hide hold misses at the top. The parasitics now come from
+The higher capacitance makes the fast models slower than the layout that
+the sign-off timed, which would hide hold misses at the top. The parasitics now come from
 OpenROAD's extractor on the finished DEF with the cut resistances of the
 kit's technology LEF (the layout's own LEF has 0.38 ohm for via3 and
 0.006 ohm for via4, against 3.41 and 0.38 ohm), and each file equals the

@@ -221,7 +221,9 @@ minutes, DRC taking 58 of them. The report lines::
   N/A   record       16 figures were written to runs/signoff.csv, not compared
   SIGNOFF PASS lcs: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
-The design is signed off on this run. Figures per mode and corner (ns; no
+The sign-off command passes on this run. The starting utilization, which
+the floorplan check measures, stays open (see ``signoff/pending``), so the
+design is not signed off in full. Figures per mode and corner (ns; no
 setup check has negative slack, so every total negative slack is 0):
 
 .. list-table::
