@@ -143,7 +143,7 @@ $(VIEW_COPIES) &: $(VIEWS)/views.digest
 views: $(VIEW_FILES)
 
 # the views against the layout: pins, size and layers of the abstract, ports of the netlists and
-# models, and the slack of every port in each model against flat timing of the layout at its
+# models, the cells and supply pins of the netlist with supplies, and the slack of every port in each model against flat timing of the layout at its
 # corner, both read by OpenSTA rather than by the tool that wrote the models
 VIEW_CHECK := $(VIEWS)/check
 VIEW_LOAD := 0.05
@@ -221,8 +221,8 @@ handoff: check-views
 	  --out $(HANDOFF)
 
 # the same checks on planted faults: the slow model in place of the fast one, an abstract with
-# a pin moved by 1 um and met5 obstructed, and resolved constraints with the A-line input budget
-# raised from 3.7 to 3.8 ns
+# a pin moved by 1 um and met5 obstructed, a cell's VPWR on VSS in the netlist with supplies, and
+# resolved constraints with the A-line input budget raised from 3.7 to 3.8 ns
 check-views-broken: $(VIEW_FILES) $(VIEW_CHECK)/flat_func_ff.txt $(VIEW_CHECK)/wrapper.v $(VIEW_CHECK)/sdc_func_original.txt
 	$(call model_slacks,func,ff,$(VIEWS)/$(TOP)_func_ss.lib,$(VIEW_CHECK)/model_func_ff_broken.txt)
 	! scripts/check_views.py slacks --flat $(VIEW_CHECK)/flat_func_ff.txt \
@@ -232,6 +232,7 @@ check-views-broken: $(VIEW_FILES) $(VIEW_CHECK)/flat_func_ff.txt $(VIEW_CHECK)/w
 	  --corners $(VIEW_CORNERS) --plant | tee $(VIEW_CHECK)/views_broken.txt
 	grep -q "^FAIL  every signal pin of the abstract" $(VIEW_CHECK)/views_broken.txt
 	grep -q "^FAIL  met5 has no obstruction" $(VIEW_CHECK)/views_broken.txt
+	grep -q "^FAIL  every supply pin of the netlist with supplies" $(VIEW_CHECK)/views_broken.txt
 	sed 's/^\(set_input_delay\) 3\.7000 \(.*aline_tdata\)/\1 3.8000 \2/' $(VIEWS)/$(TOP)_func.sdc > $(VIEW_CHECK)/func_broken.sdc
 	! cmp -s $(VIEWS)/$(TOP)_func.sdc $(VIEW_CHECK)/func_broken.sdc
 	$(call sdc_slacks,$(VIEW_CHECK)/func_broken.sdc,$(VIEW_CHECK)/sdc_func_broken_resolved.txt)

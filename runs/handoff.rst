@@ -84,6 +84,11 @@ agreed within 0.8 ps (1,525 figures in ``func``, 1,555 in ``shift``, limit
 2 ps), and neither left an endpoint unconstrained. A copy with the A-line
 input budget raised from 3.7 to 3.8 ns failed by 99 ps.
 
+The netlist with supplies holds the layout's 250,520 cells, each with the
+layout's master, and every supply pin (``VPWR``, ``VPB``, ``vccd1`` on
+``VDD``, ``VGND``, ``VNB``, ``vssd1`` on ``VSS``) on its own net. A copy with
+one ``VPWR`` on ``VSS`` failed.
+
 Not checked here: the GDS against the LEF abstract beyond the pin shapes
-and size (the sign-off's LVS and DRC judged the GDS), and LVS of the netlist
-with supplies.
+and size (the sign-off's LVS and DRC judged the GDS), and a full LVS of the
+netlist with supplies against the GDS.

@@ -151,6 +151,39 @@ def spef_capacitance(path):
     return design, nets, total * unit if unit else None
 
 
+SUPPLY_PINS = {"VPWR": "VDD", "VPB": "VDD", "vccd1": "VDD", "VGND": "VSS", "VNB": "VSS", "vssd1": "VSS"}
+
+
+def def_components(text):
+    section = re.search(r"\nCOMPONENTS (\d+) ;(.*?)\nEND COMPONENTS", text, re.S)
+    components = {}
+    for name, master in re.findall(r"^\s+- (\S+) (\S+)", section.group(2), re.M):
+        components[name.replace("\\", "")] = master
+    return int(section.group(1)), components
+
+
+def power_netlist_cells(text):
+    cells = {}
+    misconnected = []
+    current = None
+    for line in text.splitlines():
+        head = re.match(r"^ (\S+) (\\?\S+)\s+\(", line)
+        if head and head.group(1) not in ("wire", "input", "output", "inout", "assign"):
+            current = head.group(2).lstrip("\\")
+            cells[current] = head.group(1)
+        if current is not None:
+            for pin, net in re.findall(r"\.(\w+)\(([^()]*)\)", line):
+                if pin in SUPPLY_PINS and net.strip() != SUPPLY_PINS[pin]:
+                    misconnected.append(f"{current}/{pin} on {net.strip()}")
+            if line.rstrip().endswith(");"):
+                current = None
+    return cells, misconnected
+
+
+def plant_power_fault(text):
+    return text.replace(".VPWR(VDD)", ".VPWR(VSS)", 1)
+
+
 def plant_faults(text):
     first = re.search(r"(\n  PIN (?!VDD|VSS)\S+\n.*?RECT +)([0-9.]+)( +)([0-9.]+)( +)([0-9.]+)( +)([0-9.]+)", text, re.S)
     moved = "".join([first.group(1), f"{float(first.group(2)):.3f}", first.group(3),
@@ -207,6 +240,15 @@ def check_views(args):
         report(whole, f"{layer} is obstructed over the whole die")
     report("met5" not in obstruction, "met5 has no obstruction beside the supply pins")
 
+    if args.plant:
+        power_netlist = plant_power_fault(power_netlist)
+    count, components = def_components(layout)
+    cells, misconnected = power_netlist_cells(power_netlist)
+    report(len(components) == count and cells == components,
+           f"netlist with supplies holds the layout's {count} cells, each of its master"
+           + (f" ({len(set(cells.items()) ^ set(components.items()))} differ)" if cells != components else ""))
+    report(not misconnected, "every supply pin of the netlist with supplies is on its own net"
+           + (f" ({len(misconnected)} are not, first {misconnected[0]})" if misconnected else ""))
     report(re.search(r"\bmodule\s+" + TOP + r"\s*\(", power_netlist) is not None
            and re.search(r"\binout\s+VDD\s*;", power_netlist) is not None
            and re.search(r"\binout\s+VSS\s*;", power_netlist) is not None,
@@ -352,7 +394,8 @@ views.add_argument("--views", required=True)
 views.add_argument("--layout-def", required=True)
 views.add_argument("--modes", nargs="+", required=True)
 views.add_argument("--corners", nargs="+", required=True)
-views.add_argument("--plant", action="store_true", help="move a pin and obstruct met5 before checking")
+views.add_argument("--plant", action="store_true",
+                   help="move a pin, obstruct met5 and put a supply pin on the other net before checking")
 views.set_defaults(run=check_views)
 slacks = commands.add_parser("slacks")
 slacks.add_argument("--flat", required=True)
