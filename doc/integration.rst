@@ -336,8 +336,9 @@ Hand-off views
 Each revision is delivered: the base ``lcs``, ``lcs_eco1`` and ``lcs_eco2``.
 ``make views`` writes the views of the base into ``build/lcs/views/``, and
 ``make check-views`` checks the pins and size of the LEF view against the
-layout and each Liberty model against flat timing of the layout at its
-corner. ``make handoff`` collects the views, the layout database and the
+layout, each Liberty model against flat timing of the layout at its corner,
+the resolved constraints against the project's own, and the cells and supply
+pins of the netlist with supplies against the layout. ``make handoff`` collects the views, the layout database and the
 sign-off's timing and IR reports into ``build/handoff/lcs/``. The ECO
 revisions will follow the same layout of folders (``build/lcs_eco1/views/``
 and ``build/handoff/lcs_eco1/``, and likewise for ``lcs_eco2``), but neither
