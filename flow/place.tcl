@@ -79,6 +79,8 @@ estimate_parasitics -placement
 puts "place: timing at ss_100C_1v60 with ideal clocks, before setup repair"
 report_worst_slack -max
 report_tns
+report_checks -path_delay max -group_path_count 30 -format end
+report_checks -path_delay max -group_path_count 1 -fields {slew cap fanout}
 repair_timing -setup
 
 puts "place: [remove_dead_trees] buffers and inverters of dead trees removed"
