@@ -32,12 +32,17 @@ SDC_HELPER := /opt/signoff/sdc.tcl
 SIGNOFF_CONFIG := signoff/lcs.toml
 
 STAGES := floorplan pdn place cts route finish
-FLOW_SHARED := $(filter-out $(STAGES:%=flow/%.tcl) flow/views.tcl,$(sort $(wildcard flow/*.tcl)))
+
+# floorplan variant (see flow/floorplan.tcl)
+LCS_FLOORPLAN ?= a
+export LCS_FLOORPLAN
+STAGE_SETTINGS_floorplan = LCS_FLOORPLAN=$(LCS_FLOORPLAN)
+FLOW_SHARED := $(filter-out $(STAGES:%=flow/%.tcl) flow/views.tcl flow/congestion.tcl,$(sort $(wildcard flow/*.tcl)))
 
 include tools/tools.mk
 include tools/views.mk
 
-.PHONY: all synth $(STAGES) early bench function model-test ci signoff signoff-run negatives equivalence check-floorplan picture doc-pictures gds views check-views check-views-broken handoff scan-sim scan-sim-broken power-sources clean FORCE
+.PHONY: all synth $(STAGES) congestion-raw early bench function model-test ci signoff signoff-run negatives equivalence check-floorplan picture doc-pictures gds views check-views check-views-broken handoff scan-sim scan-sim-broken power-sources clean FORCE
 
 all: finish
 
@@ -66,7 +71,7 @@ define layout_stage
 $(BUILD)/$(1).digest: $(2) $(SRAM_VIEWS) FORCE
 	@test -f flow/$(1).tcl || { echo "flow/$(1).tcl: not yet written"; exit 1; }
 	@scripts/stamp.sh $$@ flow/$(1).tcl $(FLOW_SHARED) $(2) $(SDC) $(SDC_HELPER) $(SRAM_VIEWS) tools/tools.mk \
-	  LCS_THREADS=$(LCS_THREADS)
+	  LCS_THREADS=$(LCS_THREADS) $(STAGE_SETTINGS_$(1))
 
 $(BUILD)/$(1).odb $(BUILD)/$(1).def &: $(BUILD)/$(1).digest
 	$(call run_stage,$(1))
@@ -391,6 +396,12 @@ check-layout-broken:
 	  grep -F "$$status $$name:" $(LAYOUT_BROKEN)/check.log | grep -qF -- "$$text" || \
 	    { echo "check-layout-broken: no $$status line for $$name with $$text"; exit 1; }; \
 	done < $(LAYOUT_BROKEN)/planted.txt
+
+# a placed or routed stage's global route against the real tracks, with no capacity kept for pin access
+CONGESTION_STAGE ?= place
+
+congestion-raw: $(BUILD)/$(CONGESTION_STAGE).odb
+	LCS_STAGE=$(CONGESTION_STAGE) $(call run_stage,congestion)
 
 # picture of the furthest layout, with the placed congestion map
 PICTURE_FROM ?= $(lastword $(wildcard $(STAGES:%=$(BUILD)/%.def)))

@@ -118,3 +118,93 @@ proc remove_dead_trees {} {
   }
   return $removed
 }
+
+# Global-route capacity. met2 loses tracks to pin access where cells stand,
+# but the pin channels, which need every vertical track for the SRAM nets,
+# hold only long wires and a few buffers, and the spine's vertical demand
+# is low. met2 therefore keeps nine tenths, as met3 and met4 do. A region
+# adjustment over the spine alone would serve better, but the router then
+# cuts the vertical edges along the region's border to a third.
+proc set_routing_adjustments {} {
+  set_global_routing_layer_adjustment met1 0.45
+  set_global_routing_layer_adjustment met2 0.1
+  set_global_routing_layer_adjustment met3 0.1
+  set_global_routing_layer_adjustment met4 0.1
+}
+
+# regions of the floorplan for the congestion figures
+proc floorplan_regions {} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set middle [expr {([$core yMin] + [$core yMax]) / 2}]
+  set ::region_teeth {}
+  set ::region_spine [list [um [$core yMin]] [um [$core yMax]]]
+  foreach inst [srams] {
+    set box [$inst getBBox]
+    lappend ::region_teeth [list [um [$box xMin]] [um [$box xMax]]]
+    if {[$box yMax] < $middle} {
+      lset ::region_spine 0 [expr {max([lindex $::region_spine 0], [um [$box yMax]])}]
+    } else {
+      lset ::region_spine 1 [expr {min([lindex $::region_spine 1], [um [$box yMin]])}]
+    }
+  }
+  set box [lindex [[$block findRegion feedthrough_north] getBoundaries] 0]
+  set ::region_column [list [um [$box xMin]] [um [$box xMax]]]
+}
+
+proc region_of {x y} {
+  lassign $::region_column column_west column_east
+  lassign $::region_spine spine_bottom spine_top
+  if {$x < $column_west} {
+    return "west strip"
+  }
+  if {$x < $column_east} {
+    return "feedthrough column"
+  }
+  if {$y > $spine_bottom && $y < $spine_top} {
+    set under 0
+    foreach tooth $::region_teeth {
+      if {$x >= [lindex $tooth 0] && $x <= [lindex $tooth 1]} {
+        set under 1
+      }
+    }
+    set near [expr {$y < $spine_bottom + 15 || $y > $spine_top - 15}]
+    return [expr {$near && !$under ? "channel mouths, spine side" : "spine"}]
+  }
+  set row [expr {$y > $spine_top ? "north" : "south"}]
+  foreach tooth $::region_teeth {
+    if {$x >= [lindex $tooth 0] && $x <= [lindex $tooth 1]} {
+      return "$row teeth and edge gaps"
+    }
+  }
+  set mouth [expr {$row eq "north" ? $y < $spine_top + 100 : $y > $spine_bottom - 100}]
+  return [expr {$mouth ? "$row channel mouths" : "$row channels"}]
+}
+
+proc report_congestion {file capacity stage} {
+  floorplan_regions
+  set over [dict create]
+  if {![file exists $file]} {
+    puts "$stage: global-route gcells over the $capacity capacity: none, the router wrote no congestion report"
+    return
+  }
+  set report [open $file]
+  while {[gets $report line] >= 0} {
+    regexp {violation type: (\w+)} $line -> kind
+    regexp {capacity:(\d+) usage:(\d+)} $line -> limit usage
+    if {[regexp {bbox = \(\s*([\d.]+),\s*([\d.]+)\s*\) - \(\s*([\d.]+),\s*([\d.]+)} $line -> x1 y1 x2 y2] && $usage > $limit} {
+      set key "[region_of [expr {($x1 + $x2) / 2}] [expr {($y1 + $y2) / 2}]], [string tolower $kind]"
+      dict incr over "$key gcells"
+      dict incr over "$key tracks" [expr {$usage - $limit}]
+    }
+  }
+  close $report
+  puts "$stage: global-route gcells over the $capacity capacity, by region"
+  if {![dict size $over]} {
+    puts "$stage:   none"
+  }
+  foreach key [lsort [dict keys $over "* gcells"]] {
+    set region [string range $key 0 end-7]
+    puts [format "%s:   %-40s %5d gcells %6d tracks over" $stage $region [dict get $over $key] [dict get $over "$region tracks"]]
+  }
+}

@@ -117,66 +117,8 @@ report_checks -path_delay max -group_path_count 1 -fields {slew cap fanout}
 write_db $build/place.odb
 write_def $build/place.def
 
-# The layer adjustments are those that served macro-heavy blocks of this
-# kit, and the clock is left out until it is a tree.
-set_global_routing_layer_adjustment met1 0.45
-set_global_routing_layer_adjustment met2 0.35
-set_global_routing_layer_adjustment met3 0.1
-set_global_routing_layer_adjustment met4 0.1
+# the flow's capacity adjustments; the clock is left out until it is a tree
+set_routing_adjustments
+file delete $build/place_congestion.rpt
 global_route -allow_congestion -skip_large_fanout_nets 1000 -congestion_report_file $build/place_congestion.rpt
-
-# regions of the floorplan
-set core [$block getCoreArea]
-set teeth {}
-foreach inst [srams] {
-  set box [$inst getBBox]
-  lappend teeth [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
-}
-set teeth_west [tcl::mathfunc::min {*}[lmap tooth $teeth {lindex $tooth 0}]]
-set spine_bottom [tcl::mathfunc::min {*}[lmap tooth $teeth {expr {[lindex $tooth 3] < [um [$core yMax]] / 2 ? [lindex $tooth 3] : 1e9}}]]
-set spine_top [tcl::mathfunc::max {*}[lmap tooth $teeth {expr {[lindex $tooth 1] > [um [$core yMax]] / 2 ? [lindex $tooth 1] : 0}}]]
-set bus_x [lmap bterm [$block getBTerms] {
-  if {![string match ft_in* [$bterm getName]]} continue
-  um [[$bterm getBBox] xMin]
-}]
-set bus_west [expr {[tcl::mathfunc::min {*}$bus_x] - 10}]
-set bus_east [expr {[tcl::mathfunc::max {*}$bus_x] + 10}]
-
-proc region_of {x y} {
-  if {$x < $::bus_west} {
-    return "edge strip"
-  }
-  if {$x < $::teeth_west - 46} {
-    return "feedthrough column"
-  }
-  if {$y > $::spine_bottom && $y < $::spine_top} {
-    return "spine"
-  }
-  set row [expr {$y > $::spine_top ? "north" : "south"}]
-  foreach tooth $::teeth {
-    lassign $tooth left bottom right top
-    if {$x >= $left && $x <= $right} {
-      return "$row teeth and edge gaps"
-    }
-  }
-  set mouth [expr {$row eq "north" ? $y < $::spine_top + 100 : $y > $::spine_bottom - 100}]
-  return [expr {$mouth ? "$row channel mouths" : "$row channels"}]
-}
-
-set over [dict create]
-set report [open $build/place_congestion.rpt]
-while {[gets $report line] >= 0} {
-  regexp {violation type: (\w+)} $line -> kind
-  regexp {capacity:(\d+) usage:(\d+)} $line -> capacity usage
-  if {[regexp {bbox = \(\s*([\d.]+),\s*([\d.]+)\s*\) - \(\s*([\d.]+),\s*([\d.]+)} $line -> x1 y1 x2 y2] && $usage > $capacity} {
-    set key "[region_of [expr {($x1 + $x2) / 2}] [expr {($y1 + $y2) / 2}]], [string tolower $kind]"
-    dict incr over "$key gcells"
-    dict incr over "$key tracks" [expr {$usage - $capacity}]
-  }
-}
-close $report
-puts "place: global-route gcells over capacity, by region"
-foreach key [lsort [dict keys $over "* gcells"]] {
-  set region [string range $key 0 end-7]
-  puts [format "place:   %-40s %5d gcells %6d tracks over" $region [dict get $over $key] [dict get $over "$region tracks"]]
-}
+report_congestion $build/place_congestion.rpt derated place

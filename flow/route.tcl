@@ -28,12 +28,8 @@ set_net_routing -layers met1-met3 [get_nets [lsort -unique $sram_inputs]]
 puts "route: [llength [lsort -unique $sram_inputs]] SRAM input nets kept on met1 to met3"
 
 # global route
-# met5 carries only the supply straps, so signals stay on met1 to met4; the
-# low layers keep room for pin access and the upper ones take the long runs
-set_global_routing_layer_adjustment met1 0.45
-set_global_routing_layer_adjustment met2 0.35
-set_global_routing_layer_adjustment met3 0.1
-set_global_routing_layer_adjustment met4 0.1
+# met5 carries only the supply straps, so signals stay on met1 to met4
+set_routing_adjustments
 # The router stops with an error where edges are short of real tracks;
 # detailed routing on such a route only buries the problem in violations.
 # Edges over the adjusted capacity alone still have free tracks.
@@ -53,6 +49,7 @@ proc routed_globally {} {
   }
   close $report
   puts "route: $gcells gcell edges over the adjusted capacity by $tracks tracks"
+  report_congestion $::build/route_congestion.rpt derated route
 }
 routed_globally
 

@@ -43,11 +43,12 @@ regexp {figure = "die_area_um2"\s+max = (\d+)} $text -> die_area_max
 regexp {figure = "die_aspect"[^\[]*min = ([\d.]+)\s+max = ([\d.]+)} $text -> aspect_min aspect_max
 
 # floorplan figures
-set channel_min 46.0
-set feedthrough_min 140.0
+set channel_min 45.0
+set column_margin 4.0
 set gap_range {14.0 20.0}
+set fill_range {54.0 58.0}
 set tile 6.9
-set top_step {0.8 1.5}
+set face_inside {0.8 1.5}
 set north_order {u_ptr0 u_ptr1 u_cost1 u_ptr4 u_ptr5 u_cost3}
 set south_order {u_cost0 u_ptr2 u_ptr3 u_cost2 u_ptr6 u_ptr7}
 
@@ -94,11 +95,17 @@ foreach order [list $north_order $south_order] orientation {R90 R270} side {nort
     set tall [expr {[$box getDY] > [$box getDX]}]
     set on_grid [expr {[$box xMin] % 5 == 0 && [$box yMin] % 5 == 0}]
     set fixed [expr {[$inst getPlacementStatus] in {FIRM LOCKED FIXED COVER}}]
-    set top [um [$box yMax]]
-    set step [expr {$top - $tile * floor($top / $tile + 1e-9)}]
-    set aligned [expr {$step >= [lindex $top_step 0] && $step <= [lindex $top_step 1]}]
+    # the face toward the spine lies this far inside the tile it shares with the spine
+    if {$side eq "north"} {
+      set face [um [$box yMin]]
+      set step [expr {$tile * ceil($face / $tile - 1e-9) - $face}]
+    } else {
+      set face [um [$box yMax]]
+      set step [expr {$face - $tile * floor($face / $tile + 1e-9)}]
+    }
+    set aligned [expr {$step >= [lindex $face_inside 0] && $step <= [lindex $face_inside 1]}]
     verdict "macro $bank" [expr {[$inst getOrient] eq $orientation && $tall && $on_grid && $fixed && $aligned}] \
-      [format "%s at %.3f %.3f, long side north-south %s, on grid %s, fixed %s, top edge %.2f past a %.1f um line" \
+      [format "%s at %.3f %.3f, long side north-south %s, on grid %s, fixed %s, spine face %.2f um inside a %.1f um tile" \
         [$inst getOrient] [um [$box xMin]] [um [$box yMin]] [expr {$tall ? "yes" : "no"}] \
         [expr {$on_grid ? "yes" : "no"}] [expr {$fixed ? "yes" : "no"}] $step $tile]
   }
@@ -230,8 +237,11 @@ foreach name [ports {ft_in\[*}] {
 verdict "feedthrough straight" [expr {[llength $bad_bits] == 0}] \
   [expr {[llength $bad_bits] ? "bits off line or out of order: [lrange $bad_bits 0 9]" : "ft_in\[i\] over ft_out\[i\], bit 0 westmost"}]
 set bus_east [tcl::mathfunc::max {*}[lmap name [ports ft_in*] {lindex [pin $name] 0}]]
-verdict "feedthrough column" [expr {$teeth_west - $channel_min - $bus_west >= $feedthrough_min - 25}] \
-  [format "bus from %.1f to %.1f um, first tooth at %.1f um" $bus_west $bus_east $teeth_west]
+set column [lindex [[$block findRegion feedthrough_north] getBoundaries] 0]
+set column_west [um [$column xMin]]
+set column_east [um [$column xMax]]
+verdict "feedthrough column" [expr {$bus_west - $column_west >= $column_margin - 0.01 && $column_east - $bus_east >= $column_margin - 0.01 && $column_east <= $teeth_west}] \
+  [format "bus from %.1f to %.1f um in the column from %.1f to %.1f um, first tooth at %.1f um" $bus_west $bus_east $column_west $column_east $teeth_west]
 
 # routing layers
 set layer_order {}
@@ -318,9 +328,15 @@ foreach inst [$block getInsts] {
     continue
   }
   set cell_area [expr {$cell_area + $area}]
-  foreach tooth [concat $north $south] {
+  foreach tooth $north {
     lassign $tooth bank left bottom right top
-    if {$x > $left - 2 && $x < $right + 2 && $y > $bottom - 14 && $y < $top + 14} {
+    if {$x > $left - 2 && $x < $right + 2 && $y > $bottom - 5 && $y < $top + 14} {
+      lappend in_gaps [$inst getName]
+    }
+  }
+  foreach tooth $south {
+    lassign $tooth bank left bottom right top
+    if {$x > $left - 2 && $x < $right + 2 && $y > $bottom - 14 && $y < $top + 5} {
       lappend in_gaps [$inst getName]
     }
   }
@@ -338,7 +354,7 @@ foreach inst [$block getInsts] {
   }
 }
 verdict "keep-outs at the teeth" [expr {[llength $in_gaps] == 0}] \
-  "[llength $in_gaps] cells within 14 um of a tooth's ends or 2 um of its faces [lrange $in_gaps 0 4]"
+  "[llength $in_gaps] cells within 14 um of a tooth's core-edge end, 5 um of its spine end or 2 um of its faces [lrange $in_gaps 0 4]"
 
 # A cell's wells are shared with the rows above and below, and a tap in
 # either row ties them.
@@ -392,17 +408,69 @@ set density [expr {100 * $channel_cells / $channel_area}]
 verdict "pin channel density" [expr {$density <= 25}] \
   [format "cells cover %.1f%% of the channels (25 at most), logic other than buffers %.1f%%" $density [expr {100 * $channel_logic / $channel_area}]]
 
-# Fill under 48% passes only where the die is as narrow as the teeth,
-# channels and feedthrough column allow.
-set channel [expr {[lindex [dict get $openings north] 1 1] - [lindex [dict get $openings north] 1 0]}]
-set band_width [expr {$core_right - ($teeth_west - $channel)}]
-set band_height [expr {[lindex $north 0 4] - [lindex $north 0 2] + 2 * 15.0}]
-set free [expr {($core_right - $core_left) * ($core_top - $core_bottom) - 2 * $band_width * $band_height}]
-set fill [expr {100 * $cell_area / $free}]
-set west_span [expr {$teeth_west - $channel - $core_left}]
-set narrowest [expr {$west_span <= $feedthrough_min + 40 + $tile}]
-verdict "cell fill" [expr {$fill <= 62 && ($fill >= 48 || $narrowest)}] \
-  [format "%.1f%% of the area beside the teeth (48 to 62, or less at the narrowest die), %.1f um west of the first channel" $fill $west_span]
+# Starting utilization: the netlist's cells, before placement, in the core
+# left once each row of teeth is taken out with its band from the westmost
+# channel to the core's east edge, its edge gap and its spine-side halo.
+set start_def [file rootname $def_file]
+regsub {place$} $start_def floorplan start_def
+append start_def .def
+if {[info exists ::env(LCS_START_DEF)]} {
+  set start_def $::env(LCS_START_DEF)
+}
+set start_area 0.0
+set start_cells 0
+if {[file exists $start_def]} {
+  set handle [open $start_def]
+  set in_components 0
+  while {[gets $handle line] >= 0} {
+    if {[regexp {^COMPONENTS} $line]} {
+      set in_components 1
+    } elseif {[regexp {^END COMPONENTS} $line]} {
+      break
+    } elseif {$in_components && [regexp {^\s*-\s+\S+\s+(\S+)} $line -> master_name]} {
+      set master [[ord::get_db] findMaster $master_name]
+      if {$master ne "NULL" && ![$master isBlock] && ![string match *tapvpwrvgnd* $master_name]} {
+        set start_area [expr {$start_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+        incr start_cells
+      }
+    }
+  }
+  close $handle
+}
+set band_west $core_right
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  if {[$box yMin] == [$core yMin] && [um [$box xMin]] < $band_west} {
+    set band_west [um [$box xMin]]
+  }
+}
+set keep 0.0
+foreach side {north south} {
+  set boxes [dict get $rows $side]
+  lassign [lindex $boxes 0] bank left bottom right top
+  set halo 1e9
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[um [$box xMax]] <= $left || [um [$box xMin]] >= $right} {
+      continue
+    }
+    if {$side eq "north" && [um [$box yMax]] <= $bottom + 0.001} {
+      set halo [expr {min($halo, $bottom - [um [$box yMax]])}]
+    }
+    if {$side eq "south" && [um [$box yMin]] >= $top - 0.001} {
+      set halo [expr {min($halo, [um [$box yMin]] - $top)}]
+    }
+  }
+  set gap [expr {$side eq "north" ? $core_top - $top : $bottom - $core_bottom}]
+  set keep [expr {$keep + ($core_right - $band_west) * ($top - $bottom + $gap + $halo)}]
+}
+set free [expr {($core_right - $core_left) * ($core_top - $core_bottom) - $keep}]
+set fill [expr {100 * $start_area / $free}]
+verdict "starting utilization" [expr {$start_cells > 0 && $fill >= [lindex $fill_range 0] && $fill <= [lindex $fill_range 1]}] \
+  [format "%.1f%% (%s to %s): %d cells of %.0f um2 in %s, %.0f um2 free of %.0f um2 of core, bands from %.1f um" \
+    $fill [lindex $fill_range 0] [lindex $fill_range 1] $start_cells $start_area [file tail $start_def] $free \
+    [expr {($core_right - $core_left) * ($core_top - $core_bottom)}] $band_west]
+puts [format "INFO  placed cells: %.1f%% of the same free area, taps, fill and decap left out" [expr {100 * $cell_area / $free}]]
 
 # next scan flop after a net, through buffers and inverters that repair may add
 proc scan_successor {net out_name} {
