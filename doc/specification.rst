@@ -436,9 +436,8 @@ Floorplan
 ---------
 
 The data flows from west to east. The A-line pins on the west edge feed the
-edge unit, which fills a strip along the west edge with its 16 depth lanes
-stacked from north to south beside their pins. East of the strip the
-feedthrough crosses the block in a separate column. The forward array lies
+edge unit at the west end of the spine. The feedthrough crosses the block in
+a column at the west edge, west of the first tooth. The forward array lies
 along a central spine with lane 0 at the west end, so the cost stream passes
 the lanes in order and each lane sits beside the two lanes whose edge metrics
 it reads. The argmin tree runs along the array, and the traceback and the
@@ -447,14 +446,14 @@ contour port stand at the east end of the spine, beside the contour pins.
 ::
 
              ft_in
-    +-------+-----+------------------------------------------------+
-    |       |     |   P0     P1     C1     P4     P5     C3        |
-    | edge  | ft  |                                                |
-    | unit  |     |   forward array, lane 0 ... lane 63  traceback |
-    |       |     |                                                |
-    |       |     |   C0     P2     P3     C2     P6     P7        |
-    +-------+-----+------------------------------------------------+
-      APB    ft_out
+    +-------+----------------------------------------------------+
+    |       |  P0      P1      C1      P4      P5      C3        |
+    |  ft   |                                                    |
+    |       |  edge unit, lane 0 ... lane 63          traceback  |
+    |       |                                                    |
+    |       |  C0      P2      P3      C2      P6      P7        |
+    +-------+----------------------------------------------------+
+      APB ft_out
 
 Teeth
 ~~~~~
@@ -536,84 +535,103 @@ orientation, so each channel between two teeth takes the port 0 face of one
 and the port 1 face of the other. The six port 1 control nets of a tooth run
 along the core edge into the channel on its port 1 side.
 
+A tooth is exactly 99 global-route tiles of 6.9 um long, so both of its ends
+stand the same distance past a tile line. Each tooth's face toward the spine
+stands 0.8 to 1.5 um inside the tile that it shares with the spine, which
+keeps that tile, at the port 0 control pins and the channel mouths, mostly
+free. Its other end then covers most of its tile at the core edge, where only
+the six port 1 control nets pass. In the first layouts at 54% the north row
+stood the other way, and the vertical edges of the mostly covered tile at
+every north mouth had 5 to 9 tracks where the tiles beside it had 16 to 18
+(place-4 in ``runs/``). Each tooth's east and west faces stand 1.27 um outside
+a tile line.
+
 Pin channels
 ~~~~~~~~~~~~
 
-A channel of at least 46 um stands on each side of every tooth, seven in a
-row, the last one east of the easternmost tooth. A channel between two teeth
-carries 72 + 35 + 6 = 113 SRAM nets from north to south toward the spine.
-The vertical layers offer 1 / 0.46 + 1 / 0.92 = 3.26 tracks per um (met2 and
+A channel stands on each side of every tooth, seven in a row, the last one
+east of the easternmost tooth. A channel between two teeth carries
+72 + 35 + 6 = 113 SRAM nets from north to south toward the spine. The
+vertical layers offer 1 / 0.46 + 1 / 0.92 = 3.26 tracks per um (met2 and
 met4). About 77% of them are taken as usable, since the grid's met4 straps,
 the buffers that stand in the channel and their vias take the rest, which
-leaves 2.5 tracks per um. The 113 nets then need 45 um, so the channels are
-made 46 um wide. A 30 um channel gives about 75 usable tracks and overflows.
+leaves 2.5 tracks per um, so the 113 nets need 45 um. The channels are seven
+tiles less the two face steps, 45.76 um. A 30 um channel gives about 75
+usable tracks and overflows.
 
-A routing gap of at least 15 um separates the end of each tooth from the core
-edge (15.79 um in the north row and 16.47 um in the south row of the frozen
-layout).
+The router's capacity follows the same count. No cells but buffers stand in
+the channels, so met2 keeps nine tenths of its tracks there, as met3 and met4
+do. Derated by 0.35 for pin access, met2 left the channels about 30 tracks
+short at every mouth (place-6 in ``runs/``). The spine's vertical demand is
+low enough for the same derating (under 30 edges over capacity in place-7).
+
+A routing gap of at least 15 um separates the core-edge end of each tooth
+from the core edge (17.15 um in the north row and 16.47 um in the south row).
 It carries the six port 1 control nets to their channel. Six met3 tracks
 take 4.1 um, and the rest of the gap leaves room to reach each met3 pin with
 a via beside it and to turn the nets into the channel. A tooth flush with the
-core edge leaves those pins unreachable.
+core edge leaves those pins unreachable. No rows stand in the gaps east of
+the column. On the spine side the rows stop 5.44 um (two rows) from the
+tooth, which leaves room to reach the ten port 0 control pins.
 
 Feedthrough column
 ~~~~~~~~~~~~~~~~~~
 
-The feedthrough crosses in a column about 140 um wide between the edge strip
-and the first channel. There the spine carries only the cost stream and the
-configuration, so the crossing cuts the fewest west-to-east wires. The
-column's 456 vertical tracks (140 um at 3.26 per um on met2 and met4) take the
-256 bits at 56% and leave room for the clock branch, the met4 straps and the
-repeaters. The bits enter and leave on met2, whose 304 tracks they fill to
-84%.
-
-In the frozen layout the edge unit stands in the west end of the spine (see
-Outline), so the column lies at the west end of the block, at x = 45.52 to
-185.52 um, between the 40 um strip at the west edge and the edge unit. The
-wires that cross it from west to east are then the A-line stream, the clock
-and reset from the west pins and the APB port's wires.
-Register stage 1 stands near the north pins and stage 2 near the south pins,
-and the 1.9 mm path between them has a whole cycle with repeaters. The
-quantizers stand at the east side of the edge strip, beside this crossing.
-In the frozen layout they stand with the edge unit in the spine, at about
-x = 330 to 800 um.
+The feedthrough crosses in a column at the west edge. There the spine
+carries only the A-line stream, the cost stream and the configuration, so
+the crossing cuts the fewest west-to-east wires. The bits enter and leave on
+met2, one per track (117.3 um for 256 bits), and the column reaches 4 um past
+the bus on each side, 125.3 um. Its 408 vertical tracks on met2 and met4 take
+the 256 bits at 63%, and its 272 met2 tracks at 94%, and leave room for the
+clock branch, the met4 straps and the repeaters. The APB pins take the west
+end of the south edge, west of the bus pins, so the column stands at
+x = 42.69 to 167.99 um, with the strip under the APB pins west of it.
+Register stage 1 stands in a band under the north pins and stage 2 in a band
+over the south pins, each as wide as the column, and the 1.8 mm path between
+them has a whole cycle with repeaters. Between the two bands the column and
+the strip west of it take repeaters only (a soft blockage), since logic
+there wired across the bus (place-4). The wires that cross the column from
+west to east are the A-line stream, the clock and reset from the west pins
+and the APB port's wires. The quantizers stand with the edge unit at the west
+end of the spine.
 
 Outline
 ~~~~~~~
 
-The outline is a rectangle of 1.6:1, long side east to west. It is sized so
-that the synthesized standard-cell area ``A_cells`` fills 54% of the core
-area left once the macros, the 15 um gaps and the pin channels are taken out
-(the core margin is left out of these figures)::
+The outline is a rectangle of about 1.6:1, long side east to west, sized so
+that the synthesized standard-cell area ``A_cells`` (the netlist with scan
+flops, before placement) fills 54% of the core area left free once each row
+of teeth is taken out with its band. A row's band runs from the west edge of
+its first channel to the core's east edge, and from the core edge to the
+spine-side row limit::
 
-    A_macro = 12 x 683.1 um x 416.54 um                      = 3.414 mm2
-    A_keep  = 14 x 46 um x 683.1 um + 2 x 15 um x 2,821 um   = 0.525 mm2
-    W x H   = A_macro + A_keep + A_cells / 0.54,   W = 1.6 x H
+    band width  B = 6 x 416.54 + 7 x 45.76                     = 2,819.6 um
+    band height   = 683.1 + gap + 5.44                          (about 705 um)
+    free area   F = W_core x H_core - 2 x B x 705 um2
+    A_cells       = 0.54 x F
 
-where 2,821 um is the length of a row of teeth and channels
-(6 x 416.54 + 7 x 46). The row, the 140 um column and an edge strip of about
-200 um also set the least width, about 3.15 mm. The estimate is therefore
-about 3.15 x 1.97 mm (6.2 mm2), which holds about 1.2 mm2 of cells at 54%.
-The cell area of the first synthesis replaces it, and the outline is fixed
-at RTL freeze. The 7 mm2 limit is reached at about
-1.65 mm2 of cells (3.35 x 2.09 mm). If the measured area is smaller than the
-teeth allow, the edge unit moves into the west end of the spine before any
-channel narrows.
+The width is set by the column, the teeth and the channels: 2.76 um of core
+margin, the APB pins and the column to 168 um, the first channel, six teeth,
+five channels between them and the east end channel, 2,996.44 um in all. The
+floorplan script then takes the tallest core, in whole rows, whose free area
+the cells still fill to 54%. For the frozen netlist's 0.778 mm2 that is
+1,811.52 um of core and a die of 2996.44 x 1822.40 um (5.461 mm2, aspect
+1.644), with a spine of 407 um between the tooth rows. The floorplan check
+measures the starting utilization on the floorplan's netlist and the rows
+that the layout has: 54.4%. The die is under the 5.5 mm2 that the
+specification allows at 54% and the aspect within 1.55 to 1.65.
 
-The first synthesis gives 0.78 mm2 of standard cells once the flops are
-scan flops, well under that estimate, so the die is set by its least width.
-The edge unit stands in the west end of the spine behind a 40 um strip that
-holds the APB pins, and the channels are 59.56 um (nine global-route tiles),
-since channels of eight tiles (52.66 um) left three channel mouths over the
-router's derated capacity. The die is then 3102.70 x 1933.92 um (6.000 mm2,
-aspect 1.604), and the cells fill 43.6% of the area that the formula counts
-as free. The 54% starting utilization cannot be reached with this netlist
-without narrowing the channels below what routing needs.
+Three ways of narrowing the die to this fill were laid out and routed
+globally (place-4 to place-7 in ``runs/``): a channel of its own west of the
+first tooth (the outline above), the column serving as the first channel
+with channels of eight tiles, and the column with three tiles for the first
+tooth's face and a five-tile east end channel, since an end channel carries
+one face only. All three routed globally with no edge over the real tracks.
+The first had the fewest edges over the derated capacity and a clean
+column, and is the outline.
 
-At 1.97 mm the two tooth rows and their gaps take 2 x (683.1 + 15) = 1,396 um
-of the height, which leaves about 570 um for the spine. The sign-off's
-placement utilization counts the macros and taps as well, so it reads about
-75% on the same layout.
+The sign-off's placement utilization counts the macros and taps as well, so
+it reads higher than the starting figure on the same layout.
 
 RTL freeze
 ~~~~~~~~~~
@@ -681,7 +699,7 @@ Pins
      - 34
    * - APB, its clock and reset
      - ``apb_*``, ``pclk``, ``presetn``
-     - south, west end, under the 40 um strip at the west edge
+     - south, west end, west of the feedthrough pins
      - 83
    * - test
      - ``scan_en``, ``test_mode``, ``scan_in[15:0]``, ``scan_out[15:0]``
@@ -693,8 +711,9 @@ edges on met3. No pin stands over or under a tooth.
 
 ``ft_in[i]`` and ``ft_out[i]`` sit at the same x, with bit 0 westmost on both
 edges, so each bit runs straight through the column and meets the neighbours'
-pins in their order. The 256 pins of an edge take 256 x 0.46 = 118 um of
-met2 tracks, which fits the 140 um column.
+pins in their order. The 256 pins of an edge take one met2 track each,
+117.3 um from the first to the last, and the 83 APB pins take the tracks from
+4.83 to 42.55 um, 4 um west of bit 0.
 
 Power grid
 ----------
@@ -720,10 +739,11 @@ the block's straps for the top's own met5 straps.
      - 2.72 um
    * - met4
      - north-south
-     - straps in the edge strip, the feedthrough column, the spine and
+     - straps in the strip under the APB pins, the feedthrough column, the spine and
        every pin channel, never over a macro
      - 1.6 um
-     - 47.61 um a net, ``VSS`` half a pitch east of ``VDD``
+     - 46.23 um a net (a tenth of the tooth pitch), ``VSS`` half a pitch
+       east of ``VDD``
    * - met5
      - east-west
      - block straps and supply pins, fed at both ends, in ``VDD`` and
@@ -767,7 +787,7 @@ spine's centre line: a root beside the pin, a buffer at the middle of the
 die, one at the middle of each half and four taps at the middle of each
 quarter. Every clock pin of ``clk`` is moved to the tap of its quarter, and
 the tree builder keeps the trunk (its cells and nets are fixed), grows the
-branches below each tap into the edge strip, the feedthrough column, the
+branches below each tap into the feedthrough column, the
 spine and each pin channel, and balances them with the gated branches as one
 tree. The period leaves 8.98 ns for a path from register to register after
 the setup uncertainty, before the 5% OCV derate.
