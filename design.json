@@ -60,7 +60,11 @@
       "+test=truncated +seed=3",
       "+test=backpressure +seed=4",
       "+test=settings +seed=5",
-      "+test=resets +seed=6"
+      "+test=resets +seed=6",
+      "+test=cases_walls +seed=7",
+      "+test=cases_edges +seed=8",
+      "+test=cases_shadows +seed=9",
+      "+test=cases_seams +seed=10"
     ]
   },
   "spec": "doc/specification.rst",
