@@ -36,6 +36,7 @@ FLOW_SHARED := $(filter-out $(STAGES:%=flow/%.tcl) flow/views.tcl,$(sort $(wildc
 
 include tools/tools.mk
 include tools/views.mk
+include tools/bench.mk
 
 .PHONY: all synth $(STAGES) early bench function model-test ci signoff signoff-run negatives equivalence check-floorplan picture doc-pictures gds views check-views check-views-broken handoff scan-sim scan-sim-broken power-sources clean FORCE
 
@@ -258,13 +259,47 @@ model-test:
 	python3 -m pytest -q tests
 	python3 tests/cases/gen_frames.py --check --out tests/cases
 
-# what every landing runs: the model, the bench and mutants, the early sign-off on the
-# placed design, the floorplan targets, the flow to GDS, the layout gate, the scan shift, the
-# four-state run from reset, the clock figures, the proof of the finished netlist, and the
-# hand-off views with their check
+# the top-level bench on the RTL at 8 depth lanes, one run for each run of the sign-off's bench with
+# the same seed, and the workload with one expected radius raised by one, which must fail on that word
+# alone. the sign-off's bench cannot take a parameter, so these runs use the simulator directly
+LANES8 := build/lanes8
+LANES8_RUNS := workload:1 malformed:2 truncated:3 backpressure:4 settings:5 resets:6 cases_walls:7 \
+  cases_edges:8 cases_shadows:9 cases_seams:10
+lanes8_test = $(word 1,$(subst :, ,$(1)))
+lanes8_seed = $(word 2,$(subst :, ,$(1)))
+lanes8_plusargs = +test=$(1) +seed=$(2) $(3) $(call simulator_defines,LCS_TB_LANES=8)
+
+.PHONY: bench-lanes8 bench-lanes8-broken $(foreach run,$(LANES8_RUNS),bench-lanes8-$(call lanes8_test,$(run)))
+
+$(LANES8)/files.f: FORCE
+	mkdir -p $(LANES8)
+	printf '%s\n' $(RTL) tb/sram_model.sv tb/lcs_tb.sv > $@
+
+define lanes8_run
+bench-lanes8-$(1): $(LANES8)/files.f
+	$$(call simulate,$(LANES8)/files.f,lcs_tb,1,$(LANES8)/$(1).log,$$(call lanes8_plusargs,$(1),$(2)))
+	grep -qx "BENCH PASS" $(LANES8)/$(1).log
+	! grep -qx "BENCH FAIL" $(LANES8)/$(1).log
+endef
+
+$(foreach run,$(LANES8_RUNS),$(eval $(call lanes8_run,$(call lanes8_test,$(run)),$(call lanes8_seed,$(run)))))
+
+bench-lanes8: $(foreach run,$(LANES8_RUNS),bench-lanes8-$(call lanes8_test,$(run)))
+
+bench-lanes8-broken: $(LANES8)/files.f
+	$(call simulate,$(LANES8)/files.f,lcs_tb,1,$(LANES8)/workload_broken.log,$(call lanes8_plusargs,workload,1,+plant_word=5))
+	grep -qx "BENCH FAIL" $(LANES8)/workload_broken.log
+	grep -q "^ERROR .*: frame 0 (case 1): radius [0-9]* at angle 58, expected [0-9]*$$" $(LANES8)/workload_broken.log
+	grep -qx "1 errors" $(LANES8)/workload_broken.log
+
+# what every landing runs: the model, the bench and mutants, the bench at 8 depth lanes, the
+# early sign-off on the placed design, the floorplan targets, the flow to GDS, the layout gate,
+# the scan shift, the four-state run from reset, the clock figures, the proof of the finished
+# netlist, and the hand-off views with their check
 ci:
 	$(MAKE) model-test
 	$(MAKE) function
+	$(MAKE) -j 3 bench-lanes8
 	$(MAKE) place
 	$(MAKE) early EARLY_FROM=$(BUILD)/place.def
 	$(MAKE) check-floorplan
@@ -291,7 +326,7 @@ signoff-run:
 # each of the project's own checks failing on a planted fault
 negatives:
 	$(MAKE) -k scan-sim-broken four-state-broken clock-figures-broken check-layout-broken \
-	  equivalence-layout-broken check-views-broken
+	  equivalence-layout-broken check-views-broken bench-lanes8-broken
 
 EQUIVALENCE_NETLIST ?= $(BUILD)/synth.v
 
