@@ -25,10 +25,11 @@ signed off without the plan's spare cells.
      - high
      - The window stays inside its A-line, the first and last 8 samples get
        strength 0, and beat 63 is finished without the next A-line.
-     - every run's A-lines end on their own margins; the bright-catheter case
-       is checked against the model in ``test=workload`` but is not sent
-       through the design; every run's last frame is followed by idle input,
-       ``bench_frame_latency_cycles``
+     - every run's A-lines end on their own margins; ``test=cases_edges``
+       sends the bright-catheter case through the design and checks its
+       contour against the case file and the model, at 16 depth lanes and at
+       8 (bench-2, lanes8-1); every run's last frame is followed by idle
+       input, ``bench_frame_latency_cycles``
    * - R2
      - A cut frame (an early ``aline_tuser`` at pair 100, 511 A-lines, a
        missing or extra ``aline_tlast``) never reached stage 255. The next
@@ -125,9 +126,10 @@ signed off without the plan's spare cells.
      - medium
      - Lane ``i`` owns 256 / ``FORWARD_LANES`` states, and cost loading and
        bank ranges follow.
-     - the front-end and search unit testbenches run at ``DEPTH_LANES`` 8; the
-       top-level bench cannot override the parameter, so no top-level run
-       covers it
+     - the front-end and search unit testbenches run at ``DEPTH_LANES`` 8,
+       and so do all ten runs of the top-level bench (``make bench-lanes8``,
+       lanes8-1), with every contour checked against the case files or the
+       model and 128 cycles an A-line
    * - R12
      - The contour had no framing. After a reset mid-contour a sink counting
        256 words misassembled all later contours, the closure flag had no
@@ -147,9 +149,10 @@ signed off without the plan's spare cells.
        without wrap-around.
      - ``test=malformed`` (a contour along bins 251 to 253, which takes the
        upper candidate of lane 63), ``test=backpressure`` (an open contour
-       across the seam). The all-flat frames are checked against the model
-       only. Bins 0, 1, 254 and 255 lie in the zero-strength margins, so no
-       frame puts the contour on states 254 or 255.
+       across the seam), ``test=cases_shadows`` (the all-flat frames, whose
+       contour is state 0 by a tie at the argmin). Bins 0, 1, 254 and 255
+       lie in the zero-strength margins, so no frame puts the contour on
+       states 254 or 255.
    * - R14
      - With ``contour_ready`` held low for long, the next frame's search could
        not start, and the input's behaviour was not defined. The source has

@@ -163,6 +163,105 @@ uses them (the waiting frame's number and settings). Only a core reset in test
 mode that contains no clock edge, which the interface forbids, could queue a
 frame that never streams.
 
+bench-2
+-------
+
+Four runs send every case frame that no run sent through the design, back to
+back at one beat a cycle with the contour port always ready. Each frame is
+rebuilt from its file and its CRC checked, the model is checked against the
+file's words, and the contour at the port is checked against the file. Every
+A-line must take 64 cycles with the stream never held, and every frame's
+last word must leave within 900 cycles. The model check of the case files
+moves from the workload into the run that sends each case, and the workload
+and back-pressure runs check their own case frames against the model as
+well. ``wall_bright_eccentric`` had been in no run before, not even against
+the model.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - cases
+     - time
+   * - ``test=cases_walls``
+     - ``normal``, ``wall_dim_oval``, ``wall_mid_lobed``,
+       ``wall_bright_eccentric``
+     - 11.4 s
+   * - ``test=cases_edges``
+     - ``speckle_heavy``, ``catheter_bright``, ``settings_varied``
+     - 7.5 s
+   * - ``test=cases_shadows``
+     - ``shadow_sectors``, ``flat``, ``flat_shadowed``
+     - 7.4 s
+   * - ``test=cases_seams``
+     - ``seam_outer``, ``seam_inner``, ``seam_jump``
+     - 7.7 s
+
+``signoff run signoff/lcs.toml --only lock,design,bench -j 3`` passed all ten
+runs on commit c87fc8a, and every case contour left 797 cycles after its
+frame's last beat. The sign-off's note reads::
+
+  PASS  bench        14 of 14 items passed, 69 s
+          note: the runs took 84 s in all; over 40 s makes gatesim and mutants slow
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - before (78ebcc8)
+     - bench-2 (c87fc8a)
+   * - bench runs
+     - 6
+     - 10
+   * - case frames through the design
+     - 3 of 16
+     - 16 of 16
+   * - case frames checked against the bench's model
+     - 12 of 16
+     - 16 of 16
+   * - run time of all runs
+     - 58 s
+     - 84 s
+   * - workload run
+     - 9.0 s
+     - 6.6 s
+
+The bench's time budget in ``design.json`` is still 40 s, which the runs
+already missed before. The four new runs cost about 34 s, since each case
+frame needs its 32,768 beats.
+
+lanes8-1
+--------
+
+``make bench-lanes8`` runs the ten tests of the bench on the RTL with
+``DEPTH_LANES`` 8, each with the seed of its sign-off run. The sign-off's
+bench takes the design with its default parameter only, so these runs use the
+simulator directly, with the lane count given to the bench as a macro. An
+A-line is then 128 beats of 8 samples, with the samples in the low 64 bits of
+``aline_tdata`` and the upper 64 bits random. The specification gives the
+throughput at 8 lanes (one A-line per 1,024 / lanes cycles) but not the
+layout of such a beat, so that layout is the bench's assumption, the same as
+in the front-end unit testbench.
+
+All ten runs passed on commit 4a9e325. The workload and the four case runs
+measured 128.000 cycles an A-line with the stream never held, and every
+contour left 797 cycles after its frame's last beat, as at 16 lanes. The
+contours of the case frames were checked against their files, and those of
+the other frames against the model. The ten runs took 2 min 4 s one after
+another at two simulator threads (7 to 14 s a run), so the target is part of
+``make ci``.
+
+``make bench-lanes8-broken`` runs the workload with ``+plant_word=5``, which
+raises the expected radius of word 5 of the first contour by one. It failed
+on that word alone, as the target requires::
+
+  ERROR 613243.670 ns: frame 0 (case 1): radius 43 at angle 58, expected 44
+  1 errors
+  BENCH FAIL
+
+No netlist at 8 lanes was synthesized or simulated, and the coverage and
+mutant checks run at 16 lanes only.
+
 Own checks on the layout
 ------------------------
 
