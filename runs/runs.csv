@@ -23,3 +23,5 @@ views-1,2026-12-23,ca6ecd5,"hand-off views of flow-5: models within 14 ps of fla
 eco-trial-1,2026-12-23,0c51f19 (RTL with uncommitted ECO changes),synthesis of trial ECO RTL,,,,,,,synthesis.rst
 bench-2,2026-12-23,c87fc8a,"bench, ten runs, every case frame through the design: pass in 84 s of runs",,,,,,,verification.rst
 lanes8-1,2026-12-23,4a9e325,"bench at 8 depth lanes, ten runs: pass in 2 min 4 s, 128 cycles an A-line, planted radius fails",,,,,,,verification.rst
+mut-5,2026-12-23,4a9e325,"mutants with the ten bench runs: 28 of 30, 18 of 20 in control logic",,,,,,,verification.rst
+bench-3,2026-12-23,94daf1e,"lock, design and bench: SIGNOFF PARTIAL, ten runs passed, 94 s of runs",,,,,,,verification.rst

@@ -262,6 +262,26 @@ on that word alone, as the target requires::
 No netlist at 8 lanes was synthesized or simulated, and the coverage and
 mutant checks run at 16 lanes only.
 
+mut-5
+-----
+
+``signoff run signoff/lcs.toml --only lock,design,bench,mutants -j 3`` on
+commit 4a9e325, with the ten runs, caught the same mutants as mut-4: 28 of
+30 (93.3%) and 18 of 20 in control logic (90%). The survivors are again 9,
+25, 101 and 108, which cannot be seen at the ports (see mut-4). The mutant
+check took 1,123 s at three jobs, against 927 s at four jobs for mut-4, and
+the whole run 18 min 44 s. Coverage was not run again.
+
+bench-3
+-------
+
+``signoff run signoff/lcs.toml --only lock,design,bench -j 3`` on commit
+94daf1e gave SIGNOFF PARTIAL with lock, design and bench passed, the bench
+check in 77 s and the whole run in 1 min 19 s. The runs took 94 s together
+on a machine shared with other work, from 5.5 s (workload) to 14.2 s
+(malformed), with ``bench_cycles_per_aline`` 64 and
+``bench_frame_latency_cycles`` 797.
+
 Own checks on the layout
 ------------------------
 
