@@ -43,7 +43,7 @@ include tools/tools.mk
 include tools/views.mk
 include tools/bench.mk
 
-.PHONY: all synth $(STAGES) congestion-raw early bench function model-test ci signoff signoff-run negatives equivalence check-floorplan picture doc-pictures gds views check-views check-views-broken handoff scan-sim scan-sim-broken power-sources clean FORCE
+.PHONY: all synth $(STAGES) congestion-raw eco-room early bench function model-test ci signoff signoff-run negatives equivalence check-floorplan picture doc-pictures gds views check-views check-views-broken handoff scan-sim scan-sim-broken power-sources clean FORCE
 
 all: finish
 
@@ -437,6 +437,11 @@ CONGESTION_STAGE ?= place
 
 congestion-raw: $(BUILD)/$(CONGESTION_STAGE).odb
 	LCS_STAGE=$(CONGESTION_STAGE) $(call run_stage,congestion)
+
+# fill and decap beside the cells that each ECO replaces or joins, on the finished layout
+eco-room: $(BUILD)/finish.def
+	LCS_DEF=$(BUILD)/finish.def LCS_PLATFORM=$(PLATFORM) timeout 600 openroad -no_init -exit scripts/eco_room.tcl \
+	  | tee $(BUILD)/eco_room.txt
 
 # picture of the furthest layout, with the placed congestion map
 PICTURE_FROM ?= $(lastword $(wildcard $(STAGES:%=$(BUILD)/%.def)))

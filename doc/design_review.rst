@@ -4,9 +4,10 @@ Design review
 Before design work the plan was checked by working concrete cases through it,
 and each fault that could be shown with a failing case was fixed in the plan
 and carried into the specification. Findings R1 to R24 come from that review,
-S1 and S2 from a later reading of the plan against the requirements, and E1
+S1 and S2 from a later reading of the plan against the requirements, E1
 to E5 from the review of the ECO provisions after the base layout had been
-signed off without the plan's spare cells.
+signed off without the plan's spare cells, and O1 to O8 from the review of
+the outline derived again at 54%.
 
 .. list-table::
    :header-rows: 1
@@ -312,3 +313,76 @@ signed off without the plan's spare cells.
      - Each revision has its own chain file and lengths, and no ECO cell is
        placed in the column.
      - scan shift run and placement of each ECO revision, not yet run
+   * - O1
+     - The specification gave two outlines: the new one (2996.44 x 1822.40
+       um) in the outline section, and the old one (3102.70 x 1933.92 um,
+       6.000 mm2, 9.1% over the 5.5 mm2 goal) in the RTL freeze table and the
+       estimates.
+     - high
+     - The RTL freeze table and the estimates take the outline of the new
+       freeze.
+     - the floorplan check's die area and aspect items on the frozen layout
+   * - O2
+     - The 54% counts the feedthrough column and the strip under the APB pins
+       as free area (309,788 um2, 21.5% of it), while a soft blockage keeps
+       logic out of them between the register bands. The spine's rows then
+       hold the cells at 67 to 68%, against 48.7% beside the teeth in the old
+       layout. Counting the column as a keep-out, 54% would need a die of
+       about 5.77 mm2, over the 5.5 mm2 goal.
+     - high
+     - None to the outline: the specification's formula and the die-area
+       goal count the column as free area, as the plan always did. The
+       specification states the spine's own density beside the 54%, and the
+       layout is shown to route and close at it.
+     - fp-a trial run to GDS (0 router violations, setup met at ss, hold
+       at ff), and the base flow run on the frozen netlist
+   * - O3
+     - The floorplan script derives the rows from the netlist's cell area on
+       every run, so an RTL change of 1.4% moved the north row and the west
+       and east pins, and one of 2.8% went over 5.5 mm2. The outline was not
+       fixed at RTL freeze.
+     - medium
+     - The script fixes the core height of the freeze and fails if the fill
+       leaves 54 to 58%.
+     - floorplan stage; the floorplan check's starting utilization item
+   * - O4
+     - The ECO provisions kept the old column's x = 45.52 to 185.52 um and the
+       room table of the 6.0 mm2 layout; at the new density the fill beside
+       the quantizers could fall from about 21,000 to about 3,000 um2 against
+       ECO 1's 1,200 um2.
+     - medium
+     - The provisions take the column and room from the new layout, and the
+       flow keeps free sites beside the quantizers and the penalty
+       registers (placement padding).
+     - ``make eco-room`` on the frozen layout
+   * - O5
+     - The 43 SRAM inputs per channel that the flow keeps off met4 leave out
+       the six port 1 control inputs, which also enter the channel; met4
+       would then be full at 43 of 43 tracks.
+     - low
+     - None needed: the flow keeps every SRAM input (660 nets) on met1 to
+       met3, so the control inputs are already counted on met2, which has 99
+       tracks for 49 inputs and 21 outputs.
+     - route stage log (SRAM input nets kept on met1 to met3)
+   * - O6
+     - Up to six met4 straps cross the column, and their via stacks to the
+       rows block about 4 met2 tracks each, so 4 to 8 of the 256 bits cannot
+       run straight on met2.
+     - low
+     - None needed: the bits may jog or take met4, and the column is about
+       70% full on met2 and met4 together.
+     - router violations and the column's edges in the flow runs
+   * - O7
+     - The clock section counted seven trunk buffers for eight positions and
+       listed one clock gate per enable group, where the RTL gates each lane
+       and bank locally (731 gates).
+     - low
+     - The clock section is corrected.
+     - ``make clock-figures``
+   * - O8
+     - Stale figures: the spine is 411.70 um between the teeth, the width sum
+       missed the first channel's tile step and the east channel's site step,
+       and the IR text used the old die's strap of 1,970 squares.
+     - low
+     - The figures are corrected.
+     - this review

@@ -611,12 +611,15 @@ spine-side row limit::
     A_cells       = 0.54 x F
 
 The width is set by the column, the teeth and the channels: 2.76 um of core
-margin, the APB pins and the column to 168 um, the first channel, six teeth,
-five channels between them and the east end channel, 2,996.44 um in all. The
+margin, the APB pins and the column to 167.99 um, the first channel on the
+next tile line (its band starts at 173.77 um), six teeth and five channels
+between them from 219.53 um, and the east end channel to the core edge on
+the site grid (46.11 um), 2,996.44 um in all. The
 floorplan script then takes the tallest core, in whole rows, whose free area
 the cells still fill to 54%. For the frozen netlist's 0.778 mm2 that is
 1,811.52 um of core and a die of 2996.44 x 1822.40 um (5.461 mm2, aspect
-1.644), with a spine of 407 um between the tooth rows. The floorplan check
+1.644), with a spine of 411.70 um between the tooth rows (400.82 um of
+rows). The floorplan check
 measures the starting utilization on the floorplan's netlist and the rows
 that the layout has: 54.4%. The die is under the 5.5 mm2 that the
 specification allows at 54% and the aspect within 1.55 to 1.65.
@@ -762,10 +765,11 @@ met4 strap. A macro grid therefore places met5 straps exactly over those
 strips: a ``vssd1`` strap and a ``vccd1`` strap at each end of a tooth row,
 four per row and eight in all. The strips' centres lie 3.4 um apart, which is
 met5's pitch, so the two straps keep met5's 1.6 um spacing. These straps are
-joined to the met4 straps in every pin channel. A 1.6 um met5 strap across
-the die is about 56 ohm from end to end (1,970 squares at 0.0285 ohm), and
-with the current of six tooth ends (about 10 mA at 6 mW per SRAM) it would
-drop about 70 mV if it were fed only at its ends.
+joined to the met4 straps in every pin channel. A 1.74 um met5 strap across
+the 3.0 mm die is about 49 ohm from end to end (1,722 squares at 0.0285
+ohm), and with the current of six tooth ends (about 20 mA at the 12 mW that
+the check counts for each SRAM) it would drop about 120 mV if it were fed
+only at its ends, so the channel straps carry most of that current.
 
 The top feeds the block at the east and west ends of its met5 straps, so the
 IR check takes its feed points there (``power.sources``) and not along the

@@ -208,3 +208,26 @@ proc report_congestion {file capacity stage} {
     puts [format "%s:   %-40s %5d gcells %6d tracks over" $stage $region [dict get $over $key] [dict get $over "$region tracks"]]
   }
 }
+
+# Room for the ECOs. Detailed placement keeps free sites beside the cells
+# that each ECO replaces or joins: the quantizers (ECO 1) and the registers
+# of the step penalty in the register file, the framer and the stage
+# sequencer (ECO 2). Fill and decap take the sites at the end of the flow.
+proc reserve_eco_room {} {
+  set quantizers {}
+  set penalties {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [string map {\\ ""} [$inst getName]]
+    if {[string match {u_front.u_edge.g_quantizer\[*\].u_quantizer.*} $name]} {
+      lappend quantizers $inst
+    } elseif {[regexp {^(u_regfile\.cfg_(step_penalty|flat_cost)|u_front\.u_framer\.frame_step_penalty|u_search\.u_sequencer\.[a-z_]*penalty)} $name]} {
+      lappend penalties $inst
+    }
+  }
+  if {![llength $quantizers] || ![llength $penalties]} {
+    error "reserve_eco_room: [llength $quantizers] quantizer cells and [llength $penalties] penalty registers found"
+  }
+  set_placement_padding -instances $quantizers -left 3 -right 3
+  set_placement_padding -instances $penalties -left 10 -right 10
+  return [list [llength $quantizers] [llength $penalties]]
+}

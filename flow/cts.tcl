@@ -7,11 +7,89 @@ unset_case_analysis [get_ports scan_en]
 
 set_routing_layers -signal met1-met4 -clock met3-met4
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+lassign [reserve_eco_room] quantizer_cells penalty_registers
+puts "cts: free sites kept beside $quantizer_cells quantizer cells and $penalty_registers penalty registers"
+
+# clock gates beside their registers
+# A gate that clocks hundreds of registers sits over a deep branch, so the
+# builder clocks it about 2 ns before its registers, and its enable path
+# loses that much to skew. Such a gate is copied, with the same enable,
+# test enable and clock, once for every cluster of up to 24 of its
+# registers, and each copy stands at its cluster's middle and is clocked at
+# the leaf level. Clusters come from halving the registers along the
+# longer side of their spread until each is small enough.
+set gate_limit 24
+
+proc split_sinks {sinks limit} {
+  if {[llength $sinks] <= $limit} {
+    return [list $sinks]
+  }
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -real -index [expr {$wide ? 1 : 2}] $sinks]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_sinks [lrange $sorted 0 [expr {$half - 1}]] $limit] [split_sinks [lrange $sorted $half end] $limit]]
+}
+
+set block [ord::get_db_block]
+set gate_copies 0
+set split_gates 0
+foreach gate [$block getInsts] {
+  if {![string match *__sdlclkp_* [[$gate getMaster] getName]]} {
+    continue
+  }
+  set gclk [[$gate findITerm GCLK] getNet]
+  set sinks {}
+  foreach iterm [$gclk getITerms] {
+    if {[$iterm getInst] eq $gate} {
+      continue
+    }
+    set box [[$iterm getInst] getBBox]
+    lappend sinks [list $iterm [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
+  }
+  if {[llength $sinks] <= $gate_limit} {
+    continue
+  }
+  incr split_gates
+  set clusters [split_sinks $sinks $gate_limit]
+  set index 0
+  foreach cluster $clusters {
+    set x [expr {[tcl::mathfunc::max {*}[lmap sink $cluster {lindex $sink 1}]] / 2 + [tcl::mathfunc::min {*}[lmap sink $cluster {lindex $sink 1}]] / 2}]
+    set y [expr {[tcl::mathfunc::max {*}[lmap sink $cluster {lindex $sink 2}]] / 2 + [tcl::mathfunc::min {*}[lmap sink $cluster {lindex $sink 2}]] / 2}]
+    if {$index == 0} {
+      $gate setLocation [dbu $x] [dbu $y]
+      incr index
+      continue
+    }
+    set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_copy$index"]
+    foreach pin {CLK GATE SCE} {
+      [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+    }
+    set net [odb::dbNet_create $block "[$gclk getName]_copy$index"]
+    $net setSigType CLOCK
+    [$copy findITerm GCLK] connect $net
+    foreach sink $cluster {
+      set iterm [lindex $sink 0]
+      $iterm disconnect
+      $iterm connect $net
+    }
+    $copy setLocation [dbu $x] [dbu $y]
+    $copy setPlacementStatus PLACED
+    incr gate_copies
+    incr index
+  }
+}
+global_connect
+puts "cts: $split_gates clock gates with more than $gate_limit registers split, $gate_copies copies added"
 
 # trunk
 # A balanced trunk of four levels runs along the middle of the spine from the
 # west pin, and each of its four taps takes the clock pins of one quarter of
-# the die, SRAMs included, so that the builder grows only the branches.
+# the die, SRAMs included, so that the builder grows only the branches. Each
+# leg is a single hop: a clkbuf_16 stage costs about 0.35 ns at ss, more than
+# the slow slew of a long hop does, and repeaters every 400 um raised the
+# mean insertion by 0.65 ns.
 set block [ord::get_db_block]
 set trunk_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
 set clk_net [[$block findBTerm clk] getNet]

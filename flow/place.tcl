@@ -13,6 +13,8 @@ set_routing_layers -signal met1-met4 -clock met3-met4
 
 # conb_1 next to some cells breaks npc.2
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+lassign [reserve_eco_room] quantizer_cells penalty_registers
+puts "place: free sites kept beside $quantizer_cells quantizer cells and $penalty_registers penalty registers"
 
 # target density a tenth over the cells' share of the unblocked rows
 set block [ord::get_db_block]

@@ -10,6 +10,8 @@ set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set_routing_layers -signal met1-met4 -clock met3-met4
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+lassign [reserve_eco_room] quantizer_cells penalty_registers
+puts "route: free sites kept beside $quantizer_cells quantizer cells and $penalty_registers penalty registers"
 
 # SRAM inputs
 # The macro's input pins sit on met4, and a long met4 run that reaches one
