@@ -131,18 +131,36 @@ proc tooth_bottom_near {start direction row} {
 # where the router puts them.
 set south_bottom [tooth_bottom_near [expr {$margin_y + $edge_gap}] 1 south]
 set core_bottom [expr {floor(($south_bottom - $edge_gap) / $row_height + 1e-9) * $row_height}]
-set rows [expr {int(ceil(($cell_area / $fill / $core_width + 2 * ($tooth_height + $edge_gap + $spine_halo + $tile) * $band_width / $core_width) / $row_height))}]
-while {1} {
+proc outline {rows} {
+  global core_bottom row_height edge_gap tooth_height spine_halo band_width core_width south_bottom
+  global north_bottom core_top gap_south gap_north free
   set north_bottom [tooth_bottom_near [expr {$core_bottom + $rows * $row_height - $edge_gap - $tooth_height}] -1 north]
   set core_top [expr {$core_bottom + int(ceil(($north_bottom + $tooth_height + $edge_gap - $core_bottom) / $row_height - 1e-9)) * $row_height}]
   set gap_south [expr {$south_bottom - $core_bottom}]
   set gap_north [expr {$core_top - $north_bottom - $tooth_height}]
   set keep [expr {$band_width * (2 * ($tooth_height + $spine_halo) + $gap_south + $gap_north)}]
   set free [expr {$core_width * ($core_top - $core_bottom) - $keep}]
-  if {$cell_area >= $fill * $free} {
-    break
-  }
+  return $free
+}
+
+set rows [expr {int(ceil(($cell_area / $fill / $core_width + 2 * ($tooth_height + $edge_gap + $spine_halo + $tile) * $band_width / $core_width) / $row_height))}]
+while {$cell_area < $fill * [outline $rows]} {
   incr rows -1
+}
+puts [format "floorplan: at 54%% the netlist takes a core of %.2f um, with %.1f%% fill" \
+  [expr {$core_top - $core_bottom}] [expr {100 * $cell_area / $free}]]
+
+# The outline is fixed at RTL freeze: the frozen netlist's core height is
+# kept, and a netlist that no longer fills it to 54 to 58% stops the flow.
+set frozen_rows 666
+set fill_limit 0.58
+if {$frozen_rows > 0} {
+  outline $frozen_rows
+  if {$cell_area < $fill * $free || $cell_area > $fill_limit * $free} {
+    error [format "floorplan: the netlist fills the frozen core of %d rows to %.1f%%, outside 54 to 58%%" \
+      $frozen_rows [expr {100 * $cell_area / $free}]]
+  }
+  set rows $frozen_rows
 }
 set die_height [expr {$core_top + $core_bottom}]
 set halo_y $spine_halo
