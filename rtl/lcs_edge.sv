@@ -85,12 +85,11 @@ module lcs_edge #(
     end
   end
 
-  // four-sample sums
+  // two-sample sums
   // Sample m of the span is depth 16b-8+m for beat b at 16 lanes. The beat
   // register holds beat b+1 while the window holds beat b.
   logic [7:0] span     [SPAN];
   logic [8:0] pair_sum [SPAN-1];
-  logic [9:0] quad_sum [QUADS];
 
   always_comb begin
     for (int m = 0; m < 8; m++) begin
@@ -108,8 +107,41 @@ module lcs_edge #(
     for (int m = 0; m < SPAN - 1; m++) begin
       pair_sum[m] = {1'b0, span[m]} + {1'b0, span[m+1]};
     end
+  end
+
+  // The pair sums are registered before the four-sample sums, because the
+  // two adds in one cycle from the beat register missed the clock after
+  // placement. The stage adds one cycle to the edge unit.
+  logic [8:0]           pair_q [SPAN-1];
+  logic [BEAT_BITS-1:0] paired_index;
+  logic [8:0]           paired_line;
+  logic                 paired_first;
+  logic                 paired_valid;
+  logic                 paired_live;
+
+  always_ff @(posedge clk) begin
+    pair_q <= pair_sum;
+    paired_index <= window_index;
+    paired_line <= window_line;
+    paired_first <= window_first;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      paired_valid <= 1'b0;
+      paired_live <= 1'b0;
+    end else begin
+      paired_valid <= window_valid & ~(beat_kill & window_live);
+      paired_live <= window_live & ~beat_retire;
+    end
+  end
+
+  // four-sample sums
+  logic [9:0] quad_sum [QUADS];
+
+  always_comb begin
     for (int m = 0; m < QUADS; m++) begin
-      quad_sum[m] = {1'b0, pair_sum[m]} + {1'b0, pair_sum[m+2]};
+      quad_sum[m] = {1'b0, pair_q[m]} + {1'b0, pair_q[m+2]};
     end
   end
 
@@ -122,9 +154,9 @@ module lcs_edge #(
 
   always_ff @(posedge clk) begin
     quad_q <= quad_sum;
-    sum_index <= window_index;
-    sum_line <= window_line;
-    sum_first <= window_first;
+    sum_index <= paired_index;
+    sum_line <= paired_line;
+    sum_first <= paired_first;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -132,8 +164,8 @@ module lcs_edge #(
       sum_valid <= 1'b0;
       sum_live <= 1'b0;
     end else begin
-      sum_valid <= window_valid & ~(beat_kill & window_live);
-      sum_live <= window_live & ~beat_retire;
+      sum_valid <= paired_valid & ~(beat_kill & paired_live);
+      sum_live <= paired_live & ~beat_retire;
     end
   end
 

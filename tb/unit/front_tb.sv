@@ -5,6 +5,9 @@ module front_tb;
   localparam int BEATS = 1024 / LANES;
   localparam int BINS = LANES / 4;
 
+  // cycles from the transfer of beat b+1 to the cost word of beat b
+  localparam int COST_DELAY = 7;
+
   logic         clk = 1'b0;
   logic         rst_n = 1'b0;
   logic [127:0] aline_tdata = '0;
@@ -432,11 +435,11 @@ module front_tb;
         samples[LANES * beat_count + i] = data[8*i +: 8];
       end
       if (beat_count > 0) begin
-        finish_beat(beat_count - 1, cycle + 6);
+        finish_beat(beat_count - 1, cycle + COST_DELAY);
       end
       if (beat_count == BEATS - 1) begin
-        finish_beat(beat_count, cycle + 7);
-        finish_line(cycle + 8);
+        finish_beat(beat_count, cycle + COST_DELAY + 1);
+        finish_line(cycle + COST_DELAY + 2);
         boundary = (line_count % 2 == 0) && !user;
         beat_count = 0;
         line_count++;
