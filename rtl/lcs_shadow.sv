@@ -87,8 +87,6 @@ module lcs_shadow #(
   end
 
   // half sums
-  // The pair sums are added in a tree down to two halves, and the line sum
-  // takes both halves in one three-input add.
   logic [10:0] node [1:PAIRS-2];
   logic [10:0] half [2];
   logic [10:0] half_q [2];
@@ -125,6 +123,32 @@ module lcs_shadow #(
     end
   end
 
+  // beat sum
+  // The halves are added in a stage of their own, because a three-input add
+  // into the 18-bit line sum missed the clock after placement.
+  logic [11:0] whole_q;
+  logic        whole_valid;
+  logic        whole_line_start;
+  logic        whole_line_end;
+  logic        whole_odd;
+  logic        whole_first;
+
+  always_ff @(posedge clk) begin
+    whole_q <= 12'(half_q[0]) + 12'(half_q[1]);
+    whole_line_start <= half_line_start;
+    whole_line_end <= half_line_end;
+    whole_odd <= half_odd;
+    whole_first <= half_first;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      whole_valid <= 1'b0;
+    end else begin
+      whole_valid <= half_valid;
+    end
+  end
+
   // line sum
   logic [17:0] line_sum;
   logic        line_valid;
@@ -132,29 +156,31 @@ module lcs_shadow #(
   logic        line_odd;
 
   always_ff @(posedge clk) begin
-    if (half_valid) begin
-      line_sum <= (half_line_start ? 18'd0 : line_sum) + 18'(half_q[0]) + 18'(half_q[1]);
+    if (whole_valid) begin
+      line_sum <= (whole_line_start ? 18'd0 : line_sum) + 18'(whole_q);
     end
-    line_end <= half_line_end;
-    line_odd <= half_odd;
+    line_end <= whole_line_end;
+    line_odd <= whole_odd;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       line_valid <= 1'b0;
     end else begin
-      line_valid <= half_valid;
+      line_valid <= whole_valid;
     end
   end
 
   // pair flag
+  // The threshold is taken as a frame's first beat enters the line sum, so
+  // the last line of the frame before is still compared with its own.
   logic [17:0] threshold;
   logic        shadowed;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       threshold <= '0;
-    end else if (half_valid & half_first) begin
+    end else if (whole_valid & whole_first) begin
       threshold <= frame_shadow_threshold;
     end
   end
