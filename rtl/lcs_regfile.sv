@@ -132,10 +132,13 @@ module lcs_regfile (
   end
 
   // event counters
+  // The clear is applied after the increment, so the address decode of the
+  // crossing from pclk stays off the carry chain. A cleared counter still
+  // counts the event of the same cycle.
   function automatic logic [15:0] count(input logic [15:0] value, input logic clear, input logic event_pulse);
-    logic [15:0] cleared;
-    cleared = clear ? 16'd0 : value;
-    return (event_pulse && cleared != 16'hffff) ? cleared + 16'd1 : cleared;
+    logic [15:0] counted;
+    counted = (event_pulse && value != 16'hffff) ? value + 16'd1 : value;
+    return clear ? 16'(event_pulse) : counted;
   endfunction
 
   always_ff @(posedge clk or negedge rst_n) begin
