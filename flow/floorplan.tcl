@@ -229,7 +229,10 @@ tapcell -distance 14 -tapcell_master sky130_fd_sc_hd__tapvpwrvgnd_1 \
   -halo_width_x $halo_x -halo_width_y $halo_y -row_min_width 14
 
 # The first feedthrough stage stands under the north pins and the second
-# over the south pins, so the whole cycle between them covers the run.
+# over the south pins, so the whole cycle between them covers the run. The
+# registers fill their band to 35%, which leaves room for a hold buffer on
+# each input: the north stage's clock arrives late, far from the trunk, and
+# at half the band's area hold repair found no room for them.
 proc bus_stage {port} {
   set net [[[ord::get_db_block] findBTerm $port] getNet]
   foreach iterm [$net getITerms] {
@@ -247,7 +250,7 @@ foreach side {north south} ports [list [ports_like {ft_in\[*}] [ports_like {ft_o
     set master [$register getMaster]
     set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
   }
-  set depth [expr {max(40.0, ceil($area / (0.5 * $feedthrough_width) / $row_height) * $row_height)}]
+  set depth [expr {max(40.0, ceil($area / (0.35 * $feedthrough_width) / $row_height) * $row_height)}]
   set stage_depth($side) $depth
   if {$side eq "north"} {
     set box [list $feedthrough_west [expr {$core_top - $depth}] [expr {$feedthrough_west + $feedthrough_width}] $core_top]

@@ -81,6 +81,10 @@ estimate_parasitics -placement
 puts "place: timing at ss_100C_1v60 with ideal clocks, before setup repair"
 report_worst_slack -max
 report_tns
+# the specification's placed-slack target reads this figure
+set placed_slack [open $build/place_slack.txt w]
+puts $placed_slack [format "worst_setup_slack_before_repair_ns %.3f" [sta::time_sta_ui [sta::worst_slack_cmd max]]]
+close $placed_slack
 report_checks -path_delay max -group_path_count 30 -format end
 report_checks -path_delay max -group_path_count 1 -fields {slew cap fanout}
 repair_timing -setup

@@ -472,6 +472,22 @@ verdict "starting utilization" [expr {$start_cells > 0 && $fill >= [lindex $fill
     [expr {($core_right - $core_left) * ($core_top - $core_bottom)}] $band_west]
 puts [format "INFO  placed cells: %.1f%% of the same free area, taps, fill and decap left out" [expr {100 * $cell_area / $free}]]
 
+# Placed setup slack before repair, at ss with ideal clocks, as the
+# placement stage wrote it: at most 5% of the core period short.
+set handle [open design.json]
+regexp {"port": "clk", "period_ns": ([\d.]+)} [read $handle] -> period
+close $handle
+set slack_file [file join [file dirname $def_file] place_slack.txt]
+set placed_slack ""
+if {[file exists $slack_file]} {
+  set handle [open $slack_file]
+  regexp {worst_setup_slack_before_repair_ns ([-\d.]+)} [read $handle] -> placed_slack
+  close $handle
+}
+verdict "placed slack" [expr {$placed_slack ne "" && $placed_slack >= -0.05 * $period}] \
+  [format "worst setup slack before repair %s ns in %s (at least %.3f ns, 5%% of the %.3f ns period)" \
+    [expr {$placed_slack eq "" ? "not found" : $placed_slack}] [file tail $slack_file] [expr {-0.05 * $period}] $period]
+
 # next scan flop after a net, through buffers and inverters that repair may add
 proc scan_successor {net out_name} {
   set queue [list $net]
