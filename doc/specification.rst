@@ -277,23 +277,29 @@ Edge unit
 Strengths of beat ``b`` need samples ``16b-8`` to ``16b+22``, so beat ``b`` is
 worked on when beat ``b+1`` arrives, and beat 63 in the cycle after it
 arrives, whatever comes next. Each of the 16 lanes forms its strength from
-sums that cross its neighbours. The four bins of a beat are taken into the
-pair buffer (64 entries of 44 bits, one per beat) during the first A-line of
-a pair, the first A-line writing it without a maximum. During the second
-A-line each beat's bins are combined with the stored ones, the sheath is
-applied, and four quantizers give 16 bits of cost. Each pipeline stage that
-uses a setting keeps its own copy, which it takes from the frame's copy when
-the frame's first beat passes it, so the last beats of a frame keep their
+sums that cross its neighbours. The sums of sample pairs, the four-sample sums
+and the strengths are registered in three stages, so that no stage chains two
+adds from the beat register. The four bins of a beat are taken into the pair
+buffer (64 entries of 44 bits, one per beat) during the first A-line of a
+pair, the first A-line writing it without a maximum. During the second A-line
+each beat's bins are combined with the stored ones, the sheath is applied, and
+four quantizers give 16 bits of cost. The cost word of beat ``b`` is sent 7
+cycles after beat ``b+1`` is transferred, and the word of beat 63 8 cycles
+after beat 63, with ``pair_done`` in the cycle after it. Each pipeline stage
+that uses a setting keeps its own copy, which it takes from the frame's copy
+when the frame's first beat passes it, so the last beats of a frame keep their
 settings while the next frame starts.
 
 Shadow detector
 ~~~~~~~~~~~~~~~
 
 Each beat's samples inside the window are summed and added to the A-line's
-18-bit sum. At the end of the A-line the sum is compared with the threshold.
-The pair's flag is built in a register and handed over once, with
-``pair_done``, so the next frame never changes a flag that the replay has yet
-to read.
+18-bit sum. The beat's sum is registered before it is added, and the threshold
+is copied in the stage that feeds the line sum. At the end of the A-line the
+sum is compared with the threshold, and the flag of a pair is final two cycles
+before the edge unit copies it to ``pair_shadow``. The pair's flag is built in
+a register and handed over once, with ``pair_done``, so the next frame never
+changes a flag that the replay has yet to read.
 
 Forward array
 ~~~~~~~~~~~~~
@@ -414,7 +420,7 @@ a stage.
    * - step after the last beat of a frame
      - cycles
    * - edge window, bin, pair and quantizer pipeline
-     - 10
+     - 11
    * - stage 255
      - 8
    * - replay, 64 stages of 8 cycles
@@ -426,7 +432,7 @@ a stage.
    * - skid buffer and output register
      - 3
    * - total, against a limit of 900
-     - about 805
+     - about 806
 
 The input is busy every cycle, so one A-line takes 64 cycles. Each extra
 cycle in a replay stage costs 64 cycles of latency, which is why the 8-cycle
@@ -639,10 +645,13 @@ it reads higher than the starting figure on the same layout.
 RTL freeze
 ~~~~~~~~~~
 
-The RTL is frozen at commit 316974b, the last change to ``rtl/``. The frozen
-netlist is that of commit 445d52b, whose synthesis bars and2_0 (59,527 cells,
-17,913 flops, 0.778 mm2 of standard cells once the flops are scan flops). The
-outline is fixed on that netlist:
+The RTL is frozen at commit d79add5, the last change to ``rtl/``. It adds
+register stages to the edge unit and the shadow detector and moves the counter
+clear of the register file behind its increment, because the placed slack
+before repair missed its limit (runs place-4 to place-7). The outline was
+fixed on the netlist of commit 445d52b, synthesized from the RTL before that
+change with and2_0 barred (59,527 cells, 17,913 flops, 0.778 mm2 of standard
+cells once the flops are scan flops):
 
 .. list-table::
    :header-rows: 1
@@ -1011,6 +1020,6 @@ margin at ss and 100 C is therefore unknown.
      - about 1.2 mm2 of cells
      - the first synthesis: 3102.70 x 1933.92 um
    * - frame latency
-     - about 805 cycles
+     - about 806 cycles
      - the frame schedule
      - ``bench_frame_latency_cycles``
