@@ -25,3 +25,10 @@ bench-2,2026-12-23,c87fc8a,"bench, ten runs, every case frame through the design
 lanes8-1,2026-12-23,4a9e325,"bench at 8 depth lanes, ten runs: pass in 2 min 4 s, 128 cycles an A-line, planted radius fails",,,,,,,verification.rst
 mut-5,2026-12-23,4a9e325,"mutants with the ten bench runs: 28 of 30, 18 of 20 in control logic",,,,,,,verification.rst
 bench-3,2026-12-23,94daf1e,"lock, design and bench: SIGNOFF PARTIAL, ten runs passed, 94 s of runs",,,,,,,verification.rst
+rtl-place-1,2026-12-23,78ebcc8 without setup repair,placement,-0.96,-5.80,,"45 gcell edges, 48 tracks over derated capacity, none over raw",,6000000,placement.rst
+rtl-place-2,2026-12-23,code of 286d30d without setup repair,placement,-0.36,-2.20,,"69 gcell edges, 71 tracks over derated capacity, none over raw",,6000000,placement.rst
+rtl-place-3,2026-12-23,none (two half accumulators in the shadow detector) without setup repair,placement,-0.62,-8.78,,"36 gcell edges, 37 tracks over derated capacity, none over raw",,6000000,placement.rst
+rtl-place-4,2026-12-23,d79add5 without setup repair,placement,-0.23,-3.30,,"46 gcell edges, 47 tracks over derated capacity, none over raw",,6000000,placement.rst
+bench-4,2026-12-23,d79add5,bench,,,,,,,verification.rst
+mut-6,2026-12-23,d79add5,coverage and mutants,,,,,,,verification.rst
+equiv-1,2026-12-23,d79add5,proof of the synthesized netlist against the RTL: EQUIVALENT,,,,,,,verification.rst
