@@ -325,8 +325,11 @@ signoff:
 	$(MAKE) finish
 	$(MAKE) -k $(OWN_CHECKS) signoff-run
 
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run
+SIGNOFF_FLAGS ?=
+
 signoff-run:
-	signoff run $(SIGNOFF_CONFIG)
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
 
 # each of the project's own checks failing on a planted fault
 negatives:

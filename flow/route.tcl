@@ -64,6 +64,9 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 0.1
 repair_timing -hold -hold_margin 0.15
+# Hold buffers that drive an output port alone reach 0.84 ns of slew on its
+# load, over the 0.75 ns limit, so slews are repaired once more.
+repair_design
 puts "route: [remove_dead_trees] buffers and inverters of dead trees removed"
 detailed_placement
 global_route -end_incremental
