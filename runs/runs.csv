@@ -21,3 +21,7 @@ flow-5,2026-12-23,46cfdc9,finish and GDS,0.315 (flow's extraction),0.00,0.120 at
 signoff-4,2026-12-23,46cfdc9,whole sign-off of flow-5: SIGNOFF PASS,0.297 (sign-off extraction),0.00,0.109 at ff,0 router violations,0 markers,6000373,signoff.rst
 views-1,2026-12-23,ca6ecd5,"hand-off views of flow-5: models within 14 ps of flat timing, parasitics equal to the sign-off's",,,,,,6000373,handoff.rst
 eco-trial-1,2026-12-23,0c51f19 (RTL with uncommitted ECO changes),synthesis of trial ECO RTL,,,,,,,synthesis.rst
+eco1-synth-1,2026-12-23,d578f66 (lcs_eco1 patched copy),synthesis; proof EQUIVALENT (exit 0),,,,,,4080560,synthesis.rst
+eco2-synth-1,2026-12-23,d578f66 (lcs_eco2 patched copy),synthesis; proof EQUIVALENT (exit 0),,,,,,4080866,synthesis.rst
+eco1-bench-1,2026-12-23,d578f66 (lcs_eco1 patched copy),"base testbench: BENCH FAIL in 6 of 6 runs, its model truncates",,,,,,,synthesis.rst
+eco2-bench-1,2026-12-23,d578f66 (lcs_eco2 patched copy),"base testbench: BENCH FAIL in 6 of 6 runs, its model truncates and has no shadow penalty",,,,,,,synthesis.rst

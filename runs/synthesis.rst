@@ -92,3 +92,122 @@ change, and the ECO 2 run changed the untouched quantizers from 106 to 99
 cells, because synthesis restructures the whole netlist on each run. An ECO
 therefore takes only the changed registers' fan-in cones from the new
 netlist.
+
+eco1-synth-1 and eco2-synth-1
+-----------------------------
+
+``make eco-synth`` synthesized the patched copy of each revision with the
+base's synthesis script and settings at three threads. A synthesis of the
+frozen RTL in the same checkout gave the frozen netlist's figures again. The
+standard-cell area leaves out the twelve SRAMs (284,538.5 um2 each).
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - cells
+     - flops
+     - area (um2)
+     - standard cells (um2)
+     - quantizer cells (four copies)
+   * - frozen RTL
+     - 59,527
+     - 17,913
+     - 4,080,452.8
+     - 665,991.2
+     - 106
+   * - ``lcs_eco1``
+     - 59,514
+     - 17,913
+     - 4,080,560.5
+     - 666,098.8
+     - 184
+   * - ``lcs_eco1`` with the literal form ``min((x + r) >> QSHIFT, 15)``
+     - 59,836
+     - 17,913
+     - 4,082,870.2
+     - 668,408.5
+     - 283
+   * - ``lcs_eco2``
+     - 59,525
+     - 17,929
+     - 4,080,865.7
+     - 666,404.1
+     - 175
+
+The quantizer of ``lcs_eco1`` shifts the strength with a zero appended below
+it, so that bit 0 of the result is the last bit shifted out, adds that bit in
+5 bits and saturates the sum at 15. Its four copies take 184 cells, against
+220 for the trial's writing of the same form. The literal form was synthesized
+once more in a scratch copy of ``lcs_eco1`` and gave the trial's 283 cells and
+59,836 cells again. Both forms matched the rule for every 11-bit strength at
+every shift in a short simulation.
+
+``lcs_eco2`` has exactly the 16 flops of the plan. The units that either
+change touches:
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - frozen RTL, cells and flops
+     - ``lcs_eco1``
+     - ``lcs_eco2``
+   * - quantizers
+     - 106, 0
+     - 184, 0
+     - 175, 0
+   * - register file
+     - 476, 135
+     - 466, 135
+     - 486, 139
+   * - framer
+     - 476, 251
+     - 472, 251
+     - 488, 255
+   * - stage sequencer
+     - 1,623, 798
+     - 1,637, 798
+     - 1,690, 806
+
+Units that neither change touches moved too (the argmin from 4,008 to 3,918
+and 3,912 cells, the contour port from 603 to 646 and 597), and the
+quantizers, which ECO 2 leaves alone, moved from 184 to 175. As in
+eco-trial-1, the whole-design counts therefore do not measure an ECO's
+disturbance, which is set by the fan-in cones that the layout ECO copies.
+
+Each netlist was proved equal to its patched RTL by ``make eco-equivalence``
+(the project's proof recipe run in the copy, with the stages of synthesis,
+three threads), in 26 s each. Both ended with::
+
+  Verdict: EQUIVALENT (exit 0)
+
+A proof of the ``lcs_eco1`` netlist against the ``lcs_eco2`` RTL, run to see
+that the recipe tells the two revisions apart, ended undecided after its
+7,200 s budget (exit 2), because a shadow stage's penalty reaches a port only
+late in a frame. So it is not shown that the proof would catch a fault in
+the ECO 2 logic.
+
+The copy of each revision regenerates every frame case with its own
+generator and model. ECO 1 changes the contours of 10 of the 15 cases (from 2
+words of ``shadow_sectors`` to 137 of ``settings_varied``), and ECO 2 changes
+8 more words of ``back_to_back``, whose step penalty of 1 differs from the
+shadow penalty's reset value of 4. ``flat``, ``flat_shadowed``,
+``seam_inner``, ``seam_jump`` and ``seam_outer`` are the same in all three.
+The model's tests pass in both copies (27 passed).
+
+``make eco-bench`` with the base testbench failed every run on both
+revisions (lock and design passed, bench 0 of 6)::
+
+  fail run/test=workload,seed=1: BENCH FAIL, after: ERROR 598.762 ns: case normal frame 0: 5 words of the model differ from the file
+  fail run/test=malformed,seed=2: BENCH FAIL, after: ERROR 309821.735 ns: frame 0 (case 1): radius 133 at angle 60, expected 134
+
+The testbench's own model still truncates, and every run meets a frame whose
+contour ECO 1 changes. In ``lcs_eco2`` the testbench also writes 0 to
+``SHADOW_PENALTY`` and expects it to read 0. The testbench changes of the
+revisions are not part of this record. In scratch copies that were not kept,
+the testbench with its quantizer changed to the rounding rule passed all six
+runs on ``lcs_eco1``. With the shadow penalty added to its settings (written,
+read back, random in the random frames and used in flagged stages) it passed
+all six runs on ``lcs_eco2`` and failed all six on the ``lcs_eco1`` RTL, for
+example with ``register 010 reads 00000084, expected 00000484``.
