@@ -32,3 +32,7 @@ rtl-place-4,2026-12-23,d79add5 without setup repair,placement,-0.23,-3.30,,"46 g
 bench-4,2026-12-23,d79add5,bench,,,,,,,verification.rst
 mut-6,2026-12-23,d79add5,coverage and mutants,,,,,,,verification.rst
 equiv-1,2026-12-23,d79add5,proof of the synthesized netlist against the RTL: EQUIVALENT,,,,,,,verification.rst
+eco1-synth-1,2026-12-23,d578f66 (lcs_eco1 patched copy),synthesis; proof EQUIVALENT (exit 0),,,,,,4080560,synthesis.rst
+eco2-synth-1,2026-12-23,d578f66 (lcs_eco2 patched copy),synthesis; proof EQUIVALENT (exit 0),,,,,,4080866,synthesis.rst
+eco1-bench-1,2026-12-23,d578f66 (lcs_eco1 patched copy),"base testbench: BENCH FAIL in 6 of 6 runs, its model truncates",,,,,,,synthesis.rst
+eco2-bench-1,2026-12-23,d578f66 (lcs_eco2 patched copy),"base testbench: BENCH FAIL in 6 of 6 runs, its model truncates and has no shadow penalty",,,,,,,synthesis.rst
