@@ -4,9 +4,9 @@ Design review
 Before design work the plan was checked by working concrete cases through it,
 and each fault that could be shown with a failing case was fixed in the plan
 and carried into the specification. Findings R1 to R24 come from that review,
-S1 and S2 from a later reading of the plan against the requirements, and E1
+S1 and S2 from a later reading of the plan against the requirements, E1
 to E5 from the review of the ECO provisions after the base layout had been
-signed off without the plan's spare cells.
+signed off without the plan's spare cells, and E6 from the testbench of ECO 2.
 
 .. list-table::
    :header-rows: 1
@@ -193,7 +193,9 @@ signed off without the plan's spare cells.
      - low
      - It resets to 4, the reset value of ``STEP_PENALTY``, and the ECO
        provisions state the outcome.
-     - ``test=settings`` on ``lcs_eco2`` with the field never written
+     - ``test=shadow_penalty`` on ``lcs_eco2`` (a frame after a core reset
+       with ``SEARCH`` never written); ``test=settings`` writes ``SEARCH`` and
+       so the field (see E6)
    * - R19
      - An argmin of 5 cycles was too short. A chain step takes about 1.5 ns at
        ss, and a 5-cycle tree needs about 255 comparators.
@@ -309,3 +311,18 @@ signed off without the plan's spare cells.
      - Each revision has its own chain file and lengths, and no ECO cell is
        placed in the column.
      - scan shift run and placement of each ECO revision, not yet run
+   * - E6
+     - ``SEARCH`` is written whole, so every write sets ``SHADOW_PENALTY``.
+       Software written for the base, where bits 11:8 read 0, writes 0 there.
+       The case frame ``settings_varied`` with ``SEARCH`` written as 0x37
+       then gets penalty 0 in its 15 flagged stages under ECO 2, 17 contour
+       words change and ``CLOSED`` falls to 0 (model-eco2-1). The
+       provisions say that such a driver gets 4, and the top-level testbench,
+       written for the base, made the same writes.
+     - medium
+     - The ECO provisions and the interface must say that a write of
+       ``SEARCH`` sets the field, so software keeps the base behaviour only
+       if it writes the value of ``STEP_PENALTY`` into bits 11:8. The ECO 2
+       testbench does so in every run written for the base.
+     - ``test=shadow_penalty`` on ``lcs_eco2`` (read-back of each write);
+       the interface text is not yet changed

@@ -21,3 +21,4 @@ flow-5,2026-12-23,46cfdc9,finish and GDS,0.315 (flow's extraction),0.00,0.120 at
 signoff-4,2026-12-23,46cfdc9,whole sign-off of flow-5: SIGNOFF PASS,0.297 (sign-off extraction),0.00,0.109 at ff,0 router violations,0 markers,6000373,signoff.rst
 views-1,2026-12-23,ca6ecd5,"hand-off views of flow-5: models within 14 ps of flat timing, parasitics equal to the sign-off's",,,,,,6000373,handoff.rst
 eco-trial-1,2026-12-23,0c51f19 (RTL with uncommitted ECO changes),synthesis of trial ECO RTL,,,,,,,synthesis.rst
+model-eco2-1,2026-12-23,73f868b,reference model on settings_varied with SHADOW_PENALTY 0,,,,,,,verification.rst

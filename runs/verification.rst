@@ -203,3 +203,22 @@ window in type, though not in value) as free, so an x of the RTL matches any
 value there. A fault deep in the sequencer's stage decode was still
 undecided by the checker after 41 minutes, so the planted fault is one that
 reaches a port soon after reset.
+
+model-eco2-1
+------------
+
+The reference model was run on the case frame ``settings_varied``, rebuilt
+as raw bytes by the case generator (``--raw``), with the frame's settings,
+rounding, and ``SHADOW_PENALTY`` set once to 0 and once to the step
+penalty of 7::
+
+    python3 model/lcs_model.py settings_varied_0.bin --sheath-bins 20 --qshift 5 \
+      --shadow-length 300 --shadow-threshold 9000 --step-penalty 7 --flat-cost 3 \
+      --frame-number 4097 --rounding --shadow-penalty 0
+
+A field of 0 moves 17 of the 256 contour words, at angles 50 to 66, which
+are the shadow sector and the two angles after it, and the last word changes from
+``800e4028`` to ``800a4029``, so ``CLOSED`` falls from 1 to 0. A field equal
+to the step penalty gives the contour of the base. Software written for the
+base writes ``SEARCH`` as 0x37 for these settings, which sets the field to 0
+under ECO 2. This is finding E6 of the design review.
