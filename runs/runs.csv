@@ -22,3 +22,5 @@ signoff-4,2026-12-23,46cfdc9,whole sign-off of flow-5: SIGNOFF PASS,0.297 (sign-
 views-1,2026-12-23,ca6ecd5,"hand-off views of flow-5: models within 14 ps of flat timing, parasitics equal to the sign-off's",,,,,,6000373,handoff.rst
 eco-trial-1,2026-12-23,0c51f19 (RTL with uncommitted ECO changes),synthesis of trial ECO RTL,,,,,,,synthesis.rst
 model-eco2-1,2026-12-23,73f868b,reference model on settings_varied with SHADOW_PENALTY 0,,,,,,,verification.rst
+bench-eco1-1,2026-12-23,73f868b on 78ebcc8 (base RTL),bench test=rounding of the ECO 1 bench: BENCH FAIL as expected,,,,,,,verification.rst
+bench-eco2-1,2026-12-23,73f868b on 78ebcc8 (base RTL),bench test=shadow_penalty of the ECO 2 bench: BENCH FAIL as expected,,,,,,,verification.rst

@@ -222,3 +222,98 @@ are the shadow sector and the two angles after it, and the last word changes fro
 to the step penalty gives the contour of the base. Software written for the
 base writes ``SEARCH`` as 0x37 for these settings, which sets the field to 0
 under ECO 2. This is finding E6 of the design review.
+
+bench-eco1-1
+------------
+
+The ECO 1 testbench stands as a patch in ``eco/lcs_eco1/``, applied to a copy
+of the frozen base. Its model rounds and saturates, and the case files hold
+the contours of the reference model with rounding (12 of the 16 case frames
+change, ``settings_varied`` in 137 words). The new run ``test=rounding``
+sends one directed frame for each ``QSHIFT`` from 0 to 7, back to back. Each
+check takes two adjacent stages: the tested pair bin stands in the first bin
+after the sheath and a reference four bins deeper at levels L-1 and L, with
+no step penalty and five empty stages between checks. The contour then keeps
+to the tested bin exactly when it quantizes to L or more. Every shift has a
+check just below and one at each of the 15 rounding steps, and checks at both
+sides of the saturation point, at ``16 << QSHIFT`` where truncation wraps, and
+at 2,040. Together these fix the level of every tested bin for a quantizer
+that never decreases. The sheath moves with the shift, so each of the four
+quantizers takes two shifts. Before the frames are sent, the bench holds the
+model's cost of every tested bin to the level of its construction and the
+model's contour to the side that the level decides.
+
+On the base RTL (commit 78ebcc8 with the patch of commit 73f868b) the run
+fails for the reason expected, since truncation puts every value at a step
+one level low::
+
+    QSHIFT 0 pair bin 16: quantized below level 15, expected level 15
+    QSHIFT 3 pair bin 4: quantized below level 1, expected level 1
+    ERROR 2435946.344 ns: QSHIFT 3: 16 of 34 pair bins on the wrong side of their step
+    BENCH FAIL
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``QSHIFT``
+     - checks
+     - wrong side on the base
+   * - 0
+     - 32
+     - 2 (16 and 2,040, which wrap)
+   * - 1, 2
+     - 34
+     - 17 each
+   * - 3 to 6
+     - 34
+     - 16 each
+   * - 7
+     - 33
+     - 15
+
+The run simulates 2.4 ms in about 15 s. In the same copy, ``test=workload``
+rebuilt the 12 case files that it checks and found the bench's model with
+rounding equal to the reference model on every one, and the base design
+then differed from both frames of ``back_to_back``. The run on
+``lcs_eco1`` could not be made, because its RTL patch is not yet committed,
+so the pass on the patched revision is still to be shown.
+
+bench-eco2-1
+------------
+
+The ECO 2 testbench patch in ``eco/lcs_eco2/`` applies on top of that of
+ECO 1. The bench's settings carry ``SHADOW_PENALTY``, every write and
+read-back of ``SEARCH`` includes it, and the model uses it in flagged stages.
+The runs written for the base put the step penalty into the field, so their
+contours stay those of the case files. The new run ``test=shadow_penalty``
+covers the following:
+
+* the reset value (0x484) and the read-back of 16 writes, one for each field
+  value,
+* ``presetn`` alone in each of 32 cycles of a ``SEARCH`` write while a frame
+  streams, each followed by a read or a write presented at the first
+  ``pclk`` edge after the release, which must end with ``apb_pslverr`` and
+  change nothing, and a read that must find the old or the new word whole,
+* two shadowed track frames back to back, with penalties 2 and 11 and then
+  7 and 1, where the second frame's value is written 400 beats before the
+  end of the first and a value of 13 about 110 beats into the second, before
+  its search starts (the race of S2),
+* a core reset, then a third frame with ``SEARCH`` never written.
+
+Before sending, the bench checks with the model that each contour changes if
+the frame took the step penalty in flagged stages (114 to 202 radii,
+depending on the seed), the first frame the next frame's value in its replay
+(45 to 53), the second frame the late value (153 to 206), and the third
+frame a field of 0 (9 to 18).
+
+On the base RTL (commit 78ebcc8 with both patches of commit 73f868b) the
+field reads 0 and does nothing, and the run fails on its first check::
+
+    ERROR 756.303 ns: register 010 reads 00000084, expected 00000484
+    ERROR 5696.303 ns: SEARCH reads back wrong after 15 of 16 writes, first ac75d1cd written, 000000cd read
+    ERROR 316479.698 ns: frame 0 (case 1): radius 98 at angle 59, expected 97
+    BENCH FAIL
+
+The base also truncates, so these contour errors are not only those of the
+field. The runs on ``lcs_eco1`` and ``lcs_eco2`` could not be made, because
+their RTL patches are not yet committed.
