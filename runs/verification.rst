@@ -301,10 +301,9 @@ covers the following:
 * a core reset, then a third frame with ``SEARCH`` never written.
 
 Before sending, the bench checks with the model that each contour changes if
-the frame took the step penalty in flagged stages (114 to 202 radii,
-depending on the seed), the first frame the next frame's value in its replay
-(45 to 53), the second frame the late value (153 to 206), and the third
-frame a field of 0 (9 to 18).
+the frame took the step penalty in flagged stages (202 and 141 radii at seed
+12), the first frame the next frame's value in its replay (53), the second
+frame the late value (206), and the third frame a field of 0 (9).
 
 On the base RTL (commit 78ebcc8 with both patches of commit 73f868b) the
 field reads 0 and does nothing, and the run fails on its first check::
