@@ -65,14 +65,15 @@ index 97636b0..9c3689c 100644
    // watchdog
  
 diff --git a/tb/lcs_tb_frames.svh b/tb/lcs_tb_frames.svh
-index edc94b2..98f17f7 100644
+index edc94b2..e27e3f5 100644
 --- a/tb/lcs_tb_frames.svh
 +++ b/tb/lcs_tb_frames.svh
-@@ -292,6 +292,7 @@ function automatic bit load_case(string name);
+@@ -292,6 +292,8 @@ function automatic bit load_case(string name);
        case_setting[index].shadow_threshold = 18'(values[3]);
        case_setting[index].step_penalty = 4'(values[4]);
        case_setting[index].flat_cost = 4'(values[5]);
-+      case_setting[index].shadow_penalty = 4'(values[4]);
++      // the case files give no shadow penalty, so their contours take its reset value
++      case_setting[index].shadow_penalty = RESET_SETTINGS.shadow_penalty;
      end else if (line.len() >= 14 && line.substr(0, 13) == "# frame crc32 ") begin
        if (index < 0 || $sscanf(line.substr(14, line.len() - 1), "%h", crc) != 1) break;
        case_crc[index] = crc;
