@@ -323,6 +323,7 @@ signed off without the plan's spare cells, and E6 from the testbench of ECO 2.
      - The ECO provisions and the interface must say that a write of
        ``SEARCH`` sets the field, so software keeps the base behaviour only
        if it writes the value of ``STEP_PENALTY`` into bits 11:8. The ECO 2
-       testbench does so in every run written for the base.
-     - ``test=shadow_penalty`` on ``lcs_eco2`` (read-back of each write);
+       testbench writes the field in every run.
+     - ``test=shadow_penalty`` on ``lcs_eco2`` (read-back of each write),
+       and the ECO 1 testbench on ``lcs_eco2`` (bench-eco2-1), which fails;
        the interface text is not yet changed

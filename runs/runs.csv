@@ -22,5 +22,8 @@ signoff-4,2026-12-23,46cfdc9,whole sign-off of flow-5: SIGNOFF PASS,0.297 (sign-
 views-1,2026-12-23,ca6ecd5,"hand-off views of flow-5: models within 14 ps of flat timing, parasitics equal to the sign-off's",,,,,,6000373,handoff.rst
 eco-trial-1,2026-12-23,0c51f19 (RTL with uncommitted ECO changes),synthesis of trial ECO RTL,,,,,,,synthesis.rst
 model-eco2-1,2026-12-23,73f868b,reference model on settings_varied with SHADOW_PENALTY 0,,,,,,,verification.rst
-bench-eco1-1,2026-12-23,73f868b on 78ebcc8 (base RTL),bench test=rounding of the ECO 1 bench: BENCH FAIL as expected,,,,,,,verification.rst
-bench-eco2-1,2026-12-23,73f868b on 78ebcc8 (base RTL),bench test=shadow_penalty of the ECO 2 bench: BENCH FAIL as expected,,,,,,,verification.rst
+bench-eco1-1,2026-12-23,9cb0d14 bench patch on 78ebcc8 (base RTL),test=rounding: BENCH FAIL as expected (truncation),,,,,,,verification.rst
+bench-eco1-2,2026-12-23,9cb0d14 with the ECO patches of d578f66,eco-bench lcs_eco1: 7 of 7 runs BENCH PASS,,,,,,,verification.rst
+bench-eco2-1,2026-12-23,9cb0d14 bench patches on lcs_eco1 of d578f66,test=shadow_penalty: BENCH FAIL as expected (field reads 0),,,,,,,verification.rst
+bench-eco2-2,2026-12-23,9cb0d14 with the ECO patches of d578f66,eco-bench lcs_eco2: 8 of 8 runs BENCH PASS,,,,,,,verification.rst
+bench-eco2-3,2026-12-23,ECO 1 bench of 9cb0d14 on lcs_eco2 of d578f66,"malformed, truncated and workload BENCH FAIL (finding E6)",,,,,,,verification.rst

@@ -223,12 +223,13 @@ to the step penalty gives the contour of the base. Software written for the
 base writes ``SEARCH`` as 0x37 for these settings, which sets the field to 0
 under ECO 2. This is finding E6 of the design review.
 
-bench-eco1-1
-------------
+bench-eco1-1 and bench-eco1-2
+-----------------------------
 
-The ECO 1 testbench stands as a patch in ``eco/lcs_eco1/``, applied to a copy
-of the frozen base. Its model rounds and saturates, and the case files hold
-the contours of the reference model with rounding (12 of the 16 case frames
+The ECO 1 testbench stands as a patch in ``eco/lcs_eco1/``, which the ECO
+make include applies to a copy of the frozen base after the RTL and document
+patches. Its model rounds and saturates, and the case files hold the
+contours of the reference model with rounding (12 of the 16 case frames
 change, ``settings_varied`` in 137 words). The new run ``test=rounding``
 sends one directed frame for each ``QSHIFT`` from 0 to 7, back to back. Each
 check takes two adjacent stages: the tested pair bin stands in the first bin
@@ -238,19 +239,28 @@ to the tested bin exactly when it quantizes to L or more. Every shift has a
 check just below and one at each of the 15 rounding steps, and checks at both
 sides of the saturation point, at ``16 << QSHIFT`` where truncation wraps, and
 at 2,040. Together these fix the level of every tested bin for a quantizer
-that never decreases. The sheath moves with the shift, so each of the four
-quantizers takes two shifts. Before the frames are sent, the bench holds the
-model's cost of every tested bin to the level of its construction and the
-model's contour to the side that the level decides.
+that never decreases, though a single check sees an error in one direction
+only. The sheath moves with the shift, so each of the four quantizers takes
+two shifts. Before the frames are sent, the bench holds the model's cost of
+every tested bin to the level of its construction and the model's contour to
+the side that the level decides.
 
-On the base RTL (commit 78ebcc8 with the patch of commit 73f868b) the run
-fails for the reason expected, since truncation puts every value at a step
-one level low::
+On the base RTL (commit 78ebcc8 with the bench patch of commit 9cb0d14) the
+run fails (bench-eco1-1) for the reason expected, since truncation puts every value at a
+step one level low::
 
     QSHIFT 0 pair bin 16: quantized below level 15, expected level 15
     QSHIFT 3 pair bin 4: quantized below level 1, expected level 1
     ERROR 2435946.344 ns: QSHIFT 3: 16 of 34 pair bins on the wrong side of their step
     BENCH FAIL
+
+On ``lcs_eco1`` (``make eco-bench REVISION=lcs_eco1`` with the RTL and
+document patches of commit d578f66) every check lands on its side, and the
+bench passes in all seven runs (bench-eco1-2)::
+
+    QSHIFT 7: every pair bin on its side of the step
+    BENCH PASS
+    PASS  bench        11 of 11 items passed, 48 s
 
 .. list-table::
    :header-rows: 1
@@ -258,35 +268,40 @@ one level low::
    * - ``QSHIFT``
      - checks
      - wrong side on the base
+     - wrong side on ``lcs_eco1``
    * - 0
      - 32
      - 2 (16 and 2,040, which wrap)
+     - 0
    * - 1, 2
      - 34
      - 17 each
+     - 0
    * - 3 to 6
      - 34
      - 16 each
+     - 0
    * - 7
      - 33
      - 15
+     - 0
 
-The run simulates 2.4 ms in about 15 s. In the same copy, ``test=workload``
-rebuilt the 12 case files that it checks and found the bench's model with
-rounding equal to the reference model on every one, and the base design
-then differed from both frames of ``back_to_back``. The run on
-``lcs_eco1`` could not be made, because its RTL patch is not yet committed,
-so the pass on the patched revision is still to be shown.
+The run simulates 2.4 ms in 15 to 17 s, and the seven runs took 56 s
+together against the sign-off's 40 s. On the base, ``test=workload`` of the
+same copy found the bench's model with rounding equal to the reference model
+on all 12 case files that it checks, and the base design then differed from
+both frames of ``back_to_back``. The coverage and mutants of the revision
+were not run.
 
-bench-eco2-1
-------------
+bench-eco2-1 to bench-eco2-3
+----------------------------
 
 The ECO 2 testbench patch in ``eco/lcs_eco2/`` applies on top of that of
 ECO 1. The bench's settings carry ``SHADOW_PENALTY``, every write and
 read-back of ``SEARCH`` includes it, and the model uses it in flagged stages.
-The runs written for the base put the step penalty into the field, so their
-contours stay those of the case files. The new run ``test=shadow_penalty``
-covers the following:
+Case frames get the reset value 4, as the case files regenerated in the copy
+do, and the track and random frames of the runs written for the base get
+their step penalty. The new run ``test=shadow_penalty`` covers the following:
 
 * the reset value (0x484) and the read-back of 16 writes, one for each field
   value,
@@ -296,7 +311,7 @@ covers the following:
   change nothing, and a read that must find the old or the new word whole,
 * two shadowed track frames back to back, with penalties 2 and 11 and then
   7 and 1, where the second frame's value is written 400 beats before the
-  end of the first and a value of 13 about 110 beats into the second, before
+  end of the first and a value of 13 about 115 beats into the second, before
   its search starts (the race of S2),
 * a core reset, then a third frame with ``SEARCH`` never written.
 
@@ -305,14 +320,53 @@ the frame took the step penalty in flagged stages (202 and 141 radii at seed
 12), the first frame the next frame's value in its replay (53), the second
 frame the late value (206), and the third frame a field of 0 (9).
 
-On the base RTL (commit 78ebcc8 with both patches of commit 73f868b) the
-field reads 0 and does nothing, and the run fails on its first check::
+On ``lcs_eco1`` (its copy with this bench patch, built and run with the same
+Verilator options as the sign-off's bench) the field reads 0 and does
+nothing. The run fails (bench-eco2-1) on its first check, then on the
+contours of both shadowed frames, while the third frame, whose shadow stages take 4 either
+way, passes::
 
     ERROR 756.303 ns: register 010 reads 00000084, expected 00000484
     ERROR 5696.303 ns: SEARCH reads back wrong after 15 of 16 writes, first ac75d1cd written, 000000cd read
     ERROR 316479.698 ns: frame 0 (case 1): radius 98 at angle 59, expected 97
+    ERROR 619897.128 ns: frame 1 (case 2): radius 98 at angle 57, expected 99
     BENCH FAIL
 
-The base also truncates, so these contour errors are not only those of the
-field. The runs on ``lcs_eco1`` and ``lcs_eco2`` could not be made, because
-their RTL patches are not yet committed.
+On ``lcs_eco2`` (``make eco-bench REVISION=lcs_eco2``, commits 9cb0d14 and
+d578f66) all eight runs pass (bench-eco2-2)::
+
+    presetn in each of 32 cycles of a SEARCH write: 29 carried whole, 32 first accesses refused
+    BENCH PASS
+    PASS  bench        12 of 12 items passed, 53 s
+
+.. list-table::
+   :header-rows: 1
+
+   * - check of ``test=shadow_penalty``
+     - ``lcs_eco1``
+     - ``lcs_eco2``
+   * - reset value and read-back
+     - fail, reads 0
+     - pass
+   * - ``presetn`` sweep, old or new word whole
+     - fail, 28 of 32
+     - pass, 29 carried
+   * - first access after ``presetn``
+     - 32 refused
+     - 32 refused
+   * - two shadowed frames
+     - both contours wrong
+     - pass
+   * - frame after a core reset, ``SEARCH`` not written
+     - pass
+     - pass
+   * - verdict
+     - BENCH FAIL, 9 errors
+     - BENCH PASS
+
+The bench of ECO 1, which writes 0 into bits 11:8 as software written for
+the base does, was also run on ``lcs_eco2`` (bench-eco2-3). The design then takes penalty 0
+in flagged stages, and ``test=malformed`` (``frame 0 (case 1): radius 132 at
+angle 63, expected 134``), ``test=truncated`` and ``test=workload`` fail.
+This is finding E6 of the design review. The eight runs took 65 s together.
+The coverage and mutants of the revision were not run.
