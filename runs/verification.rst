@@ -370,3 +370,9 @@ in flagged stages, and ``test=malformed`` (``frame 0 (case 1): radius 132 at
 angle 63, expected 134``), ``test=truncated`` and ``test=workload`` fail.
 This is finding E6 of the design review. The eight runs took 65 s together.
 The coverage and mutants of the revision were not run.
+
+Both bench patches also apply with no fuzz on the bench of commit 4a9e325,
+which sends every frame case through the design in four more runs. Built
+with the sign-off's Verilator options outside the sign-off, its 11 runs
+passed on ``lcs_eco1`` and its 12 runs on ``lcs_eco2``, which is the
+sign-off's limit of twelve.
