@@ -36,3 +36,9 @@ eco1-synth-1,2026-12-23,d578f66 (lcs_eco1 patched copy),synthesis; proof EQUIVAL
 eco2-synth-1,2026-12-23,d578f66 (lcs_eco2 patched copy),synthesis; proof EQUIVALENT (exit 0),,,,,,4080866,synthesis.rst
 eco1-bench-1,2026-12-23,d578f66 (lcs_eco1 patched copy),"base testbench: BENCH FAIL in 6 of 6 runs, its model truncates",,,,,,,synthesis.rst
 eco2-bench-1,2026-12-23,d578f66 (lcs_eco2 patched copy),"base testbench: BENCH FAIL in 6 of 6 runs, its model truncates and has no shadow penalty",,,,,,,synthesis.rst
+model-eco2-1,2026-12-23,73f868b,reference model on settings_varied with SHADOW_PENALTY 0,,,,,,,verification.rst
+bench-eco1-1,2026-12-23,9cb0d14 bench patch on 78ebcc8 (base RTL),test=rounding: BENCH FAIL as expected (truncation),,,,,,,verification.rst
+bench-eco1-2,2026-12-23,9cb0d14 with the ECO patches of d578f66,eco-bench lcs_eco1: 7 of 7 runs BENCH PASS,,,,,,,verification.rst
+bench-eco2-1,2026-12-23,9cb0d14 bench patches on lcs_eco1 of d578f66,test=shadow_penalty: BENCH FAIL as expected (field reads 0),,,,,,,verification.rst
+bench-eco2-2,2026-12-23,9cb0d14 with the ECO patches of d578f66,eco-bench lcs_eco2: 8 of 8 runs BENCH PASS,,,,,,,verification.rst
+bench-eco2-3,2026-12-23,ECO 1 bench of 9cb0d14 on lcs_eco2 of d578f66,"malformed, truncated and workload BENCH FAIL (finding E6)",,,,,,,verification.rst
