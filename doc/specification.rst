@@ -648,10 +648,10 @@ RTL freeze
 The RTL is frozen at commit d79add5, the last change to ``rtl/``. It adds
 register stages to the edge unit and the shadow detector and moves the counter
 clear of the register file behind its increment, because the placed slack
-before repair missed its limit (runs place-4 to place-7). The outline was
-fixed on the netlist of commit 445d52b, synthesized from the RTL before that
-change with and2_0 barred (59,527 cells, 17,913 flops, 0.778 mm2 of standard
-cells once the flops are scan flops):
+before repair missed its limit (runs rtl-place-1 to rtl-place-4). The
+frozen netlist is synthesized from it with and2_0 barred (59,466 cells,
+18,218 flops, 0.785 mm2 of standard cells once the flops are scan flops), and
+the outline is fixed on it:
 
 .. list-table::
    :header-rows: 1
@@ -659,21 +659,21 @@ cells once the flops are scan flops):
    * - figure
      - value
    * - die
-     - 3102.70 x 1933.92 um, 6.000 mm2
+     - 2996.44 x 1822.40 um, 5.461 mm2
    * - core
-     - 5.52 to 3097.18 um by 5.44 to 1928.48 um (3091.66 x 1923.04 um)
+     - 2.76 to 2993.68 um by 5.44 to 1816.96 um (666 rows)
    * - aspect ratio
-     - 1.604
-   * - area left for cells by the formula above
-     - 1.786 mm2
-   * - utilization of that area at the floorplan
-     - 43.6%
-   * - cells beside the teeth after placement
-     - 48.7%
+     - 1.644
+   * - free area by the bands above (floorplan check, from the rows)
+     - 1.430 mm2
+   * - starting utilization of that area
+     - 54.9%
+   * - worst placed setup slack before repair, ss, ideal clocks
+     - -0.421 ns (limit -0.463 ns)
 
-The floorplan script and the floorplan check measure the last two figures.
-The 54% rule would give a smaller die than the teeth and channels allow, so
-the outline is set by its least width and the utilization stays below 54%.
+The floorplan script builds the frozen core and stops if a netlist no longer
+fills it to 54 to 58%. The floorplan check measures the starting utilization
+and reads the placed slack that the placement stage writes.
 After freeze an RTL change needs a reason from a report, a review or a
 failing test, and is recorded in ``runs/``.
 
@@ -795,7 +795,7 @@ Clock tree
 
 ``clk`` enters in the middle of the west edge, and its trunk runs along the
 spine from west to east. The trunk is built by the clock-tree script before
-the tree builder runs. It is a balanced tree of seven clkbuf_16 cells on the
+the tree builder runs. It is a balanced tree of eight clkbuf_16 cells on the
 spine's centre line: a root beside the pin, a buffer at the middle of the
 die, one at the middle of each half and four taps at the middle of each
 quarter. Every clock pin of ``clk`` is moved to the tap of its quarter, and
@@ -813,27 +813,30 @@ branch runs the whole length of its teeth.
 
 Port registers on all four edges are balanced to within 300 ps of the mean
 arrival of all registers of the clock, because the port budgets count from
-that mean. Clock gates, one per enable group, are instantiated through
-``lcs_clock_gate``, the wrapper around sky130_fd_sc_hd__sdlclkp:
+that mean. Clock gates are instantiated through ``lcs_clock_gate``, the
+wrapper around sky130_fd_sc_hd__sdlclkp, where a group of registers shares an
+enable: each lane's metric and cost registers, the pointer groups, the pair
+buffer, the edge window, the beat register, the argmin tree and the
+traceback banks, 731 gates in all. A gate over a few hundred registers sits
+over a deep branch, so the tree builder clocks it about 2 ns before its
+registers and its enable path loses that much to skew. The clock-tree script
+therefore copies every gate with more than 24 registers, with the same
+enable, test enable and clock, once for every cluster of up to 24 of its
+registers (by halving the registers along the longer side of their spread),
+and places each copy at its cluster's middle. On the base layout that made
+173 copies of 91 gates.
 
-.. list-table::
-   :header-rows: 1
+``pclk`` has a small tree from the south-west corner, for the APB port and
+its synchronizers. In ``shift`` both trees carry the tester clock.
 
-   * - enable group
-     - unit
-   * - lane metric banks
-     - forward array
-   * - lane cost registers
-     - forward array
-   * - pair buffer
-     - edge unit
-   * - traceback window
-     - traceback
-
-``pclk`` has a small tree at the south-west corner, for the APB port and its
-synchronizers. In ``shift`` both trees carry the tester clock.
-
-The layout of the RTL freeze (run flow-5 in ``runs/``) measures as follows
+The insertion delay is set by the distance and by the stage delay of the
+kit's clock buffers. From the west pin to the furthest tap the trunk runs
+1,498 + 749 + 375 um, and each clkbuf_16 stage costs about 0.35 ns at ss, so
+the trunk alone takes about 2.5 ns there. A trunk with a repeater every
+400 um raised the mean insertion by 0.65 ns, and the legs stay single hops.
+The branches below each tap then reach about 4,500 sinks over a quarter of
+the die, the SRAMs' ``clk1`` pins 650 um from the spine among them, in four
+to six more stages. The base layout (flow-6 in ``runs/``) measures as follows
 on the flow's extraction, from ``make clock-figures``:
 
 .. list-table::
@@ -844,21 +847,24 @@ on the flow's extraction, from ``make clock-figures``:
      - ``clk`` at ff
      - ``pclk`` at ss
    * - insertion delay, min / mean / max
-     - 4.67 / 4.87 / 5.05 ns
-     - 1.86 / 1.93 / 2.02 ns
-     - 0.80 / 0.80 / 0.80 ns
+     - 4.26 / 4.54 / 4.69 ns
+     - 1.70 / 1.81 / 1.87 ns
+     - 1.12 / 1.14 / 1.15 ns
    * - skew over the registers
-     - 0.38 ns
+     - 0.43 ns
      - 0.16 ns
-     - 0.01 ns
+     - 0.03 ns
    * - furthest port register from the mean arrival
-     - -0.18 ns
-     - -0.05 ns
-     - +0.00 ns
+     - -0.25 ns
+     - -0.08 ns
+     - -0.02 ns
    * - SRAM clock pins from the mean arrival
-     - -0.14 to +0.10 ns
-     - -0.06 to +0.06 ns
+     - -0.28 to +0.12 ns
+     - -0.10 to +0.05 ns
      - none
+
+The layout of the old 6.0 mm2 outline (flow-5) had a mean ``clk`` insertion
+of 4.87 ns at ss with one gate per enable group.
 
 Scan
 ----
@@ -948,7 +954,15 @@ flops placed after global placement would have been clocked and stitched with
 the base. The new flops of ECO 2 are joined to an existing clock leaf and to
 a scan chain by the ECO script instead.
 
-There is room for the new cells near each change in the layout of flow-5:
+The denser outline leaves less fill beside the changes, so the flow keeps
+room for them. Detailed placement in every stage keeps three free sites on
+each side of every quantizer cell and ten on each side of the step penalty
+registers in the register file, the framer and the stage sequencer
+(``reserve_eco_room`` in the flow). A placement density region or spare
+cells would serve too, but the padding needs no new cells in the base and
+leaves the room exactly where the changed cones' cells stand. ``make
+eco-room`` measures the fill and decap within 30 um of each group on the
+finished base (flow-6):
 
 .. list-table::
    :header-rows: 1
@@ -956,22 +970,21 @@ There is room for the new cells near each change in the layout of flow-5:
    * - within 30 um of
      - standard cells
      - fill and decap
-   * - the 98 quantizer cells (x = 330 to 601 um, y = 849 to 998 um)
-     - 69%
-     - 30%, about 21,000 um2
-   * - the stage penalty registers
-     - 59%
-     - 33%
-   * - the register file's SEARCH bits east of the feedthrough column
-     - 14%
-     - 52%
+   * - the 106 quantizer cells (x = 442 to 663 um, y = 749 to 923 um)
+     - 20,478 um2
+     - 3,283 um2
+   * - the 24 step penalty registers (x = 365 to 1,206 um)
+     - 15,372 um2
+     - 5,318 um2
 
-ECO 1 needs about 1,200 um2 of the space beside the quantizers. No ECO cell
-is placed in the feedthrough column (x = 45.52 to 185.52 um), whose soft
-blockage does not hold the legalizer back. Base cells are fixed while the new
-cells are legalized, and the synthesis of a change keeps the bar on and2_0
-and the tie cells' separation, since every new cell stands beside fill or
-decap.
+ECO 1 replaces the quantizers' cells with about 184 (a trial synthesis of the
+patched RTL), about 1,000 um2, of which the removed cells' sites give back
+about half; ECO 2 adds 16 flops (about 420 um2) and a 4-bit multiplexer. No
+ECO cell is placed in the feedthrough column or the strip west of it
+(x below 168 um), whose soft blockage does not hold the legalizer back. Base
+cells are fixed while the new cells are legalized, and the synthesis of a
+change keeps the bar on and2_0 and the tie cells' separation, since every new
+cell stands beside fill or decap.
 
 Each ECO's sign-off configuration takes the base revision's layout (the
 previous revision's for ``lcs_eco2``) as its ``[frozen]`` start and keeps its
