@@ -233,3 +233,74 @@ The timer's worst launch and capture pair reads 2.36 ns of setup skew at ss,
 because the clock gates sit high in the tree and reach their own clock pins
 about 2 ns before the registers that they gate; their enable paths carry
 that difference.
+
+fp-a trials: the new outline to GDS on the old netlist
+------------------------------------------------------
+
+Variant a of the outline (place-7) was taken to GDS on the netlist of 445d52b
+before the RTL changes landed, to see the spine's density through detailed
+routing. The router finished with 0 violations after eight passes (3,716
+violations after the first), and the layout gate passed: setup +0.150 ns at
+ss on the flow's extraction, hold +0.105 ns at ff. The clock, though, had a
+mean insertion of 5.09 ns at ss with a spread of 0.65 ns, and a port
+register 0.290 ns from the mean, 10 ps inside the limit. With the large clock
+gates split by location (commit 2a91caa) the same run read a mean of 4.75 ns,
+a spread of 0.38 ns, the furthest port register at -0.244 ns, and setup
++0.330 ns, hold +0.101 ns.
+
+flow-6: the base at 54%
+-----------------------
+
+The frozen RTL (d79add5) on the outline at 54% and the flow of commit
+6a44b5d, at 8 threads. Two runs before it decided its last changes:
+
+* The first run missed hold at ff by 0.256 ns (TNS -5.63 ns) on 256 inputs of
+  the feedthrough's north stage, whose clock arrived 0.27 ns after the mean
+  at ss. The route stage's hold repair stopped with "no room was found in the
+  rows for more hold cells": the registers filled half of their band. The
+  bands are now sized at 35%, and hold met by 0.119 ns.
+* The sign-off's electrical check then failed on 17 output pins of
+  ``ft_out``, each driven by a hold buffer alone (slew 0.838 ns against
+  0.75 ns). A second slew repair after hold repair fixed them; the partial
+  sign-off (``--only slack,electrical``) then passed, setup +0.098 ns and
+  hold +0.128 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - flow-5 (6.000 mm2)
+     - flow-6 (5.461 mm2)
+   * - starting utilization (floorplan check)
+     - 43.6%
+     - 54.9%
+   * - worst placed slack before repair, ns
+     - -0.96
+     - -0.421
+   * - cells after placement
+     - 72,491
+     - 71,623
+   * - global-route edges over the raw tracks
+     - none
+     - none
+   * - edges over the derated capacity after repair
+     - 85 (111 tracks)
+     - 121 (142 tracks): spine 79, south mouths 33, column 8, mouths' spine side 1
+   * - router violations, antenna nets
+     - 0, 0
+     - 0, 0
+   * - setup at ss, hold at ff (flow's extraction), ns
+     - +0.315, +0.120
+     - +0.052, +0.119
+   * - mean clk insertion at ss, skew, ns
+     - 4.87, 0.38
+     - 4.54, 0.43
+   * - clock gates, copies
+     - 731, none
+     - 731, 173 copies of 91 gates
+
+The edges over the derated capacity are one or two tracks each, where met1
+and met3 carry the spine's west-to-east traffic, and at the south mouths,
+where met2 keeps nine tenths of its tracks. The flow's own setup figure is
+thin (+0.052 ns); the sign-off's extraction reads +0.098 ns. A clean clone
+of the same commit rebuilt a byte-identical finished DEF.
