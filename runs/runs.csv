@@ -42,7 +42,7 @@ bench-eco1-2,2026-12-23,9cb0d14 with the ECO patches of d578f66,eco-bench lcs_ec
 bench-eco2-1,2026-12-23,9cb0d14 bench patches on lcs_eco1 of d578f66,test=shadow_penalty: BENCH FAIL as expected (field reads 0),,,,,,,verification.rst
 bench-eco2-2,2026-12-23,9cb0d14 with the ECO patches of d578f66,eco-bench lcs_eco2: 8 of 8 runs BENCH PASS,,,,,,,verification.rst
 bench-eco2-3,2026-12-23,ECO 1 bench of 9cb0d14 on lcs_eco2 of d578f66,"malformed, truncated and workload BENCH FAIL (finding E6)",,,,,,,verification.rst
-place-4,2026-12-23,none (trial floorplans a b c on 445d52b),placement,"-0.77, -0.40, -0.89",,,"column 931/1681/445 gcells over derated capacity, mouths, spine; see record",,"5461x, 5448x, 5401x thousand um2",placement.rst
+place-4,2026-12-23,none (trial floorplans a b c on 445d52b),placement,"-0.77, -0.40, -0.89",,,"column 931/1681/445 gcells over derated capacity, mouths, spine; see record",,,placement.rst
 place-7,2026-12-23,1cca5ed (trial floorplans a b c on 445d52b),placement,"-0.21, -0.14, -0.31","-1.77, -1.05, -2.43",,"none over raw tracks; 183, 265, 371 gcell edges over derated capacity",,"5460712, 5448266, 5401303",placement.rst
 fp-a,2026-12-23,2a91caa (variant a on 445d52b),finish and GDS,0.330 (flow's extraction),0.00,0.101 at ff,"0 edges short of tracks",0,5460712,layout.rst
 flow-6,2026-12-23,6a44b5d,finish and GDS,0.052 (flow's extraction; 0.098 by sign-off),0.00,0.119 at ff,"0 edges short of tracks; 121 gcell edges, 142 tracks over the derated capacity",0,5460712,layout.rst
