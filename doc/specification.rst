@@ -639,8 +639,14 @@ one face only. All three routed globally with no edge over the real tracks.
 The first had the fewest edges over the derated capacity and a clean
 column, and is the outline.
 
-The sign-off's placement utilization counts the macros and taps as well, so
-it reads higher than the starting figure on the same layout.
+The formula counts the feedthrough column and the strip under the APB pins as
+free area, as the specification always has, although between the two
+register bands they take repeaters only. They hold about a fifth of the free
+area, so the spine's rows carry the cells at about 67%, against 48.7% beside
+the teeth in the 6.0 mm2 layout; counted as keep-outs, 54% would need a die of
+about 5.77 mm2. The layout routes and closes at that density (flow-6). The
+sign-off's placement utilization counts the macros and taps as well, so it
+reads higher than the starting figure on the same layout.
 
 RTL freeze
 ~~~~~~~~~~
