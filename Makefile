@@ -233,7 +233,7 @@ check-views-broken: $(VIEW_FILES) $(VIEW_CHECK)/flat_func_ff.txt $(VIEW_CHECK)/w
 	$(call model_slacks,func,ff,$(VIEWS)/$(TOP)_func_ss.lib,$(VIEW_CHECK)/model_func_ff_broken.txt)
 	! scripts/check_views.py slacks --flat $(VIEW_CHECK)/flat_func_ff.txt \
 	  --model $(VIEW_CHECK)/model_func_ff_broken.txt --mode func | tee $(VIEW_CHECK)/slacks_broken.txt
-	grep -q "^FAIL  .*port slacks within" $(VIEW_CHECK)/slacks_broken.txt
+	grep -q "^FAIL  .*port slacks at most" $(VIEW_CHECK)/slacks_broken.txt
 	! scripts/check_views.py views --views $(VIEWS) --layout-def $(BUILD)/finish.def --modes $(VIEW_MODES) \
 	  --corners $(VIEW_CORNERS) --plant | tee $(VIEW_CHECK)/views_broken.txt
 	grep -q "^FAIL  every signal pin of the abstract" $(VIEW_CHECK)/views_broken.txt

@@ -303,8 +303,12 @@ def check_slacks(args):
     report(set(flat) == set(model) and len(flat) > 0,
            f"{args.model}: the model and the layout have the same {len(flat)} port checks")
     allowed = ONE_SIDED[args.mode]
+    # A model that reads a port's slack lower than the layout makes the top
+    # over-protect it, which costs margin but hides nothing, so pessimism is
+    # allowed twice the optimism.
     compared = 0
     worst = (0.0, None)
+    worst_pessimism = (0.0, None)
     for key in sorted(set(flat) & set(model)):
         if flat[key] is None and model[key] is None:
             continue
@@ -316,15 +320,21 @@ def check_slacks(args):
                    + " only" + (", cut by the mode's constraints" if expected else ""))
             continue
         compared += 1
-        difference = abs(flat[key] - model[key])
-        if difference > worst[0]:
-            worst = (difference, key)
-        if difference > args.tolerance:
+        optimism = model[key] - flat[key]
+        if optimism > worst[0]:
+            worst = (optimism, key)
+        if -optimism > worst_pessimism[0]:
+            worst_pessimism = (-optimism, key)
+        if optimism > args.tolerance or -optimism > 2 * args.tolerance:
             report(False, f"{key[0]} {key[1]}: slack {model[key]:.4f} ns in the model, "
                    f"{flat[key]:.4f} ns in the layout")
-    report(compared > 0 and worst[0] <= args.tolerance,
-           f"{args.model}: {compared} port slacks within {args.tolerance} ns of the layout's, worst "
-           + (f"{worst[0]:.4f} ns at {worst[1][0]} {worst[1][1]}" if worst[1] else "0"))
+    report(compared > 0 and worst[0] <= args.tolerance and worst_pessimism[0] <= 2 * args.tolerance,
+           f"{args.model}: {compared} port slacks at most {args.tolerance} ns above the layout's and "
+           f"{2 * args.tolerance:g} ns below, worst above "
+           + (f"{worst[0]:.4f} ns at {worst[1][0]} {worst[1][1]}" if worst[1] else "0")
+           + ", worst below "
+           + (f"{worst_pessimism[0]:.4f} ns at {worst_pessimism[1][0]} {worst_pessimism[1][1]}"
+              if worst_pessimism[1] else "0"))
 
 
 def read_group_slacks(path):
