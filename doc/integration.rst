@@ -7,13 +7,16 @@ macros. It takes A-lines from the adjacent FFT block on its west edge and sends
 one contour of 256 words a frame from its east edge. Software sets it up over
 APB at the south-west corner. The chip's 256-bit bus from the FFT block to the
 storage DMA passes through it from the north edge to the south edge on two
-register stages. The outline is 3102.70 x 1933.92 um (6.000 mm2, aspect
-1.604), fixed at RTL freeze on the netlist of commit 445d52b.
+register stages. The outline is 2996.44 x 1822.40 um (5.461 mm2, aspect
+1.644), fixed at RTL freeze on the netlist synthesized from commit
+d79add5.
 
-The measured figures below come from the layout of run flow-5
-(commit 46cfdc9) and from its sign-off, signoff-4, and each names its run as
-the table of runs does. Figures that rest on the SRAM's typical-only timing
-view or power are estimates.
+The measured figures below come from the layout of run flow-6
+(commit 6a44b5d) and from its hand-off views (views-2), and each names its
+run as the table of runs does. The block's power and static IR drop on this
+layout come from its sign-off, signoff-5, and read SIGNOFF-5 PENDING until
+that run has ended. Figures that rest on the SRAM's typical-only timing view
+or power are estimates.
 
 Ports and budgets
 -----------------
@@ -88,7 +91,7 @@ Pins on the north and south edges are met2 rectangles 0.14 um wide and
 1.2 um deep, and those on the west and east edges are met3 rectangles 1.2 um
 deep and 0.3 um wide, each touching its edge of the die. Positions are the
 pin centres in um from the south-west corner of the die, as placed in the
-layout of flow-5. Each pin sits on a routing track of its layer (met2 every
+layout of flow-6. Each pin sits on a routing track of its layer (met2 every
 0.46 um, met3 every 0.68 um).
 
 .. list-table::
@@ -103,27 +106,27 @@ layout of flow-5. Each pin sits on a routing track of its layer (met2 every
        ``aline_tlast``, ``aline_tuser``, ``clk``, ``rst_n``,
        ``aline_tready``, ``aline_tdata[64]`` to ``aline_tdata[127]``, from
        north to south
-     - y = 1212.78 (``aline_tdata[0]``) to 721.14 (``aline_tdata[127]``),
-       3.40 or 4.08 um apart, with ``aline_tdata[63]`` at 980.22,
-       ``aline_tvalid`` 976.82, ``aline_tlast`` 972.74, ``aline_tuser``
-       969.34, ``clk`` 965.26, ``rst_n`` 961.86, ``aline_tready`` 957.78,
-       ``aline_tdata[64]`` 954.38
-   * - east (x = 3102.10), contour
+     - y = 1101.94 (``aline_tdata[0]``) to 719.78 (``aline_tdata[127]``),
+       2.72 or 3.40 um apart, with ``aline_tdata[63]`` at 921.06,
+       ``aline_tvalid`` 918.34, ``aline_tlast`` 914.94, ``aline_tuser``
+       912.22, ``clk`` 909.50, ``rst_n`` 906.78, ``aline_tready`` 903.38,
+       ``aline_tdata[64]`` 900.66
+   * - east (x = 2995.84), contour
      - ``contour_valid``, ``contour_ready``, ``contour_data[0]`` to
        ``contour_data[31]``, from south to north
-     - y = 972.74, 975.46, then 978.18 to 1062.50, 2.72 um apart
-   * - east (x = 3102.10), test
+     - y = 916.98, 919.70, then 922.42 to 1006.74, 2.72 um apart
+   * - east (x = 2995.84), test
      - ``scan_en``, ``test_mode``, ``scan_in[0]`` to ``scan_in[15]``,
        ``scan_out[0]`` to ``scan_out[15]``, from north to south
-     - y = 961.86, 959.14, then 956.42 to 915.62 and 912.90 to 872.10,
+     - y = 906.10, 903.38, then 900.66 to 859.86 and 857.14 to 816.34,
        2.72 um apart
    * - south (y = 0.60), APB
      - ``pclk``, ``presetn``, ``apb_paddr[0]`` to ``apb_paddr[11]``,
        ``apb_penable``, ``apb_prdata[0]`` to ``apb_prdata[31]``,
        ``apb_pready``, ``apb_psel``, ``apb_pslverr``, ``apb_pwdata[0]`` to
        ``apb_pwdata[31]``, ``apb_pwrite``, from west to east
-     - x = 7.59 (``pclk``) to 45.31 (``apb_pwrite``), 0.46 um apart
-   * - north (y = 1933.32) and south (y = 0.60), feedthrough
+     - x = 4.83 (``pclk``) to 42.55 (``apb_pwrite``), 0.46 um apart
+   * - north (y = 1821.80) and south (y = 0.60), feedthrough
      - ``ft_in[0]`` to ``ft_in[255]`` and ``ft_out[0]`` to
        ``ft_out[255]``, from west to east
      - as given under Feedthrough
@@ -139,20 +142,22 @@ Clocks and resets
    * - clock
      - ``func``
      - ``shift``
-     - insertion delay at ss / tt / ff
+     - insertion delay at ss / ff
    * - ``clk``
      - 108 MHz (9.259 ns)
      - tester clock, 25 MHz
-     - 5.12 / 2.83 / 1.85 ns
+     - 4.54 / 1.81 ns
    * - ``pclk``
      - 50 MHz, asynchronous to ``clk``
      - tester clock, 25 MHz
-     - 0.89 / 0.50 / 0.34 ns
+     - 1.14 / 0.45 ns
 
 The insertion delay is the mean clock arrival at the registers of the clock,
-from its pin, on the sign-off's extraction (signoff-4). It is the same in
-both modes. At ss the sign-off reads 0.32 ns of ``clk`` skew over the registers, and
-the furthest port register 0.127 ns from the mean arrival (signoff-4).
+from its pin, on the flow's extraction of the finished layout (flow-6). It is
+the same in both modes. At ss the ``clk`` registers see their clock from
+4.26 to 4.69 ns, a spread of 0.43 ns, and the furthest port register
+receives it 0.254 ns before the mean arrival (flow-6). No insertion delay
+was measured at tt on this layout.
 
 Both resets are active low, asserted asynchronously, and released through a
 two-flop synchronizer inside the block. Each must be held low for at least
@@ -186,8 +191,8 @@ offered, and the rest covers the edge pipeline and the registered decision.
 
 The last word of a frame's contour leaves within 900 cycles of the frame's
 last beat while ``contour_ready`` is high and the frame's search has not been
-held by an earlier contour. The testbench's sustained workload measures 797
-cycles and one A-line every 64.0 cycles (signoff-4).
+held by an earlier contour. The testbench's sustained workload measures 798
+cycles and one A-line every 64 cycles on the frozen RTL (bench-4).
 
 Feedthrough
 -----------
@@ -200,8 +205,9 @@ the scan chains, so ``ft_out`` carries scan data during shift.
 
 ``ft_in[i]`` and ``ft_out[i]`` sit at the same x, bit 0 westmost on both
 edges, so that the bus runs straight in the neighbours' bit order. The pins
-lie over the feedthrough column, which is 140 um wide (x = 45.52 to
-185.52 um) and crosses the block west of the first SRAM of each row.
+lie over the feedthrough column, which is 125.3 um wide (x = 42.69 to
+167.99 um) and crosses the block west of the first SRAM of each row. The
+APB pins stand west of the bus on the south edge.
 
 .. list-table::
    :header-rows: 1
@@ -209,11 +215,15 @@ lie over the feedthrough column, which is 140 um wide (x = 45.52 to
    * - item
      - value
    * - x of ``ft_in[i]`` and ``ft_out[i]``
-     - 56.81 + 0.46 i um, from 56.81 (bit 0) to 174.11 (bit 255)
+     - 46.69 + 0.46 i um, from 46.69 (bit 0) to 163.99 (bit 255)
    * - pin pitch
      - 0.46 um, one met2 track
    * - y of the pin centres
-     - 1933.32 um (``ft_in``, north), 0.60 um (``ft_out``, south)
+     - 1821.80 um (``ft_in``, north), 0.60 um (``ft_out``, south)
+   * - band of the north stage
+     - x = 42.69 to 167.99 um, y = 1661.92 to 1816.96 um
+   * - band of the south stage
+     - x = 42.69 to 167.99 um, y = 5.44 to 160.48 um
 
 Layers and power
 ----------------
@@ -224,9 +234,11 @@ top may route over the block on met5 only, between the block's straps.
 
 The block's supply pins are its met5 straps on the nets ``VDD`` and ``VSS``,
 to which the SRAMs' ``vccd1`` and ``vssd1`` pins are joined. Every strap runs
-east to west across the whole die, from x = 0 to 3102.70 um, and is fed by
-the top at its east and west ends. Each net has 23 straps: 19 in regular
-pairs and 4 over the SRAMs' tooth ends.
+east to west across the whole die, from x = 0 to 2996.44 um, and is fed by
+the top at its east and west ends. Each net has 22 straps: 18 in regular
+pairs and 4 over the SRAMs' tooth ends. In the LEF view each strap is one
+pin shape of its whole length, with a shape 1.6 um long at each end (x = 0
+to 1.6 um and 2994.84 to 2996.44 um) that marks the feed point.
 
 The eight tooth-end straps lie exactly over the macros' ``vssd1`` and
 ``vccd1`` strips at both ends of the north and the south row of teeth, 3.4 um
@@ -242,18 +254,17 @@ to the grid, and they are joined to the met4 straps of every pin channel.
    * - supply and ground net names
      - ``VDD`` and ``VSS``
    * - regular met5 straps
-     - 3.2 um wide, in 19 pairs at a pitch of 95.2 um, ``VDD`` centre at
-       y = 110.64 + 95.2 k um (k = 0 to 18), ``VSS`` centre 6.8 um above it
+     - 3.2 um wide, in 18 pairs at a pitch of 95.2 um, ``VDD`` centre at
+       y = 110.64 + 95.2 k um (k = 0 to 17), ``VSS`` centre 6.8 um above it
+       (flow-6)
    * - tooth-end met5 straps
      - 1.74 um wide, centres at y = 24.14 (``VSS``) and 27.54 (``VDD``),
-       699.38 (``VDD``) and 702.78 (``VSS``), 1231.82 (``VSS``) and
-       1235.22 (``VDD``), 1907.06 (``VDD``) and 1910.46 (``VSS``)
+       699.38 (``VDD``) and 702.78 (``VSS``), 1118.94 (``VSS``) and
+       1122.34 (``VDD``), 1794.18 (``VDD``) and 1797.58 (``VSS``) (flow-6)
    * - block power at 108 MHz, sustained workload
-     - 211.7 mW at tt in ``func``, of which the SRAMs take 143.8 mW, their
-       Liberty power with 6 mW added to each (signoff-4, estimate)
+     - SIGNOFF-5 PENDING
    * - block static IR drop, from the strap ends
-     - 1.385% (24.9 mV) on ``VDD``, at ``u_cost1``, and 1.381% (24.9 mV) on
-       ``VSS``, at ``u_ptr3`` (signoff-4, estimate)
+     - SIGNOFF-5 PENDING
 
 The power comes from the activity of the sustained workload without cell
 delays, so glitch power is left out. It and the IR drop rest on the SRAM's
@@ -287,24 +298,24 @@ block's met5 tracks lie at y = 1.7 + 3.4 n um.
    * - 705.25 to 773.84
      - 68.59
      - the ``VSS`` tooth-end strap at 702.78 and regular pair 7
-   * - 120.64 + 95.2 k to 202.64 + 95.2 k, k = 7 to 10
+   * - 120.64 + 95.2 k to 202.64 + 95.2 k, k = 7 to 9
      - 82.00
      - regular pairs k and k + 1
-   * - 1167.84 to 1229.35
-     - 61.51
-     - regular pair 11 and the ``VSS`` tooth-end strap at 1231.82
-   * - 1237.69 to 1249.84
-     - 12.15
-     - the ``VDD`` tooth-end strap at 1235.22 and regular pair 12
-   * - 120.64 + 95.2 k to 202.64 + 95.2 k, k = 12 to 17
+   * - 1072.64 to 1116.47
+     - 43.83
+     - regular pair 10 and the ``VSS`` tooth-end strap at 1118.94
+   * - 1124.81 to 1154.64
+     - 29.83
+     - the ``VDD`` tooth-end strap at 1122.34 and regular pair 11
+   * - 120.64 + 95.2 k to 202.64 + 95.2 k, k = 11 to 16
      - 82.00
      - regular pairs k and k + 1
-   * - 1834.24 to 1904.59
-     - 70.35
-     - the last regular pair and the ``VDD`` tooth-end strap at 1907.06
-   * - 1912.93 to 1933.92
-     - 20.99
-     - the ``VSS`` tooth-end strap at 1910.46 and the north edge
+   * - 1739.04 to 1791.71
+     - 52.67
+     - the last regular pair and the ``VDD`` tooth-end strap at 1794.18
+   * - 1800.05 to 1822.40
+     - 22.35
+     - the ``VSS`` tooth-end strap at 1797.58 and the north edge
 
 The block's static IR drop is limited to 3% of 1.8 V, 54 mV on each rail,
 measured from the east and west ends of its met5 straps, with each SRAM taken
@@ -385,8 +396,9 @@ closed (Chipata-LCS routing congestion) goes with the hand-off.
 The corners are those of the sign-off. The parasitics of each are extracted
 from the finished DEF with the kit's calibre RC rules for that corner and the
 cut resistances of the kit's technology LEF, as the sign-off extracts them.
-The three files equal the sign-off's own parasitics of signoff-4 but for
-their date line.
+The three files of views-2 equal, but for their date line, the parasitics
+that the sign-off extracted from the layout of flow-6 for its slack and
+electrical checks.
 
 .. list-table::
    :header-rows: 1
@@ -404,6 +416,47 @@ their date line.
      - ff_n40C_1v95
      - minimum
 
+``make check-views`` holds the views of flow-6 to the layout (views-2):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 60 18
+
+   * - view
+     - checked against the layout
+     - result
+   * - LEF
+     - size 2996.44 x 1822.40 um and the 799 pins, each signal pin on the
+       layout's layer and shape, ``VDD`` and ``VSS`` with their 22 straps,
+       met1 to met4 obstructed over the whole die, met5 free beside the
+       supply pins
+     - pass
+   * - netlist for LVS
+     - the layout's 194,850 cells, each of its master, every supply pin on
+       its own net
+     - pass
+   * - Liberty
+     - the netlist's 797 ports and the corner's voltage and temperature in
+       each model
+     - pass
+   * - SPEF
+     - 78,894 nets, wire capacitance 828.3 pF at ss, 755.4 pF at tt and
+       673.7 pF at ff
+     - pass
+   * - SDC
+     - 1,525 path groups and port checks in ``func`` and 1,555 in
+       ``shift``, each within 0.5 ps of the project's own constraints, no
+       unconstrained endpoint
+     - pass
+   * - Liberty against flat timing, setup
+     - worst difference 11.7 ps at ss, 3.3 ps at tt, 2.3 ps at ff, limit
+       25 ps
+     - pass
+   * - Liberty against flat timing, hold
+     - worst difference 30.9 ps at ss (``aline_tvalid``), 14.4 ps at tt,
+       8.0 ps at ff, limit 25 ps
+     - fail at ss
+
 Liberty models
 ~~~~~~~~~~~~~~
 
@@ -420,12 +473,16 @@ The clock-to-output arcs of the models carry no on-chip variation derate,
 while their setup and hold checks already include the block's 5% derate.
 The top must therefore apply its own cell-delay derate to the block's arcs,
 as it does to its own cells. Timed that way, with propagated clocks, no
-external delay and 50 fF on every output, each model gives every port the
-slack that flat timing of the layout gives at the same corner, within 14 ps
-at ss, 8 ps at tt and 2 ps at ff over 1,534 port checks in ``func`` and
-1,550 in ``shift`` (views-1, on the layout of flow-5). The
-resets' hold, and in ``func`` the setup from ``scan_in``, are cut by the
-mode's constraints and have no arc.
+external delay and 50 fF on every output, each model should give every port
+the slack that flat timing of the layout gives at the same corner, over
+1,534 port checks in ``func`` and 1,550 in ``shift``. The ss models of
+views-2 miss that in both modes on one check, the hold of
+``aline_tvalid``, where they give -3.717 ns against -3.686 ns in flat
+timing. The model is the tighter of the two there, so a top that times
+with it adds hold margin rather than hiding a miss, but the check of the ss
+models fails. The resets' hold,
+and in ``func`` the setup from ``scan_in``, are cut by the mode's
+constraints and have no arc.
 
 Path exceptions given with ``-through`` or ``-to`` are left out of the
 models, so a model can be tighter than the block's own timing, and the timer
