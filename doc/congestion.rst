@@ -2,120 +2,168 @@ Chipata-LCS routing congestion
 ==============================
 
 Chipata-LCS routes its signals on met1 to met4 among twelve SRAM teeth, six
-in a row along the north edge and six along the south edge. A pin channel
-59.56 um wide stands beside every tooth, and each channel between two teeth
-carries 113 SRAM nets along its length into the spine, the band between
-the rows that holds the forward array with the edge unit at its west end.
-The 256-bit feedthrough crosses the block from north to south in a column
-140 um wide at the west end, with a register stage at each end. met5 carries
-only the supply straps.
+in a row along the north edge and six along the south edge, on a die of
+2996.44 x 1822.40 um. A pin channel 45.76 um wide stands beside every tooth,
+and each channel between two teeth carries 113 SRAM nets along its length
+into the spine, the band between the rows (y = 705.01 to 1116.71 um) that
+holds the forward array with the edge unit at its west end. The 256-bit
+feedthrough crosses the block from north to south in a column 125.3 um wide
+(x = 42.69 to 167.99 um), with a register stage in a band at each end, and
+the strip under the APB pins lies west of the column. met5 carries only the
+supply straps.
 
 Congestion is judged on the global route, whose gcells are 6.9 um square.
 The derated capacity of a gcell edge is its track count less the share that
-the flow holds back on each layer (45% on met1, 35% on met2, 10% on met3 and
-met4). An edge over the derated capacity still has free tracks. An edge short
-of real tracks is overflow, and the routing stage stops on it. The figures of
+the flow holds back on each layer (45% on met1, 10% on met2, met3 and met4).
+An edge over the derated capacity still has free tracks. An edge short of
+real tracks is overflow, and the routing stage stops on it. The figures of
 record count the edges of the router's congestion report whose usage, summed
-over the layers of the edge, exceeds their derated capacity. The router's own
-summary counts each layer apart and so reads higher (133 edges and 171 tracks
-for flow-5, against 85 edges and 111 tracks).
+over the layers of the edge, exceeds their derated capacity. The router's
+own summary counts each layer apart and so reads higher (133 edges and 150
+tracks for flow-6 after repair, against 121 edges and 142 tracks).
+
+The figures are split by the flow's regions of the floorplan. Over the whole
+height, the strip lies west of x = 42.69 um and the column between that and
+x = 167.99 um. A channel mouth is the part of a channel within 100 um of the
+spine, and the spine side of the mouths is the spine within 15 um of a tooth
+row and beside no tooth. The rest of the band between the rows is the
+spine.
 
 Where congestion arose
 ----------------------
 
+The first placements at this outline (place-4) used the three trial
+floorplans of the specification's outline section with the flow as it was,
+met2 derated by 0.35. Every region overflowed its derated capacity, and the
+congestion map and the placed cells showed three causes. The figures of
+place-4 and place-7 below are those of variant a, the outline that was
+kept.
+
 .. list-table::
    :header-rows: 1
-   :widths: 20 40 40
+   :widths: 20 44 36
 
    * - region
      - cause
      - seen in
-   * - pin channels and their mouths
-     - 113 SRAM nets a channel, which turn into the spine at the channel's
-       mouth
-     - place-1: with channels of eight gcells (52.66 um) three channel
-       mouths stood one track over the derated capacity
-   * - feedthrough column
-     - 256 vertical bits across the spine's west-to-east wiring, fanning
-       out from the pins into a register stage at each end
-     - place-1: the placer filled the column with logic, about 3,000 tracks
-       over before a blockage covered it. After signoff-1, buffers on the
-       512 feedthrough ports made global routing fail with 32 to 96
-       overflowing gcells in the column and the strip west of it
+   * - feedthrough column and the strip under the APB pins
+     - The placer filled the strip west of the column with logic, whose wires
+       then crossed the 256 vertical bits of the bus.
+     - place-4: 931 vertical edges (1,934 tracks) in the column and 271
+       (466) in the strip
+   * - north channel mouths
+     - A tooth is exactly 99 tiles long, and both rows stood with their top
+       edge 0.8 to 1.5 um past a tile line, so the north row's spine face
+       lay in a mostly covered tile. Its vertical edges at every north mouth
+       had 5 to 9 tracks where the tiles beside it had 16 to 18.
+     - place-4: 537 vertical edges at the north mouths
+   * - pin channels and their mouths in both rows
+     - met2 was derated by 0.35 for pin access, which took a third of the
+       channels' vertical tracks where no cell pins stand, and the 113 SRAM
+       nets of a 45.76 um channel need them.
+     - place-4: 392 vertical edges at the south mouths. place-6: 131, 408,
+       989 and 1,549 edges over capacity with met2 derated by 0.1, 0.2,
+       0.25 and 0.35, nearly all the growth in the channels
    * - spine
-     - west-to-east wiring along the forward array
-     - place-3: 17 horizontal edges over the derated capacity. flow-5: 13
-       after routing, each one track over
-   * - strip at the west edge
-     - APB port and its pins at the south-west corner
-     - flow-5: 13 vertical edges, each one track over, 11 of them at the
-       south-west corner
+     - West-to-east wiring along the forward array on met1 and met3, densest
+       in the band just north of the south teeth's spine faces.
+     - place-4: 705 horizontal edges (1,014 tracks). flow-6 at placement:
+       196 (224), and 147 of all its 204 edges lie within 107 um north of
+       the south teeth's spine faces
+   * - south channel mouth between P6 and P7
+     - The routing stage keeps the 660 SRAM input nets on met1 to met3 for
+       the antenna rule, so met2 is the only vertical layer that their runs
+       in a channel can use, and it routes the clock tree. Neither is in
+       the placement's global route.
+     - flow-6 at the routing stage: 49 vertical edges (52 tracks) in south
+       mouths before repair and 33 (39) after, 30 of them in this channel
+       within 84 um of the spine. 25 of P7's 32 write-data inputs pass
+       those edges
 
 How it was closed
 -----------------
 
-* The channels were widened from eight gcells (52.66 um) to nine (59.56 um),
-  at a cost of 48 um of die width (place-1). Each tooth's east and west faces
-  stand 1.27 um outside a gcell line, so the gcells that hold its data pins
-  stay mostly free. No run from flow-1 to flow-5 shows an edge over the
-  derated capacity in a pin channel or a channel mouth after routing.
-* Soft placement blockages cover every pin channel, because logic placed
-  there would crowd the channel mouths with its wires. The channels are left
-  to the buffers of repair and of the clock tree.
-* A soft blockage covers the feedthrough column between its two register
-  bands (x = 45.52 to 185.52 um, y = 103.36 to 1830.56 um), so that the
-  column between the stages is left mainly to repeaters (place-1). A partial blockage was
-  tried first, and the placer took it as a full one and left 3,546 taps
-  unplaced.
-* The 512 feedthrough ports have no port buffer, because the registers stand
-  at their own pins. All other ports are buffered. This was the fix that
-  followed signoff-1 and was first routed in flow-2 (commit 0503d63).
-* The 661 nets into SRAM inputs are routed on met1 to met3 since commit
-  59f77c7 (flow-3). That change was made for the sign-off's antenna check,
-  not for congestion. The pin channels, which carry these nets, showed no
-  edge over the derated capacity before it (flow-2) or after it (flow-3).
+* A soft blockage covers the strip under the APB pins together with the
+  column between the two register bands (x = 2.76 to 167.99 um,
+  y = 160.48 to 1661.92 um), so that both are left to repeaters (place-5).
+  Neither place-7's variant a nor flow-6 has an edge over the derated
+  capacity in the strip.
+* Each tooth's spine face now stands 0.8 to 1.5 um inside the tile that it
+  shares with the spine in both rows (1.09 um in the north row and 1.21 um in
+  the south row), which keeps that tile at every mouth mostly free
+  (place-6). The tooth's other end then covers most of its tile at the core
+  edge, where only six control nets pass.
+* met2 is derated by 0.1, as met3 and met4 are (place-7), because the
+  channels hold only long wires and a few buffers, and the spine's vertical
+  edges over capacity stayed under 30 at every derating tried. Region
+  adjustments that kept 0.35 in the spine alone were tried and dropped,
+  since the router cut the vertical edges along each region's border to a
+  third of their tracks.
 
-The records do not tie the fall in excess from flow-1 to flow-5 to any one
-change of those runs:
+Three measures from the earlier outline remain. Soft placement blockages
+cover every pin channel and reach 15 um into the spine at each mouth, so the
+channels take only the buffers of repair and of the clock tree. The 512
+feedthrough ports have no port buffer, because the registers stand at their
+own pins. The SRAM input nets route on met1 to met3 for the sign-off's
+antenna check, which moves their vertical demand onto met2 (see the last
+row above).
 
 .. list-table::
    :header-rows: 1
 
-   * - run
-     - commit
-     - edges over the derated capacity after repair (tracks)
-     - edges short of real tracks
-     - router violations at the end
-   * - flow-1
-     - 647b75d
-     - 173 (221)
+   * - region, edges over the derated capacity (tracks)
+     - place-4
+     - place-7
+     - flow-6, placement
+     - flow-6, routing before repair
+     - flow-6, after repair
+   * - feedthrough column
+     - 931 (1,934)
      - 0
      - 0
-   * - flow-2
-     - 0503d63
-     - 137 (179)
+     - 1 (1)
+     - 8 (16)
+   * - strip under the APB pins
+     - 271 (466)
      - 0
      - 0
-   * - flow-3
-     - 59f77c7
-     - 106 (149)
      - 0
      - 0
-   * - flow-4
-     - 6af0e6f
-     - 75 (102)
-     - 0
-     - 0
-   * - flow-5
-     - 46cfdc9
-     - 85 (111)
-     - 0
-     - 0
+   * - channel mouths, north, south and spine side
+     - 537, 392 and not recorded
+     - 23 (23) in all
+     - 0, 0 and 8 (13)
+     - 0, 49 (52) and 1 (1)
+     - 0, 33 (39) and 1 (1)
+   * - spine
+     - 705 (1,014)
+     - 160 (167)
+     - 196 (224)
+     - 81 (86)
+     - 79 (86)
+   * - in all
+     - not recorded
+     - 183 (190)
+     - 204 (237)
+     - 132 (140)
+     - 121 (142)
+   * - edges short of real tracks
+     - not recorded
+     - none
+     - none
+     - none
+     - none
+
+place-4 and place-7 ran on the netlist of commit 445d52b, flow-6 on the
+frozen netlist with room kept beside the cells that the ECOs change. The
+records do not separate the two changes in the spine's rise from 160 to 196
+edges. Between the placement's global route and the routing stage's first
+one lie the clock tree, its repairs and legalization, and the spine's edges
+fell from 196 to 81 there without a change aimed at them. The old outline
+(flow-5, 6.000 mm2) ended with 85 edges (111 tracks) after repair.
 
 Final figures
 -------------
-
-The layout of flow-5 passed the sign-off command as signoff-4.
 
 .. list-table::
    :header-rows: 1
@@ -126,49 +174,163 @@ The layout of flow-5 passed the sign-off command as signoff-4.
      - run
    * - global-route edges over the derated capacity, before and after
        repair
-     - 79 (106 tracks), then 85 (111 tracks)
-     - flow-5
+     - 132 (140 tracks), then 121 (142 tracks)
+     - flow-6
    * - edges short of real tracks
      - none
-     - flow-5
-   * - where the 85 edges lie
-     - feedthrough column 59 (85 tracks), strip at the west edge 13 (13),
-       spine 13 (13), pin channels and channel mouths none
-     - flow-5
+     - flow-6
+   * - excess on one edge after repair
+     - 1 track on 104 edges, 2 on 15, 3 on one, 5 on one
+     - flow-6
    * - largest excess on one edge
-     - 4 tracks, beside the feedthrough pins
-     - flow-5
+     - 5 tracks, a horizontal edge beside the ``ft_out`` pins (x = 158.7 to
+       165.6 um, y = 0 to 6.9 um)
+     - flow-6
    * - detailed-route violations
-     - 2,819 after the first pass, 0 at the end
-     - flow-5
+     - 3,068 after the first pass, 0 in the end
+     - flow-6
+   * - router antenna nets at the end
+     - 0
+     - flow-6
    * - sign-off routing check
-     - 0 violations, 0 shorts, 0 of 80,294 signal nets open, no net above
-       met4
-     - signoff-4
+     - SIGNOFF-5 PENDING
+     - signoff-5
    * - routed signal wire against the legalized half-perimeter length
-     - 4.83 m against 4.41 m (+9.6%)
-     - flow-5
+     - 4.25 m against 3.86 m (+10.0%)
+     - flow-6
    * - signal wire by layer
-     - met1 1.34 m, met2 1.77 m, met3 1.01 m, met4 0.72 m, met5 none
-     - signoff-4
+     - met1 1.03 m, met2 1.58 m, met3 0.89 m, met4 0.74 m, met5 none
+     - flow-6
 
-Of the 59 edges in the feedthrough column, 58 lie at its two ends, where the
-bus leaves its pins and meets a register stage (40 edges and 57 tracks at the
-south end, 18 and 27 at the north end). The split by region follows the
-placement script's regions on the router's congestion report.
+Detailed routing reached no violation in pass 5, as on the old outline,
+though from more violations after the first pass. Most of the first pass's
+violations were shorts (1,476) and metal spacing (1,435), and 2,086 of the
+3,068 lay on met1, the layer with the largest derating. After the antenna
+repair, the nets that it touched were routed again with no violation.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5 and later
+   * - violations, flow-6
+     - 3,068
+     - 1,186
+     - 387
+     - 149
+     - 29
+     - 0
+   * - violations, flow-5
+     - 2,819
+     - 959
+     - 299
+     - 107
+     - 28
+     - 0
+
+All 8 edges in the column after repair lie in the gcell row at the south
+edge, where the 256 bits leave the south register band for their pins. The
+79 spine edges lie mostly in the band beside the south teeth (63 of them
+within 107 um of their spine faces).
 
 Reading the figures
 -------------------
 
-Because every edge keeps real tracks, the router had no overflow to remove
-and no cause to trade wire length for it by detours ("Archer: A
-History-Driven Global Routing Algorithm", section on the congestion and
-wirelength trade-off). The edges over the derated capacity use tracks that
-the layer adjustments hold back, and detailed routing still ended with no
-violation. The 9.6% by which the routed wire exceeds the half-perimeter length
-holds both the excess of each net's rectilinear Steiner tree over its
-half-perimeter and any detours ("A Novel Particle Swarm Optimizer with
-Multi-Stage Transformation and Genetic Operation for VLSI Routing", section
-on preliminaries). The records do not separate the two, since no Steiner
-tree length was measured for the nets. The ECO revisions have not been built,
-so their congestion has not been measured.
+The router takes the derated capacity as its limit, so an edge over it is
+overflow to the router, though it still has real tracks. A router that
+negotiates congestion with a cost that grows on edges congested pass after
+pass first routes at minimum length and lets only the connections that stay
+congested take a longer path ("Archer: A History-Driven Global Routing
+Algorithm", sections on the congestion history metric and on
+constraint-driven routing of connections). On flow-6 the incremental route
+after repair first left an overflow of 746 by the router's count, and after
+its rerouting passes 177 edges stood over the derated capacity by 183
+tracks. The full route that followed ended with 133 edges over by 150
+tracks by the router's count, 121 and 142 summed over the layers. The
+edges left over are one or two tracks each, in the places named above. The
+router kept them rather than send more nets round them, which is the trade
+between overflow and wire length that "Archer: A History-Driven Global
+Routing Algorithm" describes in its section on the congestion and
+wirelength trade-off. Detailed routing then used the held-back tracks with
+no violation.
+
+The 10.0% by which the routed wire exceeds the half-perimeter length holds
+both the excess of each net's Steiner tree over its half-perimeter and any
+detours ("A Novel Particle Swarm Optimizer with Multi-Stage Transformation
+and Genetic Operation for VLSI Routing", section on preliminaries). For a net
+of two or three pins the rectilinear Steiner minimal tree is as long as the
+half-perimeter, so the excess of those nets comes from detours and pin
+access alone. Measured net by net on the routed layout of flow-6, from the
+pin centres and each net's routed wire:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - nets
+     - half-perimeter
+     - routed
+     - excess
+   * - 2
+     - 36,686
+     - 1.681 m
+     - 1.732 m
+     - +3.0%
+   * - 3
+     - 18,949
+     - 0.669 m
+     - 0.694 m
+     - +3.7%
+   * - 4 to 10
+     - 18,928
+     - 1.075 m
+     - 1.209 m
+     - +12.5%
+   * - 11 or more
+     - 4,331
+     - 0.439 m
+     - 0.613 m
+     - +39.7%
+   * - all
+     - 78,894
+     - 3.864 m
+     - 4.249 m
+     - +10.0%
+
+Summed over the short nets that were routed longer than their
+half-perimeter, the excess is 0.103 m, 4.4% of the half-perimeter of all
+nets of two or three pins, and it bounds their detours and pin access
+together. The wire is measured to pin centres, so 0.027 m of routes that
+end at a pin's edge read shorter and bring the net excess of these nets to
+the 3.0% and 3.7% of the table. Most of the excess lies in nets of four or
+more pins, where the Steiner tree itself is longer than the half-perimeter
+and a tree may also have been reshaped around congestion ("Archer: A
+History-Driven Global Routing Algorithm", section on topology
+optimization). The records do not separate those two parts. Of
+the 125 nets of two or three pins routed more than 100 um beyond their
+half-perimeter (0.023 m in all), 59 carry SRAM data or addresses (28 into
+SRAM inputs, 31 on the read path from SRAM outputs to their capture flops)
+and one is a clock net. 47 of the other 65 have a pin in the spine's
+southern band (y = 700 to 860 um), where the edges over the derated
+capacity gather.
+
+What is left
+------------
+
+Every edge keeps real tracks, and detailed routing ends with no violation,
+so no congestion fault is open on the base layout. The edges over the
+derated capacity still mark where the ECOs will route with the least room.
+30 of the 121 (35 tracks) lie in the span of the step penalty registers
+(x = 365 to 1,206 um, y = 717 to 815 um), and 10 within 30 um of the
+quantizers. Not measured here: the sign-off's routing check of flow-6,
+which comes with signoff-5, and the congestion of the ECO revisions.
+
+ECO routing
+-----------
+
+Each ECO's routing is recorded with its round in ``runs/``.
