@@ -83,68 +83,6 @@ pins follow them, and the feedthrough column reaches 4 um past the bus on
 each side (125.3 um). Three variants narrow the die in different ways. All
 four runs used the netlist of commit 445d52b and 4 threads; commit 1cca5ed
 holds the final scripts.
-rtl-place-1 to rtl-place-4: adder chains of the front end
--------------------------------------------------
-
-rtl-place-1 ran synthesis, floorplan, grid and placement on commit 78ebcc8, whose
-RTL and netlist are those of the frozen layout (59,527 cells). Before setup
-repair the worst slack was -0.96 ns (TNS -5.80 ns) on 24 endpoints::
-
-  worst slack max -0.96
-  tns max -5.80
-  u_front.u_shadow.line_sum[16]$_DFFE_PP_/D (sky130_fd_sc_hd__sedfxtp_1)    8.03    8.99   -0.96 (VIOLATED)
-  u_front.u_framer.frame_shadow_end[8]$_DFFE_PP0P_/D (sky130_fd_sc_hd__sdfrtp_1)    8.63    8.83   -0.20 (VIOLATED)
-  u_front.u_edge.quad_q[9][9]$_DFF_P_/D (sky130_fd_sc_hd__sdfxtp_1)    8.50    8.65   -0.15 (VIOLATED)
-  u_regfile.frames[15]$_DFF_PP0_/D (sky130_fd_sc_hd__sdfrtp_1)    8.57    8.70   -0.13 (VIOLATED)
-
-Only two of the 24 endpoints lie in the edge unit's window sums. Eight are
-in the shadow detector (seven bits of ``line_sum``), five in the framer's
-copy of the shadow window end, five in the argmin tree, two in the
-traceback's credit count and two in the register file's event counters,
-reached from the APB address under the one-period bound of the crossing.
-
-The worst path starts at the shadow detector's ``half_q`` and adds both
-half sums and the line sum in one cycle. The three-input add becomes a row
-of full adders and an 18-bit carry chain, which arrives at 8.99 ns, and the
-scan flop with enable at its end needs 0.95 ns of setup::
-
-  u_front.u_shadow.half_q[0][1]$_DFF_P_/Q (sky130_fd_sc_hd__sdfxtp_1)     0.96
-  u_front.u_shadow._0774_/SUM (sky130_fd_sc_hd__fa_1)                      2.70
-  u_front.u_shadow._0818_/COUT (sky130_fd_sc_hd__fa_2)                     7.50
-  u_front.u_shadow.line_sum[16]$_DFFE_PP_/D (sky130_fd_sc_hd__sedfxtp_1)   8.99
-  slack (VIOLATED)                                                        -0.96
-
-The edge unit's path to ``quad_q`` adds two samples and then two pair sums
-in the same cycle, a ripple of seven full adders at 0.77 to 0.95 ns each
-from ``window_current`` (or from the framer's beat register for the last
-seven quads). The counters of the register file decoded the APB address
-before their 16-bit increment.
-
-Three changes of the RTL followed, each in a commit of its own:
-
-* The edge unit registers the 30 pair sums of the window (``pair_q``), so
-  the four-sample sums add two registers. This costs 270 flops and one
-  cycle (7823def).
-* The shadow detector adds its two half sums into a registered beat sum
-  (``whole_q``), and the line sum then adds one operand. The threshold is
-  copied one stage later, so the last line of a frame is still compared
-  with its own threshold (286d30d).
-* The register file's counters take the clear after the increment, which
-  gives the same result and leaves the address decode out of the carry
-  chain (d79add5).
-
-rtl-place-2 ran the first two changes alone: -0.36 ns and TNS -2.20 ns on 18
-endpoints, the worst being the counter ``dropped[14]`` at -0.36 ns. rtl-place-3
-tried two 17-bit accumulators, one for each half, added once the line had
-ended. That RTL was not committed, because it was worse: -0.62 ns (TNS
--8.78 ns) on 68 endpoints, 0.95 ns of setup again at each accumulator's
-enabled scan flop and -0.43 ns on the final add. rtl-place-4 ran commit d79add5
-and gave the same figures as a first run of the same RTL::
-
-  worst slack max -0.23
-  tns max -3.30
-  u_search.u_forward_array.g_lane[36].u_lane.g_quad[0].base_q[8]$_SDFF_PP0_/D (sky130_fd_sc_hd__sdfxtp_1)    8.48    8.71   -0.23 (VIOLATED)
-  u_front.u_shadow.whole_q[11]$_DFF_P_/D (sky130_fd_sc_hd__sdfxtp_1)    8.51    8.67   -0.16 (VIOLATED)
 
 .. list-table::
    :header-rows: 1
@@ -278,6 +216,73 @@ floorplan's netlist and the rows that the layout has (its halo is measured
 from the rows, so it reads slightly higher than the floorplan script), and
 60.3% for the placed cells with the repair buffers. Not run on these
 databases: clock tree, detailed routing, extraction, hold, IR drop.
+
+rtl-place-1 to rtl-place-4: adder chains of the front end
+---------------------------------------------------------
+
+rtl-place-1 ran synthesis, floorplan, grid and placement on commit 78ebcc8, whose
+RTL and netlist are those of the frozen layout (59,527 cells). Before setup
+repair the worst slack was -0.96 ns (TNS -5.80 ns) on 24 endpoints::
+
+  worst slack max -0.96
+  tns max -5.80
+  u_front.u_shadow.line_sum[16]$_DFFE_PP_/D (sky130_fd_sc_hd__sedfxtp_1)    8.03    8.99   -0.96 (VIOLATED)
+  u_front.u_framer.frame_shadow_end[8]$_DFFE_PP0P_/D (sky130_fd_sc_hd__sdfrtp_1)    8.63    8.83   -0.20 (VIOLATED)
+  u_front.u_edge.quad_q[9][9]$_DFF_P_/D (sky130_fd_sc_hd__sdfxtp_1)    8.50    8.65   -0.15 (VIOLATED)
+  u_regfile.frames[15]$_DFF_PP0_/D (sky130_fd_sc_hd__sdfrtp_1)    8.57    8.70   -0.13 (VIOLATED)
+
+Only two of the 24 endpoints lie in the edge unit's window sums. Eight are
+in the shadow detector (seven bits of ``line_sum``), five in the framer's
+copy of the shadow window end, five in the argmin tree, two in the
+traceback's credit count and two in the register file's event counters,
+reached from the APB address under the one-period bound of the crossing.
+
+The worst path starts at the shadow detector's ``half_q`` and adds both
+half sums and the line sum in one cycle. The three-input add becomes a row
+of full adders and an 18-bit carry chain, which arrives at 8.99 ns, and the
+scan flop with enable at its end needs 0.95 ns of setup::
+
+  u_front.u_shadow.half_q[0][1]$_DFF_P_/Q (sky130_fd_sc_hd__sdfxtp_1)     0.96
+  u_front.u_shadow._0774_/SUM (sky130_fd_sc_hd__fa_1)                      2.70
+  u_front.u_shadow._0818_/COUT (sky130_fd_sc_hd__fa_2)                     7.50
+  u_front.u_shadow.line_sum[16]$_DFFE_PP_/D (sky130_fd_sc_hd__sedfxtp_1)   8.99
+  slack (VIOLATED)                                                        -0.96
+
+The edge unit's path to ``quad_q`` adds two samples and then two pair sums
+in the same cycle, a ripple of seven full adders at 0.77 to 0.95 ns each
+from ``window_current`` (or from the framer's beat register for the last
+seven quads). The counters of the register file decoded the APB address
+before their 16-bit increment.
+
+Three changes of the RTL followed, each in a commit of its own:
+
+* The edge unit registers the 30 pair sums of the window (``pair_q``), so
+  the four-sample sums add two registers. This costs 270 flops and one
+  cycle (7823def).
+* The shadow detector adds its two half sums into a registered beat sum
+  (``whole_q``), and the line sum then adds one operand. The threshold is
+  copied one stage later, so the last line of a frame is still compared
+  with its own threshold (286d30d).
+* The register file's counters take the clear after the increment, which
+  gives the same result and leaves the address decode out of the carry
+  chain (d79add5).
+
+rtl-place-2 ran the first two changes alone: -0.36 ns and TNS -2.20 ns on 18
+endpoints, the worst being the counter ``dropped[14]`` at -0.36 ns. rtl-place-3
+tried two 17-bit accumulators, one for each half, added once the line had
+ended. That RTL was not committed, because it was worse: -0.62 ns (TNS
+-8.78 ns) on 68 endpoints, 0.95 ns of setup again at each accumulator's
+enabled scan flop and -0.43 ns on the final add. rtl-place-4 ran commit d79add5
+and gave the same figures as a first run of the same RTL::
+
+  worst slack max -0.23
+  tns max -3.30
+  u_search.u_forward_array.g_lane[36].u_lane.g_quad[0].base_q[8]$_SDFF_PP0_/D (sky130_fd_sc_hd__sdfxtp_1)    8.48    8.71   -0.23 (VIOLATED)
+  u_front.u_shadow.whole_q[11]$_DFF_P_/D (sky130_fd_sc_hd__sdfxtp_1)    8.51    8.67   -0.16 (VIOLATED)
+
+.. list-table::
+   :header-rows: 1
+
    * - figure
      - rtl-place-1
      - rtl-place-4
