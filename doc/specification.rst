@@ -142,7 +142,7 @@ Sizing
      - 64 angles x 256 bins x 4 bits, four banks
    * - planned size
      - 60,000 cells
-     - synthesized count at ``DEPTH_LANES`` 16 (59,555 cells, 17,913 flops),
+     - synthesized count at ``DEPTH_LANES`` 16 (59,466 cells, 18,218 flops),
        which is the largest accepted value; the plan's 88,000 assumed a
        datapath for every state
 
@@ -887,7 +887,7 @@ Scan
      - ``clk``
      - every ``clk`` flop, the feedthrough stages included, split by
        location into 15 chains of equal length
-     - 1,189 or 1,190 flops (17,843 in all)
+     - 1,209 or 1,210 flops (18,148 in all)
    * - 15
      - ``pclk``
      - the APB port and its synchronizers
