@@ -323,6 +323,7 @@ OWN_CHECKS := check-floorplan check-layout scan-sim four-state clock-figures equ
 
 signoff:
 	$(MAKE) finish
+	$(MAKE) power-sources
 	$(MAKE) -k $(OWN_CHECKS) signoff-run
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run

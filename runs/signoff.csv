@@ -1,17 +1,17 @@
 name,figure,value
 lcs,bench_cycles_per_aline,64
-lcs,bench_frame_latency_cycles,797
-lcs,cell_area_um2,945516
-lcs,core_area_um2,5.94539e+06
-lcs,die_area_um2,6.00037e+06
-lcs,die_aspect,1.60436
-lcs,excepted_endpoints,2510
+lcs,bench_frame_latency_cycles,798
+lcs,cell_area_um2,936165
+lcs,core_area_um2,5.41811e+06
+lcs,die_area_um2,5.46071e+06
+lcs,die_aspect,1.64423
+lcs,excepted_endpoints,2516
 lcs,exceptions,18
-lcs,hold_slack_ns,0.109206
+lcs,hold_slack_ns,0.12789
 lcs,max_delays_ns,9.259
 lcs,period_ns,9.259
-lcs,power_mw,211.658
-lcs,setup_slack_ns,0.296917
-lcs,synth_cells,59515
-lcs,timed_endpoints,78944
-lcs,wire_length_um,4.83006e+06
+lcs,power_mw,210.567
+lcs,setup_slack_ns,0.098389
+lcs,synth_cells,59454
+lcs,timed_endpoints,80516
+lcs,wire_length_um,4.24662e+06
