@@ -13,9 +13,9 @@ d79add5.
 
 The measured figures below come from the layout of run flow-6
 (commit 6a44b5d) and from its hand-off views (views-2), and each names its
-run as the table of runs does. The block's power and static IR drop on this
-layout come from its sign-off, signoff-5, and read SIGNOFF-5 PENDING until
-that run has ended. Figures that rest on the SRAM's typical-only timing view
+run as the table of runs does. The block's power comes from its sign-off,
+signoff-5, and its static IR drop from a run of the sign-off's IR check
+alone (ir-1), since signoff-5 was fed at the old die's strap ends. Figures that rest on the SRAM's typical-only timing view
 or power are estimates.
 
 Ports and budgets
@@ -262,9 +262,11 @@ to the grid, and they are joined to the met4 straps of every pin channel.
        699.38 (``VDD``) and 702.78 (``VSS``), 1118.94 (``VSS``) and
        1122.34 (``VDD``), 1794.18 (``VDD``) and 1797.58 (``VSS``) (flow-6)
    * - block power at 108 MHz, sustained workload
-     - SIGNOFF-5 PENDING
+     - 210.57 mW at tt in ``func`` (signoff-5, estimate)
    * - block static IR drop, from the strap ends
-     - SIGNOFF-5 PENDING
+     - 1.41% (25.4 mV), the worse of ``VDD`` and ``VSS`` (ir-1, a run of the
+       sign-off's IR check alone on flow-6 with the strap ends of the new
+       die, estimate)
 
 The power comes from the activity of the sustained workload without cell
 delays, so glitch power is left out. It and the IR drop rest on the SRAM's

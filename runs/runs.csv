@@ -46,3 +46,5 @@ place-4,2026-12-23,none (trial floorplans a b c on 445d52b),placement,"-0.77, -0
 place-7,2026-12-23,1cca5ed (trial floorplans a b c on 445d52b),placement,"-0.21, -0.14, -0.31","-1.77, -1.05, -2.43",,"none over raw tracks; 183, 265, 371 gcell edges over derated capacity",,"5460712, 5448266, 5401303",placement.rst
 fp-a,2026-12-23,2a91caa (variant a on 445d52b),finish and GDS,0.330 (flow's extraction),0.00,0.101 at ff,"0 edges short of tracks",0,5460712,layout.rst
 flow-6,2026-12-23,6a44b5d,finish and GDS,0.052 (flow's extraction; 0.098 by sign-off),0.00,0.119 at ff,"0 edges short of tracks; 121 gcell edges, 142 tracks over the derated capacity",0,5460712,layout.rst
+signoff-5,2026-12-23,6a44b5d (clean checkout),"whole sign-off of flow-6 with --record: 28 checks passed, ir failed (feed points of the old die); own checks: check-views and equivalence-layout failed",0.098,0.00,0.128 at ff,0 router violations,0 markers,5460712,signoff.rst
+ir-1,2026-12-23,ad12343,"the sign-off's IR check alone on flow-6 with the new feed points: PASS, 1.41% (25.4 mV)",,,,,,5460712,signoff.rst
