@@ -459,6 +459,9 @@ doc-pictures: picture
 	convert $(PICTURE) -resize 640x doc/images/layout.png
 	convert $(BUILD)/lcs_congestion.png -resize 640x doc/images/congestion.png
 
+# patched copies of the ECO revisions
+include eco/eco.mk
+
 clean:
 	rm -rf $(BUILD) $(SYNTH_REPORTS) $(HANDOFF)
 
