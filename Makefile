@@ -37,11 +37,12 @@ STAGES := floorplan pdn place cts route finish
 LCS_FLOORPLAN ?= a
 export LCS_FLOORPLAN
 STAGE_SETTINGS_floorplan = LCS_FLOORPLAN=$(LCS_FLOORPLAN)
-FLOW_SHARED := $(filter-out $(STAGES:%=flow/%.tcl) flow/views.tcl flow/congestion.tcl,$(sort $(wildcard flow/*.tcl)))
+FLOW_SHARED := $(filter-out $(STAGES:%=flow/%.tcl) flow/views.tcl flow/congestion.tcl flow/eco.tcl,$(sort $(wildcard flow/*.tcl)))
 
 include tools/tools.mk
 include tools/views.mk
 include tools/bench.mk
+include tools/eco.mk
 
 .PHONY: all synth $(STAGES) congestion-raw eco-room early bench function model-test ci signoff signoff-run negatives equivalence check-floorplan picture doc-pictures gds views check-views check-views-broken handoff scan-sim scan-sim-broken power-sources clean FORCE
 
@@ -459,8 +460,9 @@ doc-pictures: picture
 	convert $(PICTURE) -resize 640x doc/images/layout.png
 	convert $(BUILD)/lcs_congestion.png -resize 640x doc/images/congestion.png
 
-# patched copies of the ECO revisions
+# patched copies of the ECO revisions and their layouts
 include eco/eco.mk
+include eco/layout.mk
 
 clean:
 	rm -rf $(BUILD) $(SYNTH_REPORTS) $(HANDOFF)
