@@ -332,7 +332,7 @@ signoff-run:
 # each of the project's own checks failing on a planted fault
 negatives:
 	$(MAKE) -k scan-sim-broken four-state-broken clock-figures-broken check-layout-broken \
-	  equivalence-layout-broken check-views-broken bench-lanes8-broken
+	  equivalence-layout-broken check-views-broken bench-lanes8-broken eco-disturbance-broken
 
 EQUIVALENCE_NETLIST ?= $(BUILD)/synth.v
 
