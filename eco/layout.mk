@@ -61,9 +61,11 @@ eco-disturbance: eco-check-revision
 	  --report $(ECO_LAYOUT)/disturbance.txt
 
 eco-checks: eco-links
+	status=0; \
 	$(MAKE) -C $(ECO_SRC) BUILD=$(ECO_LAYOUT_PATH) SYNTH_REPORTS=$(ECO_BUILD_PATH)/synth -o $(ECO_LAYOUT_PATH)/finish.odb -k \
-	  check-layout scan-sim four-state equivalence-layout
-	$(MAKE) --no-print-directory eco-disturbance
+	  check-layout scan-sim four-state equivalence-layout || status=1; \
+	$(MAKE) --no-print-directory eco-disturbance || status=1; \
+	exit $$status
 
 # the disturbance check on a copy of the base layout with 301 cells moved by a site
 ECO_BROKEN := build/eco_disturbance_broken
