@@ -170,5 +170,50 @@ holds both the excess of each net's rectilinear Steiner tree over its
 half-perimeter and any detours ("A Novel Particle Swarm Optimizer with
 Multi-Stage Transformation and Genetic Operation for VLSI Routing", section
 on preliminaries). The records do not separate the two, since no Steiner
-tree length was measured for the nets. The ECO revisions have not been built,
-so their congestion has not been measured.
+tree length was measured for the nets.
+
+ECO routing
+-----------
+
+Each ECO routes only the nets whose pins changed, incrementally on the
+global routes of the layout it starts from, and then in detail with the
+other wires in place (eco-1 and eco-2 in ``runs/``). The start layout's
+global routes, rebuilt from its wires, already stand 48 tracks over the
+derated capacity (51 for ECO 2's start), and the incremental route leaves
+that excess where it is.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - figure
+     - ECO 1
+     - ECO 2
+   * - where the new cells stand
+     - 133 cells on the spine at x = 483 to 668 um, y = 840 to 938 um,
+       beside the edge lanes and the cost registers that the quantizers feed
+     - 78 cells from the register file (x = 270 um) to the flag lookup of
+       the sequencer (x = 1,876 um), y = 713 to 840 um, most near the
+       penalty registers that they join
+   * - nets routed again, pins changed
+     - 216, then 367 with the neighbours that the router shifted
+     - 158, then 281
+   * - gcell edges over the derated capacity after the incremental route
+     - 27 (29 tracks)
+     - 9 (10 tracks)
+   * - edges short of real tracks
+     - none
+     - none
+   * - detailed-route violations
+     - 268 after the first pass, 0 after five
+     - 187 after the first pass, 0 after three
+   * - sign-off routing and antenna checks
+     - pass
+     - pass
+
+The quantizers stand in the most crowded part of the spine, where the edge
+lanes meet the array, yet within 30 um of them 30% of the area was fill and
+decap in the layout of flow-5, so each new cell found a run of fill within
+a few microns and no new wire had to leave the spine. ECO 2's wires are few but long: the penalty choice needs
+the flag from the lookup at the spine's east half, 800 um from the penalty
+registers, and that wire, not congestion, makes its setup miss.

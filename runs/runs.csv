@@ -25,3 +25,7 @@ bench-2,2026-12-23,c87fc8a,"bench, ten runs, every case frame through the design
 lanes8-1,2026-12-23,4a9e325,"bench at 8 depth lanes, ten runs: pass in 2 min 4 s, 128 cycles an A-line, planted radius fails",,,,,,,verification.rst
 mut-5,2026-12-23,4a9e325,"mutants with the ten bench runs: 28 of 30, 18 of 20 in control logic",,,,,,,verification.rst
 bench-3,2026-12-23,94daf1e,"lock, design and bench: SIGNOFF PARTIAL, ten runs passed, 94 s of runs",,,,,,,verification.rst
+eco-1,2026-12-23,8a05689,"ECO 1 on the base layout of dbeeaa5 to GDS: 133 cells added, 3 removed, 0 moved, 367 nets rerouted",0.144 (flow's extraction),0.00,-0.257 at ff (the base's feedthrough inputs),"0 edges short of tracks; 27 gcell edges, 29 tracks over the derated capacity in the incremental route",0,5460700,eco.rst
+eco-2,2026-12-23,8a05689,"ECO 2 on eco-1 to GDS: 78 cells added, 3 removed, 1 resized and moved, 281 nets rerouted",-0.704 (flow's extraction),-2.80,-0.257 at ff (the base's feedthrough inputs),"0 edges short of tracks; 9 gcell edges, 10 tracks over the derated capacity in the incremental route",0,5460700,eco.rst
+signoff-eco1-1,2026-12-23,8a05689,"frozen, placement, routing, antenna of eco-1: pass; goals without bench figures",,,,0 router violations,,5460700,eco.rst
+signoff-eco2-1,2026-12-23,8a05689,"frozen, placement, routing, antenna of eco-2: pass",,,,0 router violations,,5460700,eco.rst

@@ -1,0 +1,163 @@
+ECO rounds
+==========
+
+Each ECO runs as ``make eco REVISION=...`` on the finished layout of the
+revision before it: ``lcs_eco1`` on the base and ``lcs_eco2`` on
+``lcs_eco1``. The base layout of these rounds is the flow's finished layout
+of commit dbeeaa5 (netlist of that commit, 59,454 synthesized cells), and each
+revision's netlist comes from its patched copy with the base's synthesis
+settings. The figures below come from the ECO scripts of commit 8a05689 on
+6 threads. Timing is the layout gate's (``make eco-checks``) on the flow's
+extraction, and the cell and net counts are those of the sign-off's
+``frozen`` check, which ``scripts/eco_disturbance.py`` matches for cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - base
+     - eco-1 (``lcs_eco1``)
+     - eco-2 (``lcs_eco2``)
+   * - cells added, removed, resized, moved
+     -
+     - 133, 3, 0, 0
+     - 78, 3, 1, 1
+   * - nets rerouted
+     -
+     - 367
+     - 281
+   * - fill and decap cells taken out (refilled after routing)
+     -
+     - 135 for the new cells, 367 beside them for repair
+     - 83 for the new cells, 1,092 beside them for repair
+   * - router violations, antenna nets
+     - 0, 0
+     - 0, 0
+     - 0, 0
+   * - worst setup at ss, total negative
+     - +0.144 ns, 0
+     - +0.144 ns, 0
+     - -0.704 ns, -2.798 ns (four ``stage_penalty`` bits)
+   * - worst hold at ff, total negative
+     - -0.256 ns, -5.627 ns
+     - -0.257 ns, -5.750 ns
+     - -0.257 ns, -5.690 ns
+   * - scan shift through all 16 chains
+     - pass
+     - pass, 21,526 bits over 2,484 cycles
+     - pass, 21,734 bits over 2,498 cycles
+   * - four-state run from reset
+     - pass
+     - pass
+     - pass
+   * - equivalence of the finished netlist with the patched RTL
+     -
+     - no answer (exit 2) after 4,478 s
+     - see below
+   * - sign-off ``frozen``, ``placement``, ``routing``, ``antenna``
+     -
+     - pass (``eco_cells`` 133)
+     - pass
+
+eco-1
+-----
+
+The netlist update took in the revision's four quantizers: 91 gates of the
+new netlist and 36 inverters and tie cells, with 3 base quantizer gates
+removed. No register, macro or port input changed its signal outside the
+quantizers' loads. Repair sized some of the new cells and buffered new
+wires, 133 cells in all, and the first detailed route went from 268
+violations to none in five iterations. The extracted worst setup is the base's own path.
+
+Several tries failed before this round:
+
+- The revision's synthesized netlist as it stands turned all 18,218 scan
+  flops back into plain flops, dropped the 173 clock gate copies and 1,462
+  cells of the scan enable tree and hold buffers. The netlist is now first
+  given the start layout's scan cells, scan links and gate copies
+  (``scripts/eco_netlist.py``), after which 0 inputs of registers changed
+  their signal.
+- The legalizer, given a window of 2 um around each new cell, moved 25 cells
+  up to 112 um. New cells now take the nearest run of fill wide enough.
+- With the rows full, repair placed its buffers wherever room was found, and
+  setup fell to -2.03 ns on ``u_front.u_edge.cost_data[4]`` behind a zigzag
+  of repair buffers. Fill is now cleared around the change before repair,
+  and the same path then met.
+- Antenna repair on global routes worked on every net whose estimated route
+  broke the rule (865 start nets, 1,036 jumpers) and put a diode in the
+  feedthrough column. It now runs only on the detailed routes, where only
+  rerouted nets can break the rule.
+- The sweep of dead cells took out three antenna load gates of the base,
+  whose outputs are open on purpose. It now leaves them.
+
+The equivalence checker paired no registers in 4,478 s and gave up (exit 2,
+budget spent), with 190 register inputs undecided, among them registers
+that the reference names by number only. That is a failure, not a pass.
+The same job on the base layout of this commit was started to tell whether
+the checker's trouble comes from the ECO.
+
+eco-2
+-----
+
+The netlist update added the 16 shadow penalty registers and 23 gates, and
+a new gate took the name of a removed one in the register file
+(``u_regfile._422_``), which the checks count as resized and moved. Each
+new flop joined the clock leaf of its nearest ``clk`` register and the scan
+chain of that register right after it: chains 10 to 14 grew by 1 to 7
+flops.
+
+Setup misses on the stage penalty register (eco-2's own extraction)::
+
+  u_search.u_sequencer._1351_/X (sky130_fd_sc_hd__a21o_1)               12.188 v
+  rebuffer61688/Y (sky130_fd_sc_hd__inv_6)                              12.416 v
+  eco61634/Y (sky130_fd_sc_hd__inv_16)                 0.296 pF         12.707 ^
+  rebuffer61689/Y (sky130_fd_sc_hd__inv_2)                              12.992 v
+  u_search.u_sequencer._1163_/X (sky130_fd_sc_hd__a22o_4)               13.519 v
+  u_search.u_sequencer.stage_penalty[0]$_DFFE_PP_/D                     13.521
+  data required time (library setup time 0.896 ns)                      12.817
+  slack (VIOLATED)                                                      -0.704
+
+The flag lookup ``flags[next_stage]`` ends at x = 1,876 um beside
+``stage_shadow``, whose path met with 0.69 ns in the base. The stage penalty
+registers stand 800 um west (x = 1,061 to 1,070 um), near the forward array
+that they feed, so the new select runs across the spine, and the enable
+flop's setup of 0.8 to 0.95 ns leaves no room for it. Three attempts did not
+close it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - attempt
+     - worst setup
+     - cells added
+   * - repair of the new cells and the gates on changed nets, repeaters on new
+       wires over 300 um, a repair round on extracted wires (taken back, it
+       reached -1.38 ns)
+     - -0.70 ns
+     - 78
+   * - the fan-in cones of the failing registers opened to sizing and
+       buffering (467 to 707 gates)
+     - -0.79 ns
+     - about 250
+   * - the four stage penalty registers placed beside the flag lookup, in a
+       trial outside the committed script
+     - -0.65 ns, and ``stage_shadow`` then -0.61 ns
+     - about 230
+
+The committed script keeps the first. The miss lies in where the RTL puts
+the choice, on the last level of a path that already ends late, so the
+layout alone cannot close it. Registering the flag or the chosen penalty a
+stage earlier in the RTL patch would take the choice off that path.
+
+The hold misses at ff are the base's: the north feedthrough stage's inputs
+from ``ft_in`` (-0.256 ns at ``u_feedthrough.north_stage[52]``). The ECO
+repairs hold only on what changed, so these stay.
+
+Not run
+-------
+
+The whole sign-off of either revision was not run (about an hour and 30 GB
+each). Only ``frozen``, ``placement``, ``routing``, ``antenna`` and, for
+``lcs_eco1``, ``goals`` ran; ``goals`` fails under ``--only`` because the
+bench figures are measured only by a whole run. The bench on the netlists,
+timing at the sign-off corners, DRC and LVS of the revisions are unchecked.
