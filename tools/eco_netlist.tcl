@@ -12,3 +12,9 @@ proc begin_layout_round {} {
 proc end_layout_round {keep} {
   end_trial [expr {$keep ? "-keep" : "-undo"}]
 }
+
+# timing repair that moves no placed cell: without these options the router's repair may move
+# cells along late paths or place a crowded die again, which would move start cells
+proc repair_in_place {args} {
+  repair_timing {*}$args -skip_cell_moves -skip_placing_again
+}
