@@ -727,8 +727,8 @@ proc repair_changes {label} {
   }
   global_route -start_incremental
   repair_design -max_wire_length $::repeater_reach
-  repair_timing -setup -setup_margin 0.1 -skip_cell_moves -skip_placing_again
-  repair_timing -hold -hold_margin 0.15 -skip_cell_moves -skip_placing_again
+  repair_in_place -setup -setup_margin 0.1
+  repair_in_place -hold -hold_margin 0.15
   foreach entry $locked {
     lassign $entry inst status
     $inst setPlacementStatus $status
