@@ -7,7 +7,9 @@ revision before it: ``lcs_eco1`` on the base and ``lcs_eco2`` on
 of commit dbeeaa5 (netlist of that commit, 59,454 synthesized cells), and each
 revision's netlist comes from its patched copy with the base's synthesis
 settings. The figures below come from the ECO scripts of commit 8a05689 on
-6 threads. Timing is the layout gate's (``make eco-checks``) on the flow's
+6 threads, and the scripts of commit f858f1a wrote the same two DEF files
+again. Each ECO stage takes one to one and a half minutes, the netlist
+step included. Timing is the layout gate's (``make eco-checks``) on the flow's
 extraction, and the cell and net counts are those of the sign-off's
 ``frozen`` check, which ``scripts/eco_disturbance.py`` matches for cells.
 
@@ -53,7 +55,7 @@ extraction, and the cell and net counts are those of the sign-off's
    * - equivalence of the finished netlist with the patched RTL
      -
      - no answer (exit 2) after 4,478 s
-     - see below
+     - no answer (exit 2) after 4,525 s
    * - sign-off ``frozen``, ``placement``, ``routing``, ``antenna``
      -
      - pass (``eco_cells`` 133)
@@ -93,8 +95,18 @@ Several tries failed before this round:
 The equivalence checker paired no registers in 4,478 s and gave up (exit 2,
 budget spent), with 190 register inputs undecided, among them registers
 that the reference names by number only. That is a failure, not a pass.
-The same job on the base layout of this commit was started to tell whether
-the checker's trouble comes from the ECO.
+The same job on the base layout (``make equivalence-layout`` on the
+finished layout of commit dbeeaa5) gave up the same way after 4,558 s::
+
+  diagnosis: registers without partner (clock gates): candidate u_front.u_edge.g_entry[0].u_entry_gate.u_cell_copy1, ... and 169 more
+  Verdict: INCONCLUSIVE (exit 2): budget-exhausted the search for a relation used up its share at 4558 s; no-proof no relation between the registers was found
+
+so the proof fails on the base of this commit as well, and the ECO is not
+its cause. The 12 s proof recorded in the tools notes ran on an earlier
+base layout. A further try gave the checker the revision's stages of
+synthesis as hints, with a budget of 1,500 s; it gave up at 1,150 s, again
+with the clock gate copies unpaired. The proof of eco-2 ended the same way
+after 4,525 s.
 
 eco-2
 -----
