@@ -48,3 +48,7 @@ fp-a,2026-12-23,2a91caa (variant a on 445d52b),finish and GDS,0.330 (flow's extr
 flow-6,2026-12-23,6a44b5d,finish and GDS,0.052 (flow's extraction; 0.098 by sign-off),0.00,0.119 at ff,"0 edges short of tracks; 121 gcell edges, 142 tracks over the derated capacity",0,5460712,layout.rst
 signoff-5,2026-12-23,6a44b5d (clean checkout),"whole sign-off of flow-6 with --record: 28 checks passed, ir failed (feed points of the old die); own checks: check-views and equivalence-layout failed",0.098,0.00,0.128 at ff,0 router violations,0 markers,5460712,signoff.rst
 ir-1,2026-12-23,ad12343,"the sign-off's IR check alone on flow-6 with the new feed points: PASS, 1.41% (25.4 mV)",,,,,,5460712,signoff.rst
+eco-1,2026-12-23,8a05689,"ECO 1 on the base layout of dbeeaa5 to GDS: 133 cells added, 3 removed, 0 moved, 367 nets rerouted",0.144 (flow's extraction),0.00,-0.257 at ff (the base's feedthrough inputs),"0 edges short of tracks; 27 gcell edges, 29 tracks over the derated capacity in the incremental route",0,5460700,eco.rst
+eco-2,2026-12-23,8a05689,"ECO 2 on eco-1 to GDS: 78 cells added, 3 removed, 1 resized and moved, 281 nets rerouted",-0.704 (flow's extraction),-2.80,-0.257 at ff (the base's feedthrough inputs),"0 edges short of tracks; 9 gcell edges, 10 tracks over the derated capacity in the incremental route",0,5460700,eco.rst
+signoff-eco1-1,2026-12-23,8a05689,"frozen, placement, routing, antenna of eco-1: pass; goals without bench figures",,,,0 router violations,,5460700,eco.rst
+signoff-eco2-1,2026-12-23,8a05689,"frozen, placement, routing, antenna of eco-2: pass",,,,0 router violations,,5460700,eco.rst
