@@ -82,3 +82,45 @@ define prove_equivalence
 	  { timeout $$(( $(EQUIV_TIMEOUT) + 300 )) $(EQUIVALENCE) --config job.yaml || status=$$?; } && \
 	  { test $$status -eq $(if $(6),1,0) || { echo "equivalence: exit $$status, expected $(if $(6),1 (not equivalent),0 (equivalent))"; exit 1; }; }
 endef
+
+# equivalence of a layout netlist with the netlist that the layout started from, register by
+# register: $(1) starting netlist, $(2) layout netlist, $(3) folder, $(4) inputs held low,
+# $(5) outputs that only the layout drives, $(6) for a broken copy, the register whose input
+# has to be found to differ. the clock tree's copies of a clock gate pair with the gate that
+# they copy (cloned_gates), which the pass line names; cells that only load a net, such as
+# antenna gates, are let off and counted. on a broken copy the checker may end with no answer
+# (exit 2) once a difference leaves the gate copies unpaired, so there the difference has to
+# be named in its diagnosis
+LAYOUT_EQUIV_TIMEOUT ?= 1800
+
+define prove_layout_equivalence
+	rm -rf $(3)
+	mkdir -p $(3)/in
+	cp $(KIT_LIB) $(3)/in/cells.lib
+	cp $(PLATFORM)/$(SRAM)_TT_1p8V_25C.lib $(3)/in/sram.lib
+	scripts/edit_netlist.py $(1) $(3)/in/start.v $(addprefix --drop-output ,$(5))
+	scripts/edit_netlist.py $(2) $(3)/in/layout.v $(addprefix --drop-output ,$(5))
+	printf '%s\n' \
+	  "input_paths:" \
+	  "  - in/start.v" \
+	  "  - in/layout.v" \
+	  "verilog_design1_top: '$(TOP)'" \
+	  "verilog_design2_top: '$(TOP)'" \
+	  "liberty_files: ['in/cells.lib', 'in/sram.lib']" \
+	  "registers: paired" \
+	  "cloned_gates: allow" \
+	  "clock: ['clk', 'pclk']" \
+	  "control_rule: off" \
+	  $(if $(4),"constants: {$(call equiv_held_low,$(4))}") \
+	  "threads: $(EQUIV_THREADS)" \
+	  "budget_rss_gb: $(EQUIV_MEMORY_GB)" \
+	  "budget_wall_s: $(LAYOUT_EQUIV_TIMEOUT)" \
+	  "report_json: report.json" \
+	  "log_file: equivalence.log" > $(3)/job.yaml
+	cd $$(realpath $(3)) && status=0 && \
+	  { timeout $$(( $(LAYOUT_EQUIV_TIMEOUT) + 300 )) $(EQUIVALENCE) --config job.yaml || status=$$?; } && \
+	  $(if $(6),{ test $$status -eq 1 -o $$status -eq 2 || { echo "equivalence: exit $$status where 1 or 2 was expected"; exit 1; }; } && \
+	  { grep -E 'diagnosis: points that differ.*$(subst .,\.,$(6))' equivalence.log || \
+	    { echo "equivalence: exit $$status with no difference named at $(6)"; exit 1; }; },\
+	  { test $$status -eq 0 || { echo "equivalence: exit $$status, expected 0 (equivalent)"; exit 1; }; })
+endef
