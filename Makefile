@@ -44,7 +44,7 @@ include tools/views.mk
 include tools/bench.mk
 include tools/eco.mk
 
-.PHONY: all synth $(STAGES) congestion-raw eco-room early bench function model-test ci signoff signoff-run negatives equivalence check-floorplan picture doc-pictures gds views check-views check-views-broken handoff scan-sim scan-sim-broken power-sources clean FORCE
+.PHONY: all synth $(STAGES) congestion-raw eco-room early bench function model-test ci signoff signoff-run negatives equivalence check-floorplan picture doc-pictures gds views check-views check-views-broken handoff handoff-revision scan-sim scan-sim-broken power-sources clean FORCE
 
 all: finish
 
@@ -216,13 +216,17 @@ check-views: $(VIEW_FILES) $(VIEW_SLACKS) $(VIEW_SDC_SLACKS)
 	    --resolved $(VIEW_CHECK)/sdc_$${mode}_resolved.txt | tee $(VIEW_CHECK)/sdc_$${mode}.txt || status=1; \
 	done; exit $$status
 
-# the views, the routed database and the sign-off's timing, power and IR reports of one
-# revision, once the sign-off has passed on this layout and the views have passed their check
+# the views, the routed database and the sign-off's timing, power and IR reports of every
+# revision, once the sign-off has passed on its layout and the views have passed their check
 REVISION ?= $(TOP)
 HANDOFF := build/handoff/$(REVISION)
 SIGNOFF_REPORT := build/signoff/$(REVISION)
 
-handoff: check-views
+handoff:
+	$(MAKE) handoff-revision
+	for revision in $(ECO_REVISIONS); do $(MAKE) eco-handoff REVISION=$$revision || exit 1; done
+
+handoff-revision: check-views
 	scripts/handoff.py --revision $(REVISION) --views $(VIEWS) --database $(BUILD)/finish.odb \
 	  --signoff $(SIGNOFF_REPORT) --view-check $(VIEW_CHECK) --judged $(BUILD)/finish.def $(BUILD)/finish.gds \
 	  --out $(HANDOFF)
@@ -301,7 +305,7 @@ bench-lanes8-broken: $(LANES8)/files.f
 # what every landing runs: the model, the bench and mutants, the bench at 8 depth lanes, the
 # early sign-off on the placed design, the floorplan targets, the flow to GDS, the layout gate,
 # the scan shift, the four-state run from reset, the clock figures, the proof of the finished
-# netlist, and the hand-off views with their check
+# netlist, the hand-off views with their check, and each ECO revision's bench, layout and checks
 ci:
 	$(MAKE) model-test
 	$(MAKE) function
@@ -317,6 +321,12 @@ ci:
 	$(MAKE) equivalence-layout
 	$(MAKE) views
 	$(MAKE) -j 3 check-views
+	$(MAKE) eco-bench REVISION=lcs_eco1
+	$(MAKE) eco-bench REVISION=lcs_eco2
+	$(MAKE) eco REVISION=lcs_eco1
+	$(MAKE) eco-checks REVISION=lcs_eco1
+	$(MAKE) eco REVISION=lcs_eco2
+	$(MAKE) eco-checks REVISION=lcs_eco2
 
 # every result from the netlist to the GDS, then the project's own checks and the whole
 # sign-off; -k runs them all and fails at the end if one failed
@@ -325,7 +335,12 @@ OWN_CHECKS := check-floorplan check-layout scan-sim four-state clock-figures equ
 signoff:
 	$(MAKE) finish
 	$(MAKE) power-sources
-	$(MAKE) -k $(OWN_CHECKS) signoff-run
+	status=0; \
+	$(MAKE) -k $(OWN_CHECKS) signoff-run || status=1; \
+	for revision in $(ECO_REVISIONS); do \
+	  $(MAKE) eco REVISION=$$revision && $(MAKE) -k eco-checks eco-signoff REVISION=$$revision || status=1; \
+	done; \
+	exit $$status
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run
 SIGNOFF_FLAGS ?=
@@ -343,22 +358,24 @@ EQUIVALENCE_NETLIST ?= $(BUILD)/synth.v
 equivalence: $(EQUIVALENCE_NETLIST)
 	$(call prove_equivalence,$(EQUIVALENCE_NETLIST),$(SYNTH_REPORTS)/stages,$(SYNTH_REPORTS)/equivalence)
 
-# equivalence of the finished netlist with the RTL in functional mode, and the same on a copy
-# with the gate before apb_pready inverted. scan_out is left out of both designs, because only
-# the stitched chains drive it. the stages of synthesis are not passed, because the layout
-# netlist is proved faster and in less memory without them
+# equivalence of the finished netlist with the RTL in functional mode, in two proofs: the
+# synthesized netlist against the RTL, then the finished netlist against the synthesized one
+# register by register, which pairs the clock tree's copies of each clock gate with their gate.
+# scan_out is left out, because only the stitched chains drive it. the broken copy has the gate
+# before apb_pready inverted
 LAYOUT_EQUIVALENCE ?= $(BUILD)/equivalence
 
 .PHONY: equivalence-layout equivalence-layout-broken
 
 equivalence-layout: $(BUILD)/finish.odb
-	$(call prove_equivalence,$(BUILD)/finish.v,,$(LAYOUT_EQUIVALENCE),scan_en,scan_out)
+	$(call prove_equivalence,$(BUILD)/synth.v,$(SYNTH_REPORTS)/stages,$(SYNTH_REPORTS)/equivalence)
+	$(call prove_layout_equivalence,$(BUILD)/synth.v,$(BUILD)/finish.v,$(LAYOUT_EQUIVALENCE),scan_en,scan_out)
 
 equivalence-layout-broken: $(BUILD)/finish.odb
 	mkdir -p $(dir $(LAYOUT_EQUIVALENCE))
 	scripts/edit_netlist.py $(BUILD)/finish.v $(LAYOUT_EQUIVALENCE)_broken.v \
 	  --invert-driver u_apb_port.apb_pready --lib $(KIT_LIB)
-	$(call prove_equivalence,$(LAYOUT_EQUIVALENCE)_broken.v,,$(LAYOUT_EQUIVALENCE)_broken,scan_en,scan_out,differ)
+	$(call prove_layout_equivalence,$(BUILD)/synth.v,$(LAYOUT_EQUIVALENCE)_broken.v,$(LAYOUT_EQUIVALENCE)_broken,scan_en,scan_out,u_apb_port.apb_pready)
 
 # the IR check's feed points, at both ends of every met5 strap of the finished grid
 power-sources: $(BUILD)/finish.def

@@ -12,7 +12,7 @@ ECO_LAYOUT = $(ECO_BUILD)/layout
 ECO_LAYOUT_PATH = $(abspath $(ECO_LAYOUT))
 ECO_SDC = $(ECO_SRC)/constraints/func.sdc
 
-.PHONY: eco eco-start eco-links eco-signoff eco-checks eco-disturbance eco-disturbance-broken
+.PHONY: eco eco-start eco-links eco-signoff eco-handoff eco-checks eco-disturbance eco-disturbance-broken
 
 # the layout that a revision starts from, made by its own flow or ECO
 eco-start: eco-check-revision
@@ -53,6 +53,13 @@ ECO_SIGNOFF_ARGS ?=
 
 eco-signoff: eco-links
 	cd $(ECO_SRC) && signoff run signoff/$(REVISION).toml --out ../../signoff/$(REVISION) $(ECO_SIGNOFF_ARGS)
+
+# the hand-off of the revision, built in its copy from the ECO's layout and sign-off
+eco-handoff: eco-links
+	$(MAKE) -C $(ECO_SRC) BUILD=$(ECO_LAYOUT_PATH) SYNTH_REPORTS=$(ECO_BUILD_PATH)/synth \
+	  -o $(ECO_LAYOUT_PATH)/finish.odb -o $(ECO_LAYOUT_PATH)/finish.def -o $(ECO_LAYOUT_PATH)/finish.gds \
+	  handoff-revision REVISION=$(REVISION) SIGNOFF_REPORT=$(abspath build/signoff/$(REVISION)) \
+	  HANDOFF=$(abspath build/handoff/$(REVISION))
 
 # the project's own checks of the revision, run in its copy on the ECO's layout, and its
 # disturbance against the layout it started from

@@ -869,7 +869,7 @@ proc source_through_buffers {iterm} {
       return [list "port [lindex [lmap bterm [$net getBTerms] {$bterm getName}] 0]" $inverted]
     }
     set inst [$driver getInst]
-    if {![regexp {__(clk)?(buf|inv|dlygate)\w*_\d+$} [[$inst getMaster] getName]] || [$inst findITerm A] eq "NULL"} {
+    if {![regexp {__(clk)?(buf|inv|dlygate|dlybuf|dlymetal)\w*_\d+$} [[$inst getMaster] getName]] || [$inst findITerm A] eq "NULL"} {
       return [list "[$inst getName]/[[$driver getMTerm] getName]" $inverted]
     }
     if {[[$driver getMTerm] getName] eq "Y"} {
