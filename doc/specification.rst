@@ -935,12 +935,17 @@ edge lanes feed the array, the most crowded part of the floorplan.
 ECO 2 takes the step penalty of shadow-flagged stages from a new field,
 ``SEARCH.SHADOW_PENALTY`` (bits 11:8), which becomes RW in ``lcs_eco2``. It
 is copied at the frame's ``aline_tuser`` beat with the other settings and
-travels with the frame. The stage penalty register, the only point at which
-the penalty is chosen, takes ``SHADOW_PENALTY`` for a flagged stage and
-``STEP_PENALTY`` for the others. The change is four flops in the register
-file and in each copy of a frame's search settings, the read path and a
-4-bit multiplexer before the stage penalty register. Its trial synthesis
-(eco-trial-1) has 16 flops more than the base (17,929). A whole synthesis of
+travels with the frame. The stage penalty register takes ``SHADOW_PENALTY``
+for a flagged stage and ``STEP_PENALTY`` for the others. It is written in
+slot 0 of each stage from the stage's registered shadow flag, a cycle after
+the other stage controls, because the flag lookup ends late in the cycle. The
+stage's first compare comes in slot 1, and an assertion in the sequencer
+fails on a compare in slot 0. A first layout of the change chose the penalty
+on the end of the flag lookup and missed setup by 0.70 ns (runs, "ECO
+rounds"). The change is four flops in the register file and in each copy of a
+frame's search settings, the read path, and a 4-bit multiplexer and a new
+enable before the stage penalty register. Its trial synthesis (eco-trial-1)
+had 16 flops more than the base (17,929). A whole synthesis of
 changed RTL also moves the cell counts of units that the change does not
 touch, so an ECO copies only the changed registers' fan-in cones from it
 into the routed database.

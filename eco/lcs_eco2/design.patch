@@ -129,7 +129,7 @@ index 942563d..b5fdfd1 100644
      .frame_sheath_bins      (frame_sheath_bins),
      .frame_qshift           (frame_qshift),
 diff --git a/rtl/lcs_regfile.sv b/rtl/lcs_regfile.sv
-index 5ff9626..47a741a 100644
+index d700720..c850801 100644
 --- a/rtl/lcs_regfile.sv
 +++ b/rtl/lcs_regfile.sv
 @@ -16,6 +16,7 @@ module lcs_regfile (
@@ -164,7 +164,7 @@ index 5ff9626..47a741a 100644
          end
          default: begin
          end
-@@ -157,8 +161,7 @@ module lcs_regfile (
+@@ -160,8 +164,7 @@ module lcs_regfile (
        ADDRESS_EDGE:             read_value = {21'd0, cfg_qshift, cfg_sheath_bins};
        ADDRESS_SHADOW_LENGTH:    read_value = {21'd0, cfg_shadow_length};
        ADDRESS_SHADOW_THRESHOLD: read_value = {14'd0, cfg_shadow_threshold};
@@ -195,7 +195,7 @@ index a8214ed..c265a03 100644
      .cost_valid         (cost_valid),
      .cost_angle         (cost_angle),
 diff --git a/rtl/lcs_sequencer.sv b/rtl/lcs_sequencer.sv
-index 05e9f70..62afb94 100644
+index 05e9f70..1206c8e 100644
 --- a/rtl/lcs_sequencer.sv
 +++ b/rtl/lcs_sequencer.sv
 @@ -5,6 +5,7 @@ module lcs_sequencer (
@@ -235,12 +235,42 @@ index 05e9f70..62afb94 100644
      end
    end
  
-@@ -281,7 +286,7 @@ module lcs_sequencer (
+@@ -275,17 +280,25 @@ module lcs_sequencer (
+     end
+   end
+ 
+-  // stage controls, the stage penalty chosen here and nowhere else
++  // stage controls
+   always_ff @(posedge clk) begin
+     if (stage_start) begin
        stage_first <= next_stage == 9'd0;
        stage_cost_bank <= next_stage[0];
        stage_shadow <= flags[next_stage[7:0]];
 -      stage_penalty <= run_penalty;
-+      stage_penalty <= flags[next_stage[7:0]] ? run_shadow_penalty : run_penalty;
        stage_flat_cost <= run_flat_cost;
      end
    end
+ 
++  // The stage penalty is chosen by the stage's registered flag in slot 0, a cycle
++  // after the other controls, because the flag lookup ends late in the cycle. The
++  // stage's first compare comes in slot 1.
++  always_ff @(posedge clk) begin
++    if (running && slot_q == 3'd0) begin
++      stage_penalty <= stage_shadow ? run_shadow_penalty : run_penalty;
++    end
++  end
++
+   // The lanes compare one state of each quad a cycle in slots 3 to 6 and write
+   // it a cycle later. The compare strobe leads by one more cycle, because each
+   // quad registers its own copy of the position.
+@@ -477,6 +490,10 @@ module lcs_sequencer (
+     !stage_start || slot_free)
+     else $error("rule 6: stage %0d shorter than 8 cycles", next_stage);
+ 
++  assert property (@(posedge clk) disable iff (!rst_n)
++    !(running && slot_q == 3'd0 && stage_compare))
++    else $error("compare of stage %0d before its penalty was chosen", stage_q);
++
+   // frame protocol
+   assert property (@(posedge clk) disable iff (!rst_n)
+     !(frame_start && waiting) || frame_cut)
