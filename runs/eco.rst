@@ -3,15 +3,100 @@ ECO rounds
 
 Each ECO runs as ``make eco REVISION=...`` on the finished layout of the
 revision before it: ``lcs_eco1`` on the base and ``lcs_eco2`` on
-``lcs_eco1``. The base layout of these rounds is the flow's finished layout
-of commit dbeeaa5 (netlist of that commit, 59,454 synthesized cells), and each
-revision's netlist comes from its patched copy with the base's synthesis
-settings. The figures below come from the ECO scripts of commit 8a05689 on
-6 threads, and the scripts of commit f858f1a wrote the same two DEF files
-again. Each ECO stage takes one to one and a half minutes, the netlist
-step included. Timing is the layout gate's (``make eco-checks``) on the flow's
-extraction, and the cell and net counts are those of the sign-off's
-``frozen`` check, which ``scripts/eco_disturbance.py`` matches for cells.
+``lcs_eco1``. Each revision's netlist comes from its patched copy with the
+base's synthesis settings. Timing is the layout gate's (``make eco-checks``)
+on the flow's extraction, and the cell and net counts are those of
+``scripts/eco_disturbance.py``, which matches the sign-off's ``frozen`` check
+for cells.
+
+Rounds on the signed-off base
+-----------------------------
+
+eco-3 and eco-4 ran on the base of signoff-6 (flow-6 layout, rebuilt byte for
+byte at commit e95c6fc), with the ECO scripts and patches of commit f3f7cdc
+on 6 threads. Each stage took about two minutes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - base (signoff-6)
+     - eco-3 (``lcs_eco1``)
+     - eco-4 (``lcs_eco2``)
+   * - cells added, removed, resized, moved
+     -
+     - 133, 3, 0, 0
+     - 97, 2, 0, 0
+   * - new flops
+     -
+     - 0
+     - 16, each on the clock leaf of its nearest register
+   * - nets with changed pins in the first route, nets rerouted in all
+     -
+     - 216, 335
+     - 166, 333
+   * - first detailed route, violations by pass
+     -
+     - 255, 97, 80, 26, 18, ... 0
+     - 185, 40, 19, 0
+   * - router violations, antenna nets
+     - 0, 0
+     - 0, 0
+     - 0, 0
+   * - worst setup at ss, flow's extraction
+     - +0.040 ns
+     - +0.034 ns
+     - +0.033 ns
+   * - worst hold at ff, flow's extraction
+     - +0.130 ns
+     - +0.126 ns
+     - +0.123 ns
+   * - scan shift through all 16 chains, four-state run
+     - pass
+     - pass, 21,526 bits over 2,484 cycles
+     - pass
+   * - proofs: synthesized netlist against patched RTL, finished netlist
+       against synthesized netlist
+     - EQUIVALENT, EQUIVALENT
+     - EQUIVALENT, EQUIVALENT
+     - EQUIVALENT, EQUIVALENT
+   * - sign-off ``frozen``
+     -
+     - pass (3 placement changes allowed)
+     - pass (16 clock tree and 2 placement changes allowed)
+
+eco-3 took in the four quantizers as on the earlier base. Its first try on
+this base stopped at the end of the script: the scan chain check reported
+chains 5, 6 and 11 broken at hold buffers of the ``clkdlybuf4s50`` type on
+their scan inputs, which the check did not trace through. The chains
+themselves were intact (the base's scan shift passes). The check now traces
+every buffer and delay cell, and the same round then passed.
+
+eco-4 carries the revised ECO 2 patch. The first patch chose the penalty on
+the end of the 256-way flag lookup, and on this base it gave -0.26 ns after
+routing with the choice moved into the forward array (a trial, not
+committed), where the new select from ``stage_shadow`` crossed the array
+behind nine slew buffers::
+
+  u_search.u_sequencer.stage_shadow$_DFFE_PP_/Q (sky130_fd_sc_hd__sedfxtp_4)   6.74
+  u_search.u_forward_array._06490__eco33839/X (sky130_fd_sc_hd__a22o_1)        8.01
+  load_slew33949/X (sky130_fd_sc_hd__buf_6)                                   13.01
+  u_search.u_forward_array.group_penalty[24]$_DFF_P_/D                        13.20
+  slack (VIOLATED)                                                            -0.26
+
+The committed patch writes the stage penalty register in slot 0 from the
+registered flag, a cycle after the other stage controls, so the choice has
+a whole cycle and the penalty keeps the base's wiring to the array. The new
+assertion that no compare comes in slot 0 failed on a planted compare in
+slot 0 (bench cases_shadows and cases_seams) and passes on the patch. The
+revision's bench passes (16 of 16 items).
+
+
+Earlier rounds
+--------------
+
+eco-1 and eco-2 ran on the flow's finished layout of commit dbeeaa5, before
+the outline was derived again, with the ECO scripts of commit 8a05689.
 
 .. list-table::
    :header-rows: 1
@@ -61,8 +146,8 @@ extraction, and the cell and net counts are those of the sign-off's
      - pass (``eco_cells`` 133)
      - pass
 
-eco-1
------
+eco-1 (earlier base)
+~~~~~~~~~~~~~~~~~~~~
 
 The netlist update took in the revision's four quantizers: 91 gates of the
 new netlist and 36 inverters and tie cells, with 3 base quantizer gates
@@ -108,8 +193,8 @@ synthesis as hints, with a budget of 1,500 s; it gave up at 1,150 s, again
 with the clock gate copies unpaired. The proof of eco-2 ended the same way
 after 4,525 s.
 
-eco-2
------
+eco-2 (earlier base)
+~~~~~~~~~~~~~~~~~~~~
 
 The netlist update added the 16 shadow penalty registers and 23 gates, and
 a new gate took the name of a removed one in the register file

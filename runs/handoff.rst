@@ -92,3 +92,21 @@ one ``VPWR`` on ``VSS`` failed.
 Not checked here: the GDS against the LEF abstract beyond the pin shapes
 and size (the sign-off's LVS and DRC judged the GDS), and a full LVS of the
 netlist with supplies against the GDS.
+
+handoff-lcs-1: the signed-off base
+----------------------------------
+
+``make handoff`` ran in the clean clone of signoff-6 (commit 0b11637), on the
+files that signoff-6 judged. The views check ran again on views written one
+corner a session, and every model, abstract and netlist item passed::
+
+  PASS  build/lcs/views/check/model_func_ss.txt: 1534 port slacks at most 0.025 ns above the layout's and 0.05 ns below, worst above 0.0012 ns at contour_data[31] min, worst below 0.0309 ns at aline_tvalid ...
+  PASS  build/lcs/views/check/sdc_func_resolved.txt: worst slack of every path group and port within 0.002 ns of the original's, worst difference 0.0005 ns
+  handoff: build/handoff/lcs: 76 files, sign-off PASS, commit 0b116371efc7054b9e43f15368decd9df58e369c
+
+The folder's manifest lists, beside each file and its digest, the
+sign-off's figures of the revision: clock latency 4.81 ns and skew 0.38 ns,
+port skew 0.175 ns, setup +0.098 ns (func, ss), hold +0.128 ns (ff), IR drop
+1.41% (25.4 mV), power 210.57 mW, 77,371 placed cells. The hand-offs of
+``lcs_eco1`` and ``lcs_eco2`` are built by the same target once their
+sign-offs pass.

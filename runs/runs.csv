@@ -52,3 +52,8 @@ eco-1,2026-12-23,8a05689,"ECO 1 on the base layout of dbeeaa5 to GDS: 133 cells 
 eco-2,2026-12-23,8a05689,"ECO 2 on eco-1 to GDS: 78 cells added, 3 removed, 1 resized and moved, 281 nets rerouted",-0.704 (flow's extraction),-2.80,-0.257 at ff (the base's feedthrough inputs),"0 edges short of tracks; 9 gcell edges, 10 tracks over the derated capacity in the incremental route",0,5460700,eco.rst
 signoff-eco1-1,2026-12-23,8a05689,"frozen, placement, routing, antenna of eco-1: pass; goals without bench figures",,,,0 router violations,,5460700,eco.rst
 signoff-eco2-1,2026-12-23,8a05689,"frozen, placement, routing, antenna of eco-2: pass",,,,0 router violations,,5460700,eco.rst
+signoff-6,2026-12-23,0b11637 (clean clone of signoff-5),"whole sign-off of flow-6 with --record: SIGNOFF PASS, 29 checks passed",0.098,0.00,0.128 at ff,0 router violations,0 markers,5460712,signoff.rst
+equiv-2,2026-12-23,e95c6fc,"two-step proof of the flow-6 finished netlist: synthesized netlist against RTL and finished netlist against synthesized netlist, both EQUIVALENT; planted fault named as a difference",,,,,,5460712,signoff.rst
+eco-3,2026-12-23,f3f7cdc,"ECO 1 on the signed-off base to GDS: 133 cells added, 3 removed, 0 moved, 335 nets rerouted; own checks and both proofs pass",0.034 (flow's extraction),0.00,0.126 at ff,"incremental route over the base's overflow of 33 derated tracks",0,5460712,eco.rst
+eco-4,2026-12-23,f3f7cdc,"ECO 2 (stage penalty in slot 0) on eco-3 to GDS: 97 cells added, 2 removed, 0 moved, 16 flops, 333 nets rerouted; own checks and both proofs pass",0.033 (flow's extraction),0.00,0.123 at ff,"incremental route over 61 derated tracks already in the layout",0,5460712,eco.rst
+handoff-lcs-1,2026-12-23,0b11637 (clean clone),"hand-off of the base: views check passed, 76 files, sign-off PASS",,,,,,5460712,handoff.rst

@@ -313,5 +313,49 @@ the 173 clock gate copies of the clock-tree script have no partner in the
 reference. It stands in ``signoff/pending``; the sign-off's own equiv and
 rtl checks of the same netlist passed.
 
-runs/signoff.csv holds this run's figures. No single whole run of the
-present commit has given SIGNOFF PASS yet.
+signoff-5's figures were first recorded in runs/signoff.csv; signoff-6
+recorded the same figures again.
+
+signoff-6: the base at 54%, SIGNOFF PASS
+----------------------------------------
+
+``signoff run signoff/lcs.toml --record`` ran in the clean clone of
+signoff-5, brought to commit 0b11637, after ``make finish`` (no stage ran
+again) and ``make power-sources``. The finished DEF, GDS and netlist are
+those of signoff-5, and the feed points those of ir-1::
+
+  PASS  slack        45 of 45 items passed, 448 s
+  PASS  electrical   19 of 19 items passed, 436 s
+  PASS  ir           2 of 2 items passed, 1319 s
+  PASS  lvs          10 of 10 items passed, 2024 s
+  PASS  drc          3 of 3 items passed, 3582 s
+  PASS  goals        5 of 5 items passed, 0 s
+  figures: ... die_area_um2=5.4607e+06 power_mw=210.57 period_ns=9.259 setup_slack_ns=0.098389 hold_slack_ns=0.12789 ... die_aspect=1.6442
+  SIGNOFF PASS lcs: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - signoff-6
+   * - worst setup, func, ss / tt / ff
+     - +0.098 / +2.121 / +2.959 ns, TNS 0
+   * - worst hold, func, ss / tt / ff
+     - +0.438 / +0.223 / +0.128 ns
+   * - worst setup, shift, ss
+     - +2.855 ns
+   * - static IR drop
+     - 1.41% on VDD (25.4 mV at ``u_ptr3``), 1.26% on VSS
+   * - power on the workload, tt, func
+     - 210.6 mW
+   * - cells counted by the sign-off
+     - 59,181, buffers and ties aside
+
+The project's own checks did not run in this call. On the same layout,
+rebuilt byte for byte from commit e95c6fc, the two-step proof of the
+finished netlist passed (equiv-2, ``EQUIVALENT`` in under a minute); the
+layout gate, scan shift, four-state run and clock figures had passed in
+signoff-5 on the same files, and the views check passed in the same clone
+for the hand-off (handoff-lcs-1). The base is signed off at this layout. A run of ``make signoff``
+from a clean checkout of the release commit, with its own checks, is still
+to be made.
