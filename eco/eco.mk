@@ -13,7 +13,8 @@ ECO_SRC = $(ECO_BUILD)/src
 ECO_BUILD_PATH = $(abspath $(ECO_BUILD))
 ECO_PATCHES = $(foreach revision,$(ECO_CHAIN_$(REVISION)),eco/$(revision)/design.patch eco/$(revision)/doc.patch \
   $(wildcard eco/$(revision)/bench.patch))
-ECO_COPIED := rtl tb model tests design.json signoff doc constraints Makefile tools scripts flow eco
+ECO_COPIED := rtl tb model tests design.json signoff doc constraints Makefile tools scripts flow eco \
+  runs/signoff.csv
 ECO_SOURCES = $(shell git ls-files -- $(ECO_COPIED))
 
 # the copy's make runs with its results outside the copy, in the revision's build folder

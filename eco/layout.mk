@@ -48,11 +48,13 @@ eco-links: eco-src
 	ln -sfn ../../../lcs $(ECO_SRC)/build/lcs
 	$(foreach revision,$(ECO_REVISIONS),ln -sfn ../../../$(revision)/layout $(ECO_SRC)/build/$(revision);)
 
-# the whole sign-off of the revision, run in its copy; ECO_SIGNOFF_ARGS may narrow it
+# the whole sign-off of the revision, run in its copy; ECO_SIGNOFF_ARGS may narrow it. with
+# SIGNOFF_FLAGS=--record the figures go to the copy's runs/signoff.csv, whose row for the
+# revision is then committed into runs/signoff.csv
 ECO_SIGNOFF_ARGS ?=
 
 eco-signoff: eco-links
-	cd $(ECO_SRC) && signoff run signoff/$(REVISION).toml --out ../../signoff/$(REVISION) $(ECO_SIGNOFF_ARGS)
+	cd $(ECO_SRC) && signoff run signoff/$(REVISION).toml --out ../../signoff/$(REVISION) $(SIGNOFF_FLAGS) $(ECO_SIGNOFF_ARGS)
 
 # the hand-off of the revision, built in its copy from the ECO's layout and sign-off
 eco-handoff: eco-links
