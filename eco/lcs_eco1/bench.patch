@@ -1,5 +1,5 @@
 diff --git a/design.json b/design.json
-index bdad31e..92d0ead 100644
+index 8127c9f..86af564 100644
 --- a/design.json
 +++ b/design.json
 @@ -55,6 +55,7 @@
@@ -11,10 +11,10 @@ index bdad31e..92d0ead 100644
        "+test=malformed +seed=2",
        "+test=truncated +seed=3",
 diff --git a/tb/lcs_tb.sv b/tb/lcs_tb.sv
-index a208f48..97636b0 100644
+index 8766429..8ec7757 100644
 --- a/tb/lcs_tb.sv
 +++ b/tb/lcs_tb.sv
-@@ -1161,6 +1161,7 @@ module lcs_tb;
+@@ -1180,6 +1180,7 @@ module lcs_tb;
    endtask
  
    `include "lcs_tb_tests.svh"
@@ -38,10 +38,10 @@ index 40e8ad7..8bdd7fa 100644
      end
 diff --git a/tb/lcs_tb_rounding.svh b/tb/lcs_tb_rounding.svh
 new file mode 100644
-index 0000000..3bc7d05
+index 0000000..8c33e8e
 --- /dev/null
 +++ b/tb/lcs_tb_rounding.svh
-@@ -0,0 +1,199 @@
+@@ -0,0 +1,229 @@
 +localparam int ROUNDING_CHECKS = 40;
 +localparam int ROUNDING_PITCH = 7;
 +localparam int ROUNDING_GAP = 4;
@@ -52,6 +52,7 @@ index 0000000..3bc7d05
 +int rounding_step [8][ROUNDING_CHECKS];
 +int rounding_stage [8][ROUNDING_CHECKS];
 +int rounding_frame [8];
++bit rounding_high;
 +
 +// contour radii as the port delivers them, by the low bits of the frame number and by angle
 +bit [7:0] seen_radius [16][256];
@@ -60,9 +61,18 @@ index 0000000..3bc7d05
 +  if (checks_armed && rst_n === 1'b1 && contour_valid === 1'b1 && contour_ready === 1'b1)
 +    seen_radius[contour_data[22:19]][contour_data[15:8]] = contour_data[7:0];
 +
-+// the tested bin moves with QSHIFT, so that each of the four quantizers takes two shifts
++// the tested bin moves with the plan, so that each of the four quantizers takes two shifts, and
++// in the second pass each quantizer takes QSHIFT 0, at which a pair bin reaches every bit up to 10
 +function automatic int rounding_sheath(int shift);
 +  return 20 + shift;
++endfunction
++
++function automatic int rounding_qshift(int shift);
++  return rounding_high ? 0 : shift;
++endfunction
++
++function automatic string rounding_name(int shift);
++  return rounding_high ? $sformatf("bin %0d", rounding_sheath(shift)) : $sformatf("QSHIFT %0d", shift);
 +endfunction
 +
 +function automatic settings_t rounding_settings(int shift);
@@ -70,7 +80,7 @@ index 0000000..3bc7d05
 +  value = RESET_SETTINGS;
 +  value.enable = 1'b1;
 +  value.sheath_bins = 8'(rounding_sheath(shift));
-+  value.qshift = 3'(shift);
++  value.qshift = 3'(rounding_qshift(shift));
 +  value.shadow_length = 11'd0;
 +  value.shadow_threshold = 18'd0;
 +  value.step_penalty = 4'd0;
@@ -88,6 +98,20 @@ index 0000000..3bc7d05
 +
 +  half = (1 << shift) >> 1;
 +  count = 0;
++  if (rounding_high) begin
++    // one bit set above the level field and none below it, so that each bit alone saturates
++    for (int b = 4; b <= 10; b++) begin
++      rounding_value[shift][count] = 1 << b;
++      rounding_level[shift][count] = 15;
++      rounding_step[shift][count] = 15;
++      count++;
++    end
++    first = 64 + (256 - ROUNDING_PITCH * count) / 2;
++    for (int c = 0; c < count; c++) rounding_stage[shift][c] = first + ROUNDING_PITCH * c;
++    rounding_checks[shift] = count;
++    return;
++  end
++
 +  for (int level = 1; level <= 15; level++)
 +    for (int above = 0; above < 2; above++) begin
 +      rounding_value[shift][count] = (level << shift) - half - 1 + above;
@@ -140,7 +164,7 @@ index 0000000..3bc7d05
 +    for (int n = 0; n < 2; n++) begin
 +      angle = (rounding_stage[shift][c] + n) % 256;
 +      rounding_block(slot, 2 * angle, 4 * tested, rounding_value[shift][c]);
-+      rounding_block(slot, 2 * angle + 1, 4 * (tested + ROUNDING_GAP), (rounding_step[shift][c] - 1 + n) << shift);
++      rounding_block(slot, 2 * angle + 1, 4 * (tested + ROUNDING_GAP), (rounding_step[shift][c] - 1 + n) << rounding_qshift(shift));
 +    end
 +endfunction
 +
@@ -172,16 +196,16 @@ index 0000000..3bc7d05
 +  for (int c = 0; c < rounding_checks[shift]; c++) begin
 +    stage = rounding_stage[shift][c] + 1;
 +    if (int'(model_cost[stage % 256][tested]) != 15 - rounding_level[shift][c]) begin
-+      fail($sformatf("bench: QSHIFT %0d pair bin %0d gets cost %0d in the model, expected %0d", shift,
++      fail($sformatf("bench: %s pair bin %0d gets cost %0d in the model, expected %0d", rounding_name(shift),
 +                     rounding_value[shift][c], model_cost[stage % 256][tested], 15 - rounding_level[shift][c]));
 +      wrong++;
 +    end else if (rounding_side(shift, int'(model_radius[STAGES - 1 - stage])) != rounding_expected(shift, c)) begin
-+      fail($sformatf("bench: QSHIFT %0d pair bin %0d does not decide the model's contour", shift,
++      fail($sformatf("bench: %s pair bin %0d does not decide the model's contour", rounding_name(shift),
 +                     rounding_value[shift][c]));
 +      wrong++;
 +    end
 +  end
-+  if (wrong == 0) $display("QSHIFT %0d: %0d checks, pair bins %0d to %0d", shift, rounding_checks[shift],
++  if (wrong == 0) $display("%s: %0d checks, pair bins %0d to %0d", rounding_name(shift), rounding_checks[shift],
 +                           rounding_value[shift][0], rounding_value[shift][rounding_checks[shift] - 1]);
 +endtask
 +
@@ -200,52 +224,58 @@ index 0000000..3bc7d05
 +    if (side == rounding_expected(shift, c)) continue;
 +    wrong++;
 +    if (side < 0)
-+      $display("  QSHIFT %0d pair bin %0d: contour at radius %0d at angle %0d, on neither the tested bin nor its reference",
-+               shift, rounding_value[shift][c], radius, stage % 256);
++      $display("  %s pair bin %0d: contour at radius %0d at angle %0d, on neither the tested bin nor its reference",
++               rounding_name(shift), rounding_value[shift][c], radius, stage % 256);
 +    else if (side == 1)
-+      $display("  QSHIFT %0d pair bin %0d: quantized to level %0d or more, expected level %0d", shift,
++      $display("  %s pair bin %0d: quantized to level %0d or more, expected level %0d", rounding_name(shift),
 +               rounding_value[shift][c], rounding_step[shift][c], rounding_level[shift][c]);
 +    else
-+      $display("  QSHIFT %0d pair bin %0d: quantized below level %0d, expected level %0d", shift,
++      $display("  %s pair bin %0d: quantized below level %0d, expected level %0d", rounding_name(shift),
 +               rounding_value[shift][c], rounding_step[shift][c], rounding_level[shift][c]);
 +  end
 +  if (wrong > 0)
-+    fail($sformatf("QSHIFT %0d: %0d of %0d pair bins on the wrong side of their step", shift, wrong,
++    fail($sformatf("%s: %0d of %0d pair bins on the wrong side of their step", rounding_name(shift), wrong,
 +                   rounding_checks[shift]));
-+  else $display("QSHIFT %0d: every pair bin on its side of the step", shift);
++  else $display("%s: every pair bin on its side of the step", rounding_name(shift));
 +endtask
 +
 +// pair bins just below and at every rounding step and around the saturation point, in one frame for
-+// each QSHIFT, sent back to back
-+
-+task automatic test_rounding();
-+  for (int q = 0; q < 8; q++) begin
++// each QSHIFT, sent back to back; then single high bits at QSHIFT 0 in one frame for each quantizer
++task automatic rounding_pass(int first_label, int plans);
++  for (int q = 0; q < plans; q++) begin
 +    rounding_plan(q);
 +    check_rounding_plan(q);
 +  end
 +
-+  for (int q = 0; q < 8; q++) begin
++  for (int q = 0; q < plans; q++) begin
 +    if (q > 0) begin
-+      wait_frame_start(q, 2 * BEATS_PER_FRAME);
++      wait_frame_start(first_label + q - 1, 2 * BEATS_PER_FRAME);
 +      rounding_frame[q - 1] = frame_number;
 +    end
 +    gen_rounding(q % SLOTS, q);
 +    write_settings(rounding_settings(q));
-+    send_frame(q % SLOTS, q + 1);
++    send_frame(q % SLOTS, first_label + q);
 +  end
-+  wait_frame_start(8, 2 * BEATS_PER_FRAME);
-+  rounding_frame[7] = frame_number;
++  wait_frame_start(first_label + plans - 1, 2 * BEATS_PER_FRAME);
++  rounding_frame[plans - 1] = frame_number;
 +
 +  wait_stream_idle(2 * BEATS_PER_FRAME);
 +  wait_contours(3000);
-+  for (int q = 0; q < 8; q++) check_rounding(q);
++  for (int q = 0; q < plans; q++) check_rounding(q);
++endtask
++
++task automatic test_rounding();
++  rounding_high = 1'b0;
++  rounding_pass(1, 8);
++  rounding_high = 1'b1;
++  rounding_pass(9, 4);
 +  check_counters();
 +endtask
 diff --git a/tb/lcs_tb_tests.svh b/tb/lcs_tb_tests.svh
-index 25175d7..250ba17 100644
+index b72b24e..ae348a2 100644
 --- a/tb/lcs_tb_tests.svh
 +++ b/tb/lcs_tb_tests.svh
-@@ -648,6 +648,7 @@ endtask
+@@ -673,6 +673,7 @@ endtask
  
  task automatic run_test();
    case (test_name)
