@@ -250,11 +250,53 @@ The hold misses at ff are the base's: the north feedthrough stage's inputs
 from ``ft_in`` (-0.256 ns at ``u_feedthrough.north_stage[52]``). The ECO
 repairs hold only on what changed, so these stay.
 
-Not run
--------
+Whole sign-offs of the revisions
+--------------------------------
 
-The whole sign-off of either revision was not run (about an hour and 30 GB
-each). Only ``frozen``, ``placement``, ``routing``, ``antenna`` and, for
-``lcs_eco1``, ``goals`` ran; ``goals`` fails under ``--only`` because the
-bench figures are measured only by a whole run. The bench on the netlists,
-timing at the sign-off corners, DRC and LVS of the revisions are unchecked.
+signoff-eco1-2 ran ``make eco-signoff REVISION=lcs_eco1`` on eco-3 (commit
+e95c6fc, in the working checkout). Every check of the revision passed but
+the record check::
+
+  PASS  frozen       7 of 7 items passed, 782 s
+  PASS  slack        45 of 45 items passed, 330 s
+  PASS  mutants      2 of 2 items passed, 1028 s
+          note: survivor 12 (all): rtl/lcs_quantizer.sv:13: u_front.u_edge.g_quantizer[2].u_quantizer.shifted[9] stuck at 0 (Yosys's $shr, pin Y, bit 9 of 12)
+  PASS  drc          3 of 3 items passed, 3784 s
+  PASS  goals        6 of 6 items passed, 0 s
+  ERROR record       0 of 1 items passed, 0 s
+          error run: runs/signoff.csv has no row for lcs_eco1: run once with --record, and commit it
+  figures: ... synth_cells=59441 ... power_mw=210.7 period_ns=9.259 setup_slack_ns=0.097074 hold_slack_ns=0.12772 ... eco_cells=133
+  SIGNOFF FAIL lcs_eco1 (not signed off): 29 passed; failed: record; not applicable: lock, rebuilt, levels, faults
+
+The patched copy held no runs/signoff.csv, so the revision had no recorded
+row to compare with. The copy now takes the file, and ``eco-signoff``
+passes ``SIGNOFF_FLAGS``, so a run with ``--record`` writes the revision's
+row (commit 706ad99). The new mutant survivor 12 showed that no pair bin at
+quantizer 2's shifts (2 and 6) set bit 9 of the shifted value alone. The ECO
+1 bench now has a second pass at QSHIFT 0 with pair bins 16 to 1024, one bit
+set each, for all four quantizers (commit 19e0335); with the saturation
+test of that bit removed by hand, the pass failed on all four quantizers.
+Bit 11 of the shifted value is set only by a pair bin of 2,048 or more, above
+the largest pair bin (2,040), so its mutants cannot be seen at the ports.
+
+Figures of signoff-eco1-2 by mode and corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ss
+     - tt
+     - ff
+   * - worst setup, func
+     - +0.097 ns
+     - +2.120 ns
+     - +2.959 ns
+   * - worst hold, func
+     - +0.438 ns
+     - +0.223 ns
+     - +0.128 ns
+   * - static IR drop, power
+     - 1.41% (25.4 mV)
+     - 210.7 mW
+     -
