@@ -532,3 +532,22 @@ which sends every frame case through the design in four more runs. Built
 with the sign-off's Verilator options outside the sign-off, its 11 runs
 passed on ``lcs_eco1`` and its 12 runs on ``lcs_eco2``, which is the
 sign-off's limit of twelve.
+
+ECO benches on the signed-off base
+----------------------------------
+
+bench-eco2-4 ran the revised ECO 2 patch (stage penalty written in slot 0)
+through ``make eco-bench REVISION=lcs_eco2`` at commit f3f7cdc: design 14 of
+14 and bench 16 of 16 items passed. A copy of that RTL with a compare added
+in slot 0 (``stage_start`` or'ed into ``stage_compare``) failed the new
+assertion in ``cases_shadows`` and ``cases_seams``::
+
+  %Error: lcs_sequencer.sv:495: Assertion failed in lcs_tb.dut.u_search.u_sequencer: compare of stage 0 before its penalty was chosen
+
+bench-eco1-4 ran the ECO 1 bench with its second rounding pass (commit
+19e0335) on the patched RTL: 15 of 15 items passed, the rounding run taking
+3.66 ms of its 4 ms limit. With bit 9 of the shifted value left out of the
+saturation test in every quantizer, the run failed with ``bin 20 pair bin
+256: quantized below level 15, expected level 15`` and the same for bins 21
+to 23. The sign-off's mutants of either revision were not run again on
+these benches in this record.
