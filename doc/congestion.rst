@@ -327,18 +327,17 @@ so no congestion fault is open on the base layout. The edges over the
 derated capacity still mark where the ECOs will route with the least room.
 30 of the 121 (35 tracks) lie in the span of the step penalty registers
 (x = 365 to 1,206 um, y = 717 to 815 um), and 10 within 30 um of the
-quantizers. Not measured here: the sign-off's routing check of flow-6,
-which comes with signoff-5, and the congestion of the ECO revisions.
+quantizers. The sign-off's routing check passed on flow-6 (signoff-6).
 
 ECO routing
 -----------
 
 Each ECO routes only the nets whose pins changed, incrementally on the
 global routes of the layout it starts from, and then in detail with the
-other wires in place (eco-1 and eco-2 in ``runs/``). The start layout's
-global routes, rebuilt from its wires, already stand 48 tracks over the
-derated capacity (51 for ECO 2's start), and the incremental route leaves
-that excess where it is.
+other wires in place (eco-3 and eco-4 in ``runs/``, on the signed-off base).
+The start layout's global routes, rebuilt from its wires, already stand over
+the derated capacity (33 tracks for ECO 1's start, 61 for ECO 2's), and the
+incremental route leaves that excess where it is.
 
 .. list-table::
    :header-rows: 1
@@ -348,23 +347,20 @@ that excess where it is.
      - ECO 1
      - ECO 2
    * - where the new cells stand
-     - 133 cells on the spine at x = 483 to 668 um, y = 840 to 938 um,
+     - 133 cells on the spine at x = 479 to 664 um, y = 832 to 917 um,
        beside the edge lanes and the cost registers that the quantizers feed
-     - 78 cells from the register file (x = 270 um) to the flag lookup of
-       the sequencer (x = 1,876 um), y = 713 to 840 um, most near the
-       penalty registers that they join
-   * - nets routed again, pins changed
-     - 216, then 367 with the neighbours that the router shifted
-     - 158, then 281
-   * - gcell edges over the derated capacity after the incremental route
-     - 27 (29 tracks)
-     - 9 (10 tracks)
-   * - edges short of real tracks
+     - 97 cells from the register file (x = 184 um) to the stage controls
+       of the sequencer (x = 1,860 um), y = 713 to 944 um, most near the
+       registers that they join
+   * - nets with changed pins, nets routed again in all
+     - 216, then 335 with the neighbours that the router shifted
+     - 166, then 333
+   * - edges short of real tracks after the incremental route
      - none
      - none
    * - detailed-route violations
-     - 268 after the first pass, 0 after five
-     - 187 after the first pass, 0 after three
+     - 255 after the first pass, 0 at the end
+     - 185 after the first pass, 0 after four
    * - sign-off routing and antenna checks
      - pass
      - pass
@@ -374,5 +370,8 @@ lanes meet the array, yet the base kept free sites beside the quantizer cells
 (about 3,300 um2 of fill and decap within 30 um of them in flow-6), so each
 new cell found a run of fill within a few microns and no new wire had to
 leave the spine. ECO 2's wires are few but long: the penalty choice needs
-the flag from the lookup at the spine's east half, 800 um from the penalty
-registers, and that wire, not congestion, makes its setup miss.
+the shadow flag from the spine's east half, 800 um from the penalty
+registers. Chosen on the end of the flag lookup, that wire missed setup by
+0.70 ns on the earlier base, and the revised patch gives it a whole cycle
+from the flag's register, so ECO 2 now meets setup with the base's own
+margin. Congestion caused neither miss.

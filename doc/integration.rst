@@ -352,11 +352,11 @@ Each revision is delivered: the base ``lcs``, ``lcs_eco1`` and ``lcs_eco2``.
 layout, each Liberty model against flat timing of the layout at its corner,
 the resolved constraints against the project's own, and the cells and supply
 pins of the netlist with supplies against the layout. ``make handoff`` collects the views, the layout database and the
-sign-off's timing and IR reports into ``build/handoff/lcs/``. The ECO
-revisions will follow the same layout of folders (``build/lcs_eco1/views/``
-and ``build/handoff/lcs_eco1/``, and likewise for ``lcs_eco2``), but neither
-has been built yet. The note on where routing congestion arose and how it was
-closed (Chipata-LCS routing congestion) goes with the hand-off.
+sign-off's timing and IR reports into ``build/handoff/lcs/``, and then
+builds the same for each ECO revision from its layout in
+``build/REVISION/layout/views/`` into ``build/handoff/REVISION/``. The note
+on where routing congestion arose and how it was closed (Chipata-LCS routing
+congestion) goes with the hand-off.
 
 .. list-table::
    :header-rows: 1
@@ -494,3 +494,44 @@ to ``scan_out`` is not carried. The SRAM has a typical Liberty view only,
 from which every corner's model takes the SRAM's arcs, so the models are
 estimates wherever an SRAM arc counts, like the block's own timing of the
 paths through an SRAM.
+
+Revisions
+---------
+
+``lcs_eco1`` rounds the edge cost to nearest and saturates it, and
+``lcs_eco2`` adds ``SEARCH.SHADOW_PENALTY`` on top of it (see the interface
+specification of each revision). Both keep the base's ports, pin shapes and
+positions, outline, macros, power grid and clock tree, so the LEF view of
+each revision is the base's, byte for byte, and a top that places one can
+place the others. Only the timing models differ, and only a little. Largest
+change of a port's slack in the models against the base, from the views
+checks of the three revisions (commit e95c6fc):
+
+.. list-table::
+   :header-rows: 1
+
+   * - model
+     - ``lcs_eco1``
+     - ``lcs_eco2``
+   * - ``func`` ss
+     - 8.3 ps (``aline_tuser`` hold)
+     - 0.32 ns less setup slack on ``aline_tuser`` (9.72 to 9.40 ns), 0.11
+       ns on ``aline_tvalid``
+   * - ``func`` tt
+     - 4.3 ps
+     - 0.14 ns on ``aline_tuser`` setup
+   * - ``func`` ff
+     - 2.3 ps
+     - 28 ps on ``aline_tuser`` setup
+   * - ``shift`` ss
+     - 8.3 ps
+     - 0.32 ns on ``aline_tuser`` setup, 0.16 ns on ``rst_n``
+
+The frame's settings, the new field among them, are copied at the
+``aline_tuser`` beat, so that port drives more registers in ``lcs_eco2``.
+Every port keeps several nanoseconds of setup slack and the base's hold, so
+no budget of the interface changes. Software written for the base must
+write ``SHADOW_PENALTY`` with the value it writes to ``STEP_PENALTY`` to keep
+the base's contours on ``lcs_eco2``, because bits 11:8 of ``SEARCH`` were
+reserved and ignored in the base and the field resets to 4.
+

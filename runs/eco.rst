@@ -300,3 +300,25 @@ Figures of signoff-eco1-2 by mode and corner:
      - 1.41% (25.4 mV)
      - 210.7 mW
      -
+
+signoff-eco2-2 ran ``make eco-signoff REVISION=lcs_eco2
+SIGNOFF_FLAGS=--record`` on eco-4 (commit 706ad99, before the ECO 1 bench's
+second rounding pass). It wrote the revision's row of runs/signoff.csv and
+failed one check::
+
+  FAIL  electrical   17 of 19 items passed, 354 s
+          fail slew/func/ss_100C_1v60: 4 pins over; worst u_regfile._0544_/B2 1.06 ns (at most 0.75), u_regfile._470_/B2 1.051 ns (at most 0.75)
+  PASS  slack        45 of 45 items passed, 384 s
+  PASS  frozen       7 of 7 items passed, 1025 s
+  PASS  drc          3 of 3 items passed, 4096 s
+  figures: ... synth_cells=59538 ... power_mw=210.82 period_ns=9.259 setup_slack_ns=0.096388 hold_slack_ns=0.12745 ... eco_cells=97
+  SIGNOFF FAIL lcs_eco2 (not signed off): 28 passed; failed: electrical
+
+Setup is +0.096, +2.119 and +2.959 ns at ss, tt and ff in ``func``, hold
++0.438, +0.223 and +0.127 ns, IR drop 1.41% (25.4 mV), power 210.8 mW. The
+four pins over the slew limit lie on the register file's new ``SEARCH``
+logic, whose nets the ECO's repair sized on the flow's extraction; the
+layout gate does not check slew, so the miss showed only at sign-off. The
+next round must repair slew on the changed nets at the sign-off's limit and
+add slew to what the ECO stage reports. Mutant survivor 12 is still listed
+in this run, whose bench predates the second rounding pass.
