@@ -23,13 +23,29 @@ proc slack {args} {
   return $value
 }
 
+# pins over the constraints' slew limit at any corner, from the timer's report
+proc slew_violators {} {
+  with_output_to_variable text {report_check_types -max_slew -violators}
+  set pins {}
+  foreach line [split $text \n] {
+    if {[regexp {^\s*(\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+\s+\(VIOLATED\)} $line -> pin]} {
+      lappend pins $pin
+    } elseif {[regexp {VIOLATED} $line]} {
+      error "eco: unread line of the slew report: '$line'"
+    }
+  }
+  return $pins
+}
+
 proc timing_summary {stage} {
   foreach corner {ss ff} {
     report_checks -path_delay max -corner $corner -group_path_count 1 -format end
     report_checks -path_delay min -corner $corner -group_path_count 1 -format end
   }
-  puts [format "eco: %s: worst setup %.3f ns, tns %.3f ns, worst hold %.3f ns, tns %.3f ns" $stage \
-    [slack report_worst_slack -max] [slack report_tns -max] [slack report_worst_slack -min] [slack report_tns -min]]
+  report_check_types -max_slew -violators
+  puts [format "eco: %s: worst setup %.3f ns, tns %.3f ns, worst hold %.3f ns, tns %.3f ns, %d pins over the slew limit" $stage \
+    [slack report_worst_slack -max] [slack report_tns -max] [slack report_worst_slack -min] [slack report_tns -min] \
+    [llength [slew_violators]]]
 }
 
 # the start layout
@@ -411,7 +427,10 @@ proc resized_start_cells {} {
 # Before repair, fill and decap go from a window around every new cell and
 # every gate that repair may size, 10 um to each side and two rows up and
 # down, on the spine only, so that repair finds sites beside the change.
-proc clear_windows {cells} {
+# Around a held driver whose changed net breaks the slew limit the window
+# takes the west strip too, where the APB port's registers stand: repair
+# buffers such a net beside its driver, and finds no room there otherwise.
+proc clear_windows {cells {west_strip 0}} {
   set block [ord::get_db_block]
   set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
   set reach [dbu 10.0]
@@ -440,9 +459,11 @@ proc clear_windows {cells} {
   set removed 0
   foreach filler $fillers {
     set box [$filler getBBox]
+    set allowed [expr {$west_strip ? {spine {west strip}} : {spine}}]
     if {[dict exists $ties "[$box yMin] [$box xMax]"] || [dict exists $ties "[$box yMin] [$box xMin]"] ||
-        [um [$box xMin]] < $::west_limit || [region_of [um [$box xMin]] [um [$box yMin]]] ne "spine" ||
-        [region_of [um [$box xMax]] [um [$box yMin]]] ne "spine"} {
+        (!$west_strip && [um [$box xMin]] < $::west_limit) ||
+        [region_of [um [$box xMin]] [um [$box yMin]]] ni $allowed ||
+        [region_of [um [$box xMax]] [um [$box yMin]]] ni $allowed} {
       continue
     }
     foreach window [dict get $windows [$box yMin]] {
@@ -457,7 +478,9 @@ proc clear_windows {cells} {
 }
 
 # New cells of the netlist update take runs of fill; cells that repair
-# added stand in the windows cleared for it and are only legalized.
+# added stand in the windows cleared for it and are only legalized. Only
+# repair cells may stand in the west strip, beside the held drivers that
+# they buffer.
 proc legalize_new_cells {label {method fill}} {
   lassign [resized_start_cells] blocked widened
   if {$widened || [llength $blocked]} {
@@ -488,7 +511,8 @@ proc legalize_new_cells {label {method fill}} {
   set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
   foreach inst $cells {
     set region [region_of {*}[lmap value [centre $inst] {um $value}]]
-    if {[regexp {^(west strip|feedthrough column|.*channel)} $region]} {
+    set forbidden [expr {$method eq "fill" ? {^(west strip|feedthrough column|.*channel)} : {^(feedthrough column|.*channel)}}]
+    if {[regexp $forbidden $region]} {
       error "eco: $label: [$inst getName] was placed in the $region"
     }
     dict set ::settled [$inst getName] [[$inst getMaster] getName]
@@ -686,6 +710,39 @@ proc pin_snapshot {} {
   return $pins
 }
 
+# start cells that drive a changed net with a pin over the slew limit
+proc held_drivers_over_slew {} {
+  set block [ord::get_db_block]
+  set drivers [dict create]
+  foreach pin [slew_violators] {
+    set net NULL
+    if {[regexp {^(.*)/([^/]+)$} $pin -> inst_name term]} {
+      set inst [$block findInst $inst_name]
+      if {$inst ne "NULL" && [$inst findITerm $term] ne "NULL"} {
+        set net [[$inst findITerm $term] getNet]
+      }
+    }
+    if {$net eq "NULL"} {
+      set bterm [$block findBTerm $pin]
+      if {$bterm ne "NULL"} {
+        set net [$bterm getNet]
+      }
+    }
+    if {$net eq "NULL"} {
+      error "eco: slew report names $pin, which is not in the layout"
+    }
+    if {![changed_net $net] || [clock_net $net]} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [dict exists $::start_cells [[$iterm getInst] getName]]} {
+        dict set drivers [$iterm getInst] 1
+      }
+    }
+  }
+  return [dict keys $drivers]
+}
+
 proc repair_changes {label} {
   set block [ord::get_db_block]
   set sizable [dict create]
@@ -715,7 +772,9 @@ proc repair_changes {label} {
     }
   }
   set room [clear_windows [concat [new_cells] [dict keys $sizable]]]
-  puts "eco: $label: [llength $held_cells] start cells and [llength $held_nets] nets held, $room fill and decap cells taken out beside the change"
+  set drivers [held_drivers_over_slew]
+  incr room [clear_windows $drivers 1]
+  puts "eco: $label: [llength $held_cells] start cells and [llength $held_nets] nets held, $room fill and decap cells taken out beside the change and beside [llength $drivers] held drivers over the slew limit"
 
   # start cells, fill included, are LOCKED as well, so that repair makes no way for its cells
   set locked {}
@@ -729,6 +788,8 @@ proc repair_changes {label} {
   repair_design -max_wire_length $::repeater_reach
   repair_in_place -setup -setup_margin 0.1
   repair_in_place -hold -hold_margin 0.15
+  # hold buffers are weak drivers, so slews are repaired once more, as in the base's route stage
+  repair_design -max_wire_length $::repeater_reach
   foreach entry $locked {
     lassign $entry inst status
     $inst setPlacementStatus $status
@@ -772,23 +833,29 @@ route_changes "first route" $start_pins
 # extracted wires do, so up to two more rounds repair what changed on the
 # extraction and route the nets that they touch. A round that leaves the
 # worst setup slack lower is taken back.
+# A round also runs while a pin breaks the slew limit, and one that clears
+# slew violations stays if its worst setup slack is still positive.
 extract_parasitics -for_timing -ext_model_file $rules
 timing_summary "first route, extracted"
 set best [slack report_worst_slack -max]
-for {set round 1} {$round <= 2 && $best < $setup_goal} {incr round} {
+set best_slews [llength [slew_violators]]
+for {set round 1} {$round <= 2 && ($best < $setup_goal || $best_slews)} {incr round} {
   set before [pin_snapshot]
   begin_layout_round
   repair_changes "repair on extracted wires, round $round"
   route_changes "route, round $round" $before
   extract_parasitics -for_timing -ext_model_file $rules
   set worst [slack report_worst_slack -max]
-  if {$worst < $best} {
+  set slews [llength [slew_violators]]
+  if {$slews > $best_slews || ($worst < $best && ($slews == $best_slews || $worst < 0))} {
     end_layout_round 0
-    puts [format "eco: round %d taken back, its worst setup slack %.3f ns against %.3f ns" $round $worst $best]
+    puts [format "eco: round %d taken back, its worst setup slack %.3f ns against %.3f ns, %d pins over the slew limit against %d" \
+      $round $worst $best $slews $best_slews]
     break
   }
   end_layout_round 1
   set best $worst
+  set best_slews $slews
   timing_summary "route, round $round, extracted"
 }
 
