@@ -322,3 +322,63 @@ layout gate does not check slew, so the miss showed only at sign-off. The
 next round must repair slew on the changed nets at the sign-off's limit and
 add slew to what the ECO stage reports. Mutant survivor 12 is still listed
 in this run, whose bench predates the second rounding pass.
+
+Slew round (eco-5, eco-6)
+-------------------------
+
+The four pins of signoff-eco2-2 sit on one net: the APB write-data register
+``u_apb_port.write_data[11]`` (a ``sedfxtp_2`` at x = 40 um, y = 121 um, in
+the west strip) gained the load ``u_regfile._0544_/B2`` at y = 725 um in ECO
+2, 700 um of wire in all. The ECO stage's log showed why repair left it: in
+every round the router's repair reported the driver over the slew limit and
+"room is short", since the stage cleared fill only on the spine and the
+driver stands in the west strip. The flow's extraction read the same 1.06 ns
+as the sign-off, so the miss was one of room, not of extraction.
+
+The ECO stage of commit afec3e3 now clears fill beside a held driver whose
+changed net breaks the slew limit, in the west strip too, lets repair cells
+(not the netlist update's cells) stand there, repairs slew once more after
+hold repair as the base's route stage does, runs a round on extracted wires
+while any pin is over the limit, and prints the count of such pins at every
+step. eco-5 (``lcs_eco1``) and eco-6 (``lcs_eco2``) ran with it on the base
+rebuilt at commit afec3e3 on 6 threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - eco-5 (``lcs_eco1``)
+     - eco-6 (``lcs_eco2``)
+   * - cells added, removed, resized, moved
+     - 133, 3, 0, 0
+     - 97, 2, 0, 0
+   * - nets rerouted in all
+     - 335
+     - 310
+   * - pins over the slew limit: netlist update, after repair on global
+       routes, first route extracted, routed layout extracted
+     - 21, 11, 0, 0
+     - 87, 11, 0, 0
+   * - worst setup at ss, worst hold at ff, flow's extraction
+     - +0.034 ns, +0.126 ns
+     - +0.033 ns, +0.122 ns
+   * - layout gate, scan shift, four-state run, proofs (``make eco-checks``)
+     - pass
+     - pass
+
+The repair of ECO 2 put one buffer beside the APB register and took the far
+load from it. eco-5 gives the same counts as eco-3. The sign-off's
+``electrical`` and ``slack`` checks alone on eco-6 (``make eco-signoff
+REVISION=lcs_eco2 ECO_SIGNOFF_ARGS="--only electrical,slack"``, run
+signoff-eco2-3) passed::
+
+  PASS  electrical   19 of 19 items passed, 132 s
+          pass slew/func/ss_100C_1v60: 0 pins over; worst u_ptr6.u_macro/addr1[7] 0.5489 ns (at most 0.75), u_ptr4.u_macro/wmask0[3] 0.5216 ns (at most 0.75)
+  PASS  slack        45 of 45 items passed, 133 s
+  SIGNOFF PARTIAL lcs_eco2 (not signed off): 2 passed
+
+with setup +0.097 ns and hold +0.128 ns. ``lcs_eco1`` had no recorded row;
+a run of the checks that give the recorded figures with ``--record``
+(signoff-eco1-3: bench, size, placement, routing, power, slack,
+constrained, exceptions, then frozen and goals) wrote it, and its row is in
+runs/signoff.csv. That run is partial and is no sign-off of the revision.

@@ -59,3 +59,7 @@ eco-4,2026-12-23,f3f7cdc,"ECO 2 (stage penalty in slot 0) on eco-3 to GDS: 97 ce
 handoff-lcs-1,2026-12-23,0b11637 (clean clone),"hand-off of the base: views check passed, 76 files, sign-off PASS",,,,,,5460712,handoff.rst
 signoff-eco1-2,2026-12-23,e95c6fc,"whole sign-off of eco-3 (lcs_eco1): 29 checks passed, record failed (no recorded row); mutant survivor 12 in the new quantizer",0.097,0.00,0.128 at ff,0 router violations,0 markers,5460712,eco.rst
 signoff-eco2-2,2026-12-23,706ad99,"whole sign-off of eco-4 (lcs_eco2) with --record: 28 checks passed, electrical failed (4 pins of the register file's new SEARCH logic at 1.06 ns slew, 0.75 ns allowed); mutant survivor 12 remains (bench of 19e0335 not in this run)",0.096,0.00,0.127 at ff,0 router violations,0 markers,5460712,eco.rst
+eco-5,2026-12-24,afec3e3,"ECO 1 on the rebuilt base with the slew repair of the ECO stage: 133 cells added, 3 removed, 0 moved, 335 nets rerouted, no pin over the slew limit; own checks and both proofs pass",0.034 (flow's extraction),0.00,0.126 at ff,"incremental route",0,5460712,eco.rst
+eco-6,2026-12-24,afec3e3,"ECO 2 on eco-5 with the slew repair: 97 cells added, 2 removed, 0 moved, 310 nets rerouted, no pin over the slew limit; own checks and both proofs pass",0.033 (flow's extraction),0.00,0.122 at ff,"incremental route",0,5460712,eco.rst
+signoff-eco2-3,2026-12-24,afec3e3,"sign-off checks electrical and slack alone on eco-6 (lcs_eco2): both pass, worst slew 0.549 ns at ss; partial, not a sign-off",0.097,0.00,0.128 at ff,,,5460712,eco.rst
+signoff-eco1-3,2026-12-24,afec3e3,"sign-off checks that give the recorded figures, with --record, on eco-5 (lcs_eco1): the revision's row of runs/signoff.csv; partial, not a sign-off",0.097,0.00,0.128 at ff,,,5460712,eco.rst

@@ -15,6 +15,23 @@ lcs,setup_slack_ns,0.098389
 lcs,synth_cells,59454
 lcs,timed_endpoints,80516
 lcs,wire_length_um,4.24662e+06
+lcs_eco1,bench_cycles_per_aline,64
+lcs_eco1,bench_frame_latency_cycles,798
+lcs_eco1,cell_area_um2,936846
+lcs_eco1,core_area_um2,5.41811e+06
+lcs_eco1,die_area_um2,5.46071e+06
+lcs_eco1,die_aspect,1.64423
+lcs_eco1,eco_cells,133
+lcs_eco1,excepted_endpoints,2516
+lcs_eco1,exceptions,18
+lcs_eco1,hold_slack_ns,0.12772
+lcs_eco1,max_delays_ns,9.259
+lcs_eco1,period_ns,9.259
+lcs_eco1,power_mw,210.697
+lcs_eco1,setup_slack_ns,0.097074
+lcs_eco1,synth_cells,59441
+lcs_eco1,timed_endpoints,80516
+lcs_eco1,wire_length_um,4.2505e+06
 lcs_eco2,bench_cycles_per_aline,64
 lcs_eco2,bench_frame_latency_cycles,798
 lcs_eco2,cell_area_um2,937877
