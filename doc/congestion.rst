@@ -334,7 +334,8 @@ ECO routing
 
 Each ECO routes only the nets whose pins changed, incrementally on the
 global routes of the layout it starts from, and then in detail with the
-other wires in place (eco-3 and eco-4 in ``runs/``, on the signed-off base).
+other wires in place (eco-3 and eco-4 in ``runs/``, on the signed-off base,
+and eco-5 and eco-6 with the slew repair of the ECO stage).
 The start layout's global routes, rebuilt from its wires, already stand over
 the derated capacity (33 tracks for ECO 1's start, 61 for ECO 2's), and the
 incremental route leaves that excess where it is.
@@ -353,14 +354,17 @@ incremental route leaves that excess where it is.
        of the sequencer (x = 1,860 um), y = 713 to 944 um, most near the
        registers that they join
    * - nets with changed pins, nets routed again in all
-     - 216, then 335 with the neighbours that the router shifted
-     - 166, then 333
+     - 216, then 335 with the neighbours that the router shifted (eco-3 and
+       eco-5 alike)
+     - 166, then 333 (eco-4); 168 in the first route and 17 in a repair
+       round, 310 in all (eco-6)
    * - edges short of real tracks after the incremental route
      - none
      - none
    * - detailed-route violations
      - 255 after the first pass, 0 at the end
-     - 185 after the first pass, 0 after four
+     - 185 after the first pass, 0 after four (eco-4); 177, 51, 19, 2, 0
+       in the first route and 23, 5, 1, 0 in the repair round (eco-6)
    * - sign-off routing and antenna checks
      - pass
      - pass
@@ -374,4 +378,8 @@ the shadow flag from the spine's east half, 800 um from the penalty
 registers. Chosen on the end of the flag lookup, that wire missed setup by
 0.70 ns on the earlier base, and the revised patch gives it a whole cycle
 from the flag's register, so ECO 2 now meets setup with the base's own
-margin. Congestion caused neither miss.
+margin. Congestion caused neither miss. The slew miss of eco-4 was one of
+room, not of tracks: two APB write-data bits in the west strip gained loads
+on the spine 600 um away, and repair found no free site beside their
+drivers until the ECO stage cleared fill there (eco-6); the wires leave the
+strip through the buffers on the same route as before.

@@ -991,8 +991,13 @@ finished base (flow-6):
 ECO 1 replaces the quantizers' cells with about 184 (a trial synthesis of the
 patched RTL), about 1,000 um2, of which the removed cells' sites give back
 about half; ECO 2 adds 16 flops (about 420 um2) and a 4-bit multiplexer. No
-ECO cell is placed in the feedthrough column or the strip west of it
-(x below 168 um), whose soft blockage does not hold the legalizer back. Base
+cell of a changed cone is placed in the feedthrough column or the strip west
+of it (x below 168 um), whose soft blockage does not hold the legalizer back.
+Repair buffers are the exception in the west strip: where a base register
+there drives a changed net over the slew limit, its buffers stand beside it,
+since the wire leaves the strip only through them. In ``lcs_eco2`` four
+such buffers stand in the strip on two write-data bits of the APB port that
+now also feed the new ``SEARCH`` field (eco-6 in ``runs/``). Base
 cells are fixed while the new cells are legalized, and the synthesis of a
 change keeps the bar on and2_0 and the tie cells' separation, since every new
 cell stands beside fill or decap.

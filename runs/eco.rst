@@ -366,8 +366,10 @@ rebuilt at commit afec3e3 on 6 threads:
      - pass
      - pass
 
-The repair of ECO 2 put one buffer beside the APB register and took the far
-load from it. eco-5 gives the same counts as eco-3. The sign-off's
+The repair of ECO 2 buffered two write-data bits of the APB port (the
+register of bit 11 and a base buffer of another bit) with four buffers in
+the west strip beside their drivers, and four more where the wires enter
+the spine (x = 183 to 188 um). eco-5 gives the same counts as eco-3. The sign-off's
 ``electrical`` and ``slack`` checks alone on eco-6 (``make eco-signoff
 REVISION=lcs_eco2 ECO_SIGNOFF_ARGS="--only electrical,slack"``, run
 signoff-eco2-3) passed::
