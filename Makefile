@@ -221,6 +221,8 @@ check-views: $(VIEW_FILES) $(VIEW_SLACKS) $(VIEW_SDC_SLACKS)
 REVISION ?= $(TOP)
 HANDOFF := build/handoff/$(REVISION)
 SIGNOFF_REPORT := build/signoff/$(REVISION)
+# the layout's folder as the sign-off's run names it, which differs from BUILD in a patched copy
+JUDGED_AS ?= $(BUILD)
 
 handoff:
 	$(MAKE) handoff-revision
@@ -228,7 +230,7 @@ handoff:
 
 handoff-revision: check-views
 	scripts/handoff.py --revision $(REVISION) --views $(VIEWS) --database $(BUILD)/finish.odb \
-	  --signoff $(SIGNOFF_REPORT) --view-check $(VIEW_CHECK) --judged $(BUILD)/finish.def $(BUILD)/finish.gds \
+	  --signoff $(SIGNOFF_REPORT) --view-check $(VIEW_CHECK) --judged $(JUDGED_AS)/finish.def=$(BUILD)/finish.def $(JUDGED_AS)/finish.gds=$(BUILD)/finish.gds \
 	  --out $(HANDOFF)
 
 # the same checks on planted faults: the slow model in place of the fast one, an abstract with

@@ -60,7 +60,7 @@ eco-signoff: eco-links
 eco-handoff: eco-links
 	$(MAKE) -C $(ECO_SRC) BUILD=$(ECO_LAYOUT_PATH) SYNTH_REPORTS=$(ECO_BUILD_PATH)/synth \
 	  -o $(ECO_LAYOUT_PATH)/finish.odb -o $(ECO_LAYOUT_PATH)/finish.def -o $(ECO_LAYOUT_PATH)/finish.gds \
-	  handoff-revision REVISION=$(REVISION) SIGNOFF_REPORT=$(abspath build/signoff/$(REVISION)) \
+	  handoff-revision REVISION=$(REVISION) SIGNOFF_REPORT=$(abspath build/signoff/$(REVISION)) JUDGED_AS=build/$(REVISION) \
 	  HANDOFF=$(abspath build/handoff/$(REVISION))
 
 # the project's own checks of the revision, run in its copy on the ECO's layout, and its

@@ -44,7 +44,9 @@ parser.add_argument("--views", required=True)
 parser.add_argument("--database", required=True)
 parser.add_argument("--signoff", required=True)
 parser.add_argument("--view-check", required=True)
-parser.add_argument("--judged", nargs="+", required=True, help="layout files that the sign-off must have read")
+parser.add_argument("--judged", nargs="+", required=True,
+                    help="layout files that the sign-off must have read, as PATH or as NAME=PATH where NAME is "
+                         "the file's path in the sign-off's run")
 parser.add_argument("--out", required=True)
 args = parser.parse_args()
 
@@ -54,12 +56,14 @@ if not os.path.isfile(report_path):
     sys.exit(f"handoff: no sign-off report at {report_path}")
 with open(report_path) as file:
     report = json.load(file)
-for path in args.judged:
-    judged = report.get("inputs", {}).get(path)
+for entry in args.judged:
+    name, _, path = entry.rpartition("=")
+    name = name or path
+    judged = report.get("inputs", {}).get(name)
     if judged is None:
-        problems.append(f"the sign-off report did not read {path}")
+        problems.append(f"the sign-off report did not read {name}")
     elif not os.path.isfile(path) or judged != digest(path):
-        problems.append(f"{path} is not the file that the sign-off read")
+        problems.append(f"{path} is not the file that the sign-off read as {name}")
 if report.get("verdict") != "PASS":
     problems.append(f"the sign-off verdict is {report.get('verdict')}, not PASS")
 checks = sorted(path for path in glob.glob(os.path.join(args.view_check, "*.txt"))
