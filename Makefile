@@ -223,6 +223,7 @@ HANDOFF := build/handoff/$(REVISION)
 SIGNOFF_REPORT := build/signoff/$(REVISION)
 # the layout's folder as the sign-off's run names it, which differs from BUILD in a patched copy
 JUDGED_AS ?= $(BUILD)
+HANDOFF_COMMIT ?=
 
 handoff:
 	$(MAKE) handoff-revision
@@ -231,6 +232,7 @@ handoff:
 handoff-revision: check-views
 	scripts/handoff.py --revision $(REVISION) --views $(VIEWS) --database $(BUILD)/finish.odb \
 	  --signoff $(SIGNOFF_REPORT) --view-check $(VIEW_CHECK) --judged $(JUDGED_AS)/finish.def=$(BUILD)/finish.def $(JUDGED_AS)/finish.gds=$(BUILD)/finish.gds \
+	  $(if $(HANDOFF_COMMIT),--commit "$(HANDOFF_COMMIT)") \
 	  --out $(HANDOFF)
 
 # the same checks on planted faults: the slow model in place of the fast one, an abstract with

@@ -56,11 +56,15 @@ ECO_SIGNOFF_ARGS ?=
 eco-signoff: eco-links
 	cd $(ECO_SRC) && signoff run signoff/$(REVISION).toml --out ../../signoff/$(REVISION) $(SIGNOFF_FLAGS) $(ECO_SIGNOFF_ARGS)
 
-# the hand-off of the revision, built in its copy from the ECO's layout and sign-off
+# the hand-off of the revision, built in its copy from the ECO's layout and sign-off. the copy is
+# not a checkout, so the hand-off takes the commit of the sources from here
+ECO_COMMIT = $(shell git rev-parse HEAD)$(if $(shell git status --porcelain --untracked-files=no), with local changes)
+
 eco-handoff: eco-links
 	$(MAKE) -C $(ECO_SRC) BUILD=$(ECO_LAYOUT_PATH) SYNTH_REPORTS=$(ECO_BUILD_PATH)/synth \
 	  -o $(ECO_LAYOUT_PATH)/finish.odb -o $(ECO_LAYOUT_PATH)/finish.def -o $(ECO_LAYOUT_PATH)/finish.gds \
 	  handoff-revision REVISION=$(REVISION) SIGNOFF_REPORT=$(abspath build/signoff/$(REVISION)) JUDGED_AS=build/$(REVISION) \
+	  HANDOFF_COMMIT="$(ECO_COMMIT)" \
 	  HANDOFF=$(abspath build/handoff/$(REVISION))
 
 # the project's own checks of the revision, run in its copy on the ECO's layout, and its

@@ -48,6 +48,7 @@ parser.add_argument("--judged", nargs="+", required=True,
                     help="layout files that the sign-off must have read, as PATH or as NAME=PATH where NAME is "
                          "the file's path in the sign-off's run")
 parser.add_argument("--out", required=True)
+parser.add_argument("--commit", help="the sources' commit, for a copy that is not a checkout")
 args = parser.parse_args()
 
 problems = []
@@ -100,11 +101,16 @@ for source, target in files:
     os.makedirs(os.path.dirname(os.path.join(args.out, target)), exist_ok=True)
     shutil.copyfile(source, os.path.join(args.out, target))
 
-commit = subprocess.run(["git", "rev-parse", "HEAD"], capture_output=True, text=True).stdout.strip() or "unknown"
-changed = subprocess.run(["git", "status", "--porcelain", "--untracked-files=no"], capture_output=True, text=True).stdout
+if args.commit:
+    commit = args.commit
+else:
+    commit = subprocess.run(["git", "rev-parse", "HEAD"], capture_output=True, text=True).stdout.strip() or "unknown"
+    changed = subprocess.run(["git", "status", "--porcelain", "--untracked-files=no"], capture_output=True, text=True).stdout
+    if changed.strip():
+        commit += " with local changes"
 with open(os.path.join(args.out, "MANIFEST.txt"), "w") as manifest:
     manifest.write(f"revision {args.revision}\n")
-    manifest.write(f"commit {commit}{' with local changes' if changed.strip() else ''}\n")
+    manifest.write(f"commit {commit}\n")
     manifest.write(f"signoff {report.get('version')} verdict {report.get('verdict')}\n")
     figures = report.get("figures", {})
     for name in sorted(figures):
