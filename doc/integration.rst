@@ -505,7 +505,8 @@ positions, outline, macros, power grid and clock tree, so the LEF view of
 each revision is the base's, byte for byte, and a top that places one can
 place the others. Only the timing models differ, and only a little. Largest
 change of a port's slack in the models against the base, from the views
-checks of the three revisions (commit e95c6fc):
+of the three revisions in the hand-off of release 1.0 (layouts of commit
+2662654), the same to the picosecond as at commit e95c6fc:
 
 .. list-table::
    :header-rows: 1

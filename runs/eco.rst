@@ -384,3 +384,7 @@ a run of the checks that give the recorded figures with ``--record``
 (signoff-eco1-3: bench, size, placement, routing, power, slack,
 constrained, exceptions, then frozen and goals) wrote it, and its row is in
 runs/signoff.csv. That run is partial and is no sign-off of the revision.
+
+Both revisions, built again from a clean checkout of commit 2662654 with the
+ECO stage of afec3e3, then passed their whole sign-off with ``--release``
+(release-1 in ``runs/release.rst``).

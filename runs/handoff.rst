@@ -110,3 +110,37 @@ port skew 0.175 ns, setup +0.098 ns (func, ss), hold +0.128 ns (ff), IR drop
 1.41% (25.4 mV), power 210.57 mW, 77,371 placed cells. The hand-offs of
 ``lcs_eco1`` and ``lcs_eco2`` are built by the same target once their
 sign-offs pass.
+
+handoff-1: release 1.0
+----------------------
+
+``make handoff`` ran in the clean clone of release-1 on the files that its
+three sign-offs judged (layouts of commit 2662654), with the hand-off scripts
+of commit 81452f2, whose other changes since 2662654 touch only the bench and
+the documents. The first try stopped at ``lcs_eco1``::
+
+  handoff: the sign-off report did not read /work/signoff-clean/build/lcs_eco1/layout/finish.def
+
+The revision's sign-off runs in its patched copy and names the layout
+``build/lcs_eco1/finish.def`` through a link there, while the hand-off gave
+it by its absolute path. Each judged file is now passed as the name that the
+sign-off's run used and the path of the file, and its digest must equal that
+input's (commit 288d27b). The manifests of the ECO revisions then named the
+commit as unknown, since the copy is not a checkout; the commit now comes
+from the checkout (commit 81452f2). Given the base's DEF under the name of
+``lcs_eco1``'s, the hand-off refused it::
+
+  handoff: /work/signoff-clean/build/lcs/finish.def is not the file that the sign-off read as build/lcs_eco1/finish.def
+
+Every views check passed for all three revisions, and each folder holds 76
+files (about 875 MB)::
+
+  PASS  .../lcs_eco2/layout/views/check/model_func_ss.txt: 1534 port slacks at most 0.025 ns above the layout's and 0.05 ns below, worst above 0.0012 ns at contour_data[28] min, worst below 0.0309 ns at aline_tvalid min
+  handoff: build/handoff/lcs: 76 files, sign-off PASS, commit 81452f224a51485a7d103a8929e7157c325a394f
+  handoff: /work/signoff-clean/build/handoff/lcs_eco1: 76 files, sign-off PASS, commit 81452f224a51485a7d103a8929e7157c325a394f
+  handoff: /work/signoff-clean/build/handoff/lcs_eco2: 76 files, sign-off PASS, commit 81452f224a51485a7d103a8929e7157c325a394f
+
+The LEF views of the three revisions are the same. Their timing models
+differ from the base's by at most 8.3 ps in ``lcs_eco1`` and, in
+``lcs_eco2``, by 0.32 ns less setup slack on ``aline_tuser`` at ss (see the
+integration notes).

@@ -63,3 +63,9 @@ eco-5,2026-12-24,afec3e3,"ECO 1 on the rebuilt base with the slew repair of the 
 eco-6,2026-12-24,afec3e3,"ECO 2 on eco-5 with the slew repair: 97 cells added, 2 removed, 0 moved, 310 nets rerouted, no pin over the slew limit; own checks and both proofs pass",0.033 (flow's extraction),0.00,0.122 at ff,"incremental route",0,5460712,eco.rst
 signoff-eco2-3,2026-12-24,afec3e3,"sign-off checks electrical and slack alone on eco-6 (lcs_eco2): both pass, worst slew 0.549 ns at ss; partial, not a sign-off",0.097,0.00,0.128 at ff,,,5460712,eco.rst
 signoff-eco1-3,2026-12-24,afec3e3,"sign-off checks that give the recorded figures, with --record, on eco-5 (lcs_eco1): the revision's row of runs/signoff.csv; partial, not a sign-off",0.097,0.00,0.128 at ff,,,5460712,eco.rst
+release-1 lcs,2026-12-24,2662654 (clean clone),"make signoff SIGNOFF_FLAGS=--release from a clean checkout: base SIGNOFF PASS with --release, 30 checks; own checks pass; record within 2% of signoff-6",0.098,0.00,0.128 at ff,0 router violations,0 markers,5460712,release.rst
+release-1 lcs_eco1,2026-12-24,2662654 (clean clone),"same run: lcs_eco1 SIGNOFF PASS with --release, 30 checks; 133 cells added, 3 removed, 0 moved; own checks pass; mutant survivor 107 besides the base's four",0.097,0.00,0.128 at ff,0 router violations,0 markers,5460712,release.rst
+release-1 lcs_eco2,2026-12-24,2662654 (clean clone),"same run: lcs_eco2 SIGNOFF PASS with --release, 30 checks; 97 cells added, 2 removed, 0 moved, 16 flops; own checks pass; mutant survivor 107 besides the base's four",0.097,0.00,0.128 at ff,0 router violations,0 markers,5460712,release.rst
+mut-7,2026-12-24,3a3de46,"bench with the back-to-back threshold frame in test=settings and its mutants on the base: 93.3% and 90%, survivors 9, 26, 101, 108; mutant 107 caught",,,,,,,verification.rst
+mut-eco1-2,2026-12-24,3a3de46,"the same bench and mutants in the lcs_eco1 copy: 93.3% and 90%, survivors 9, 26, 101, 108; mutant 107 caught",,,,,,,verification.rst
+handoff-1,2026-12-24,81452f2 (clean clone of release-1; layouts of 2662654),"make handoff of lcs, lcs_eco1 and lcs_eco2: every views check passed, 76 files each, sign-off PASS; LEF identical across revisions",,,,,,5460712,handoff.rst

@@ -551,3 +551,55 @@ saturation test in every quantizer, the run failed with ``bin 20 pair bin
 256: quantized below level 15, expected level 15`` and the same for bins 21
 to 23. The sign-off's mutants of either revision were not run again on
 these benches in this record.
+
+Mutant 107 in the ECO revisions
+-------------------------------
+
+The whole sign-offs of release-1 left mutant 107 (the framer's
+``beat_first`` stuck at 1) alive in both ECO revisions, besides the base's
+four survivors. With the mutant every edge pipeline stage takes the frame's
+settings again at every beat, so the last beats of a frame take the
+settings of a frame started straight after it. On the base only
+``test=malformed`` at seed 2 caught it, through a contour that rounding no
+longer moves.
+
+Commit 3a3de46 ends ``test=settings`` with a frame of two equal rings whose
+outer ring wins by the costs of the last pair alone. Its last A-line lies
+between its own shadow threshold (1200) and that of a one-beat start sent
+straight after its last beat (1248), and no other A-line does, which the
+bench checks on the frame before sending it. The model shows the next
+frame's threshold moving all 256 radii. The settings run grows by one frame
+(about 310 us simulated, 4 s of the bench's 70 s).
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - RTL
+     - result
+   * - bench-107-1, ``--only design,bench``
+     - base
+     - pass, 14 of 14
+   * - bench-107-2, mutant planted by hand
+     - base
+     - fail in ``test=settings`` (``frame 75 (case 4): radius 120 at angle
+       63, expected 200``) and in ``test=malformed``
+   * - bench-107-3, ``--only design,bench``
+     - ``lcs_eco1``
+     - pass, 15 of 15
+   * - bench-107-4, mutant planted by hand
+     - ``lcs_eco1``
+     - fail in ``test=settings``, the same line
+   * - bench-107-5, ``--only design,bench``
+     - ``lcs_eco2``
+     - pass, 16 of 16
+   * - mut-7, ``--only lock,design,bench,mutants -j 4``
+     - base
+     - 28 of 30 (93.3%), 18 of 20 in control logic (90%); survivors 9,
+       26, 101, 108; 107 caught by ``test=settings`` at seed 5
+   * - mut-eco1-2, the same in the copy of ``lcs_eco1``
+     - ``lcs_eco1``
+     - 28 of 30 (93.3%), 18 of 20 (90%); survivors 9, 26, 101, 108; 107
+       caught by ``test=settings`` at seed 5
+
+The mutants of ``lcs_eco2`` were not run again on this bench.
