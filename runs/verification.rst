@@ -203,23 +203,6 @@ frame's last beat. The sign-off's note reads::
 
   PASS  bench        14 of 14 items passed, 69 s
           note: the runs took 84 s in all; over 40 s makes gatesim and mutants slow
-bench-4, mut-6 and equiv-1: the front end's register stages
------------------------------------------------------------
-
-Commit d79add5 adds a register stage to the edge unit and one to the shadow
-detector and changes how the register file's counters are cleared (see
-rtl-place-1 to rtl-place-4 in the placement record). The bench (bench-4) passed its
-six runs with ``bench_cycles_per_aline`` 64 and
-``bench_frame_latency_cycles`` 798, one cycle more than bench-1, which is the
-edge unit's new stage. The runs took 53 s together.
-
-The front-end unit testbench now expects each cost word 7 cycles after the
-next beat instead of 6. It passed at ``DEPTH_LANES`` 16 and 8 with seeds 1
-and 2 (about 70,000 costs and 1,065 pairs a run, cut frames at every
-pipeline phase), and the testbench as it was before fails on the new RTL
-at its first cost word. The APB unit testbench passed its 3,670 checks,
-the counters among them, and the model's tests passed (27 tests and the
-frame cases).
 
 .. list-table::
    :header-rows: 1
@@ -246,6 +229,49 @@ frame cases).
 The bench's time budget in ``design.json`` is still 40 s, which the runs
 already missed before. The four new runs cost about 34 s, since each case
 frame needs its 32,768 beats.
+
+bench-4, mut-6 and equiv-1: the front end's register stages
+-----------------------------------------------------------
+
+Commit d79add5 adds a register stage to the edge unit and one to the shadow
+detector and changes how the register file's counters are cleared (see
+rtl-place-1 to rtl-place-4 in the placement record). The bench (bench-4) passed its
+six runs with ``bench_cycles_per_aline`` 64 and
+``bench_frame_latency_cycles`` 798, one cycle more than bench-1, which is the
+edge unit's new stage. The runs took 53 s together.
+
+The front-end unit testbench now expects each cost word 7 cycles after the
+next beat instead of 6. It passed at ``DEPTH_LANES`` 16 and 8 with seeds 1
+and 2 (about 70,000 costs and 1,065 pairs a run, cut frames at every
+pipeline phase), and the testbench as it was before fails on the new RTL
+at its first cost word. The APB unit testbench passed its 3,670 checks,
+the counters among them, and the model's tests passed (27 tests and the
+frame cases).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - mut-4
+     - mut-6
+   * - mutants caught, all modules
+     - 28 of 30 (93.3%)
+     - 28 of 30 (93.3%)
+   * - mutants caught, control logic
+     - 18 of 20 (90%)
+     - 18 of 20 (90%)
+   * - lines, branches
+     - 99.7%, 99.3%
+     - 99.7%, 99.3%
+
+mut-6 ran at four jobs in 856 s. Its survivors are the four of mut-4,
+judged there: 9 (pointer bank 3's read-pending flag), 108 (pointer bank 6's
+port-0 enable stuck at 1), 101 (the framer's ``frame_start`` without reset)
+and the register file's ``taken`` without reset, drawn as 26 this time
+because the file's text changed.
+
+equiv-1 proved the synthesized netlist of d79add5 (59,466 cells) equal to
+its RTL: EQUIVALENT, exit 0, with the reference's unknowns free as before.
 
 lanes8-1
 --------
@@ -298,26 +324,6 @@ check in 77 s and the whole run in 1 min 19 s. The runs took 94 s together
 on a machine shared with other work, from 5.5 s (workload) to 14.2 s
 (malformed), with ``bench_cycles_per_aline`` 64 and
 ``bench_frame_latency_cycles`` 797.
-     - mut-4
-     - mut-6
-   * - mutants caught, all modules
-     - 28 of 30 (93.3%)
-     - 28 of 30 (93.3%)
-   * - mutants caught, control logic
-     - 18 of 20 (90%)
-     - 18 of 20 (90%)
-   * - lines, branches
-     - 99.7%, 99.3%
-     - 99.7%, 99.3%
-
-mut-6 ran at four jobs in 856 s. Its survivors are the four of mut-4,
-judged there: 9 (pointer bank 3's read-pending flag), 108 (pointer bank 6's
-port-0 enable stuck at 1), 101 (the framer's ``frame_start`` without reset)
-and the register file's ``taken`` without reset, drawn as 26 this time
-because the file's text changed.
-
-equiv-1 proved the synthesized netlist of d79add5 (59,466 cells) equal to
-its RTL: EQUIVALENT, exit 0, with the reference's unknowns free as before.
 
 Own checks on the layout
 ------------------------
