@@ -448,7 +448,7 @@ Ordering where requests meet
      - frame N+1's search starts only after every earlier frame's traceback
        has ended or the frame was dropped
    * - a frame cut while an earlier frame is in its replay, argmin or
-     traceback
+       traceback
      - the earlier frame completes unchanged; the next frame's search starts
        after it
    * - SRAM port 0 write and a read of the same address on either port
