@@ -356,6 +356,8 @@ rebuilt byte for byte from commit e95c6fc, the two-step proof of the
 finished netlist passed (equiv-2, ``EQUIVALENT`` in under a minute); the
 layout gate, scan shift, four-state run and clock figures had passed in
 signoff-5 on the same files, and the views check passed in the same clone
-for the hand-off (handoff-lcs-1). The base is signed off at this layout. A run of ``make signoff``
-from a clean checkout of the release commit, with its own checks, is still
-to be made.
+for the hand-off (handoff-lcs-1). The base is signed off at this layout.
+
+``make signoff`` from a clean checkout of commit 2662654 then rebuilt the
+same layout byte for byte, ran the own checks, and passed the sign-off with
+``--release`` (release-1 in ``runs/release.rst``).
