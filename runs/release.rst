@@ -118,3 +118,9 @@ threshold. With the mutant planted, the settings run fails on the base and on
 ``lcs_eco1`` (``frame 75 (case 4): radius 120 at angle 63, expected 200``),
 and the base's mutant check then catches 107 with the same four survivors.
 The release's figures come from the bench of commit 2662654.
+
+A dry run of CI (``.ci/run`` with an empty ``HOME``) on a fresh clone of
+commit e7cc77d, with the new settings test and the hand-off fixes, passed in
+29 minutes: the model tests, the bench and its mutants (survivors 9, 26, 101
+and 108), the bench at 8 depth lanes, the flow to GDS with its own checks,
+the views check, and both ECO revisions' benches, ECO stages and own checks.
