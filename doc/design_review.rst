@@ -7,7 +7,11 @@ and carried into the specification. Findings R1 to R24 come from that review,
 S1 and S2 from a later reading of the plan against the requirements, E1
 to E5 from the review of the ECO provisions after the base layout had been
 signed off without the plan's spare cells, E6 from the testbench of ECO 2,
-and O1 to O8 from the review of the outline derived again at 54%.
+O1 to O8 from the review of the outline derived again at 54%, and P1 to P11
+from the review of the specification's power section before its RTL was
+written. The reviewer of the power section had no part in it, worked each
+case cycle by cycle against the SRAM model and the RTL, and timed the
+release 1.0 layout for the margins that it quotes.
 
 .. list-table::
    :header-rows: 1
@@ -404,3 +408,94 @@ and O1 to O8 from the review of the outline derived again at 54%.
      - low
      - The figures are corrected.
      - this review
+   * - P1
+     - The traceback's row registers spread from x = 806 to 2,678 um, and
+       their 16 gates are already copied 64 times across three trunk
+       quarters. One gate at the root of their branch would need a gated
+       branch of about 1.9 mm off one tap.
+     - medium
+     - The clock-tree script puts one copy of each branch gate in every
+       trunk quarter that holds its sinks, at their middle, and splits no
+       branch gate by register count.
+     - tree step log (branch gate copies), ``make clock-figures``, sign-off
+       setup and hold
+   * - P2
+     - Hold into the macros at ff is +0.135 ns at its worst on release 1.0
+       (``u_cost1`` ``din0``). A gate of about 0.16 ns at ff ahead of
+       ``clk0`` or ``clk1``, with the branch above left as it is, takes that
+       to about zero and sends hold repair into full pin channels.
+     - medium
+     - The tree builder balances each macro pin behind its gate with the
+       registers, and the clock figures give the SRAM pins against the mean
+       arrival per corner.
+     - sign-off hold at ff_n40C_1v95, ``make clock-figures`` (SRAM pin row)
+   * - P3
+     - ``clk1`` lies at the core edge end of a pin channel that holds only
+       buffers, with 113 nets on about 114 tracks. A gate beside the pin
+       would need ``scan_en`` and its enable in every channel.
+     - medium
+     - The port 1 gate stands at the channel's spine end, and its gated
+       clock runs the channel as the pin's branch did. The enable loses
+       about 0.5 ns against at least 6.0 ns of ``csb1`` slack.
+     - global route of the flow (channel congestion), sign-off setup
+   * - P4
+     - The plan did not say which clock the flop for the cycle after a
+       write uses. On its own gated clock it would power up at x, and the
+       kit's flop model keeps x on a rising edge from 0 to x, so the gate
+       would stay x until the first write.
+     - low
+     - The wrapper's flops stay on the free clock and settle one cycle
+       after reset; the specification says so.
+     - four-state run from reset, ``make unit`` (every gated clock checked
+       in every cycle after reset)
+   * - P5
+     - The sequencer sets the sweep only with a compare, so the group
+       enable's sweep terms and their 8 flops added nothing.
+     - low
+     - The terms and flops are dropped, and an assertion in the array holds
+       that a sweep is a compare.
+     - RTL assertion in ``lcs_forward_array``, run by the bench at 16 and 8
+       depth lanes and by ``make unit``
+   * - P6
+     - The pointer banks do not need the cycle after a write, since the
+       traceback reads both ports together and rule 2 keeps writes apart.
+     - low
+     - None: every wrapper is built the same so that no bank rests on the
+       sequencer's ordering, for 320 port 0 cycles a frame per pointer
+       bank; the specification says so.
+     - ``make unit`` (held-write check in every bank)
+   * - P7
+     - The array was said to be busy in a fifth of a frame; it is about
+       12%. The duty table holds at 16 depth lanes only, and the pointer
+       selects are high in slot 7 and the next slot 0, not 6 and 7.
+     - low
+     - The figures are corrected.
+     - this review
+   * - P8
+     - The lanes' stage and sweep flops move under the group gate, beside
+       about 80 leaf gate clock pins, and the tightest gate enable of the
+       base (the least gate, +0.474 ns at ss) starts at those flops.
+     - low
+     - None in the RTL: the tree builder balances the flops behind the group
+       gate with the rest, and the path is judged on the built tree.
+     - sign-off setup at ss and hold at ff
+   * - P9
+     - Release 1.1 changes the netlist and the tree that both ECO revisions
+       start from, and the ECO patches must still apply.
+     - medium
+     - Both revisions are rebuilt by their scripts on the new base and
+       signed off again. The RTL change leaves the patches' context as it
+       is, and the patches apply with no fuzz.
+     - ``make eco-src`` of both revisions, their proofs and sign-off
+   * - P10
+     - The power section cited a record of release 1.0's power that did
+       not exist yet.
+     - low
+     - The record is written from the sign-off's power report (power-1).
+     - ``runs/power.rst``
+   * - P11
+     - The wrappers' 640 read-capture registers took a clock in every cycle
+       for about 3% of useful cycles, some 1.7 mW with their leaves.
+     - low
+     - Each wrapper port gets a capture gate enabled by its pending read.
+     - ``make unit`` (capture clocks checked in every cycle), sign-off power

@@ -872,6 +872,196 @@ on the flow's extraction, from ``make clock-figures``:
 The layout of the old 6.0 mm2 outline (flow-5) had a mean ``clk`` insertion
 of 4.87 ns at ss with one gate per enable group.
 
+Power
+-----
+
+Release 1.0 signs off at 210.6 mW on the bench's workload, two frames sent
+back to back at one beat a cycle (runs, "Power of release 1.0"). The twelve
+SRAMs take 143.8 mW of it. Their Liberty view charges 13.81 pJ at every edge
+of ``clk0`` and ``clk1``, selected or not, which is 5.98 mW a macro at
+108 MHz, and the sign-off adds the 6 mW of the SRAM estimate to each macro
+whatever it does. The standard cells take 66.8 mW, of which 23.5 mW is the
+clock tree and 26.8 mW the registers. Release 1.1 stops each SRAM port's clock
+in every cycle in which the port is not selected, and stops the forward
+array's and the traceback's clock branches between their windows. Function,
+ports, pins, outline, macro placement and power grid stay those of
+release 1.0.
+
+Duty
+~~~~
+
+A frame at the full input rate takes 256 pairs of two 64-cycle A-lines,
+32,768 cycles at 16 depth lanes. The schedule gives each SRAM port the
+following cycles in a frame. A port's clock runs only in these cycles, and
+port 0 also runs one cycle after every write (see Gating). The port selects
+are registers, so a stage's pointer writes, decided in slots 6 and 7, select
+the banks in slot 7 and in the next stage's slot 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 38 18 22
+
+   * - port
+     - selected in a frame
+     - cycles
+     - duty
+   * - cost bank, port 0
+     - 16 writes for each of pairs 0 to 63, and one cycle after each burst
+     - 1,088
+     - 3.3%
+   * - cost bank, port 1
+     - 8 reads for each of stages 0 to 63 and of the 64 replay stages
+     - 1,024
+     - 3.1%
+   * - pointer bank, port 0
+     - 2 writes in slots 6 and 7 of each of 320 stages, one cycle after each
+       pair, and 255 traceback reads
+     - 1,215
+     - 3.7%
+   * - pointer bank, port 1
+     - 255 traceback reads
+     - 255
+     - 0.8%
+
+At these duties the twelve macros' Liberty clock power falls from 71.8 mW to
+about 1.8 mW. The fixed 6 mW a macro (72 mW) is not touched by any change in
+the block. At 8 depth lanes a frame takes 65,536 cycles and a cost word comes
+every other cycle, so each cost write gets its own deselect cycle.
+
+The forward array computes 6 cycles of every 128 once it has caught up with
+the input, and in every cycle of the catch-up, the replay and the sweep. A
+group of eight lanes also loads its costs from the front end in 8 cycles of
+every pair's second A-line, and from the cost banks in 4 cycles of each of
+stages 0 to 63. Over a frame a group is busy in about 3,850 cycles, 12%
+(192 x (6 + 8) + 64 x (6 + 4) + 512 for the replay). Its leaf gates already
+stop the registers, but the branches that feed the group's 80 leaf gates and
+the lanes' stage flops run in every cycle. The traceback works 262 cycles of
+a frame, and the argmin 10. The SRAM wrappers' read-capture registers, 640 of
+them, take data in about 3% of the cycles. The edge unit, the framer, the
+shadow detector and the sequencer work in every cycle of an A-line, and the
+feedthrough carries ``ft_in`` in every cycle, so their branches stay free.
+
+Gating
+~~~~~~
+
+Every gate is an ``lcs_clock_gate`` (sky130_fd_sc_hd__sdlclkp) with
+``scan_en`` as its test enable, like the leaf gates. Its latch takes the
+enable while the clock is low, so an enable that comes from a register
+changes the gated clock only at the next rising edge, and an asynchronous
+reset that clears the enable while the clock is high cuts no pulse.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 30 46
+
+   * - gate
+     - clock of
+     - enable
+   * - SRAM port 0, in ``lcs_sram``
+     - ``clk0`` of one macro
+     - the port's select, or a write in the cycle before
+   * - SRAM port 1, in ``lcs_sram``
+     - ``clk1`` of one macro
+     - the port's select
+   * - read capture, two in ``lcs_sram``
+     - one port's 32 read-data registers
+     - a read of that port in the cycle before
+   * - array group, one per group of eight lanes
+     - the group's lanes and pointer-word gates
+     - the group's compare, its compare a cycle later, select, pointer
+       shift, a cost from the front end for one of its quads
+       (``stream_lane[5:3]`` equal to the group), and a read of its half of
+       a cost bank
+   * - traceback rows
+     - the 16 row-window gates
+     - the traceback is busy
+   * - argmin window
+     - the argmin's tree gate
+     - the argmin's start and its three pipeline steps
+
+The selects of both ports are registers in the sequencer, the cost bank's
+write select a cycle after the front end's cost. The wrapper's own flops
+(the pending reads and the write of the cycle before) stay on the free clock,
+so they are known one cycle after reset even though they have none. The
+array group's enable is built from the group's own copies of the stage
+controls, so it covers every leaf enable of the group and every change of
+the lanes' stage and sweep flops, which stay under the group gate. A sweep
+cycle is always a compare cycle, which an assertion holds, so the sweep
+needs no term of its own. The argmin's tree gate is copied beside its
+registers along the spine, and the window gate stops the branch above the
+copies.
+
+A gated SRAM port behaves as the free one in every cycle:
+
+Read capture
+  The macro drives a read's data after the falling edge of the read cycle and
+  holds it until its next selected falling edge. The capture flop in the
+  wrapper takes it at the next rising edge on the free clock, whether the
+  macro's clock runs in that cycle or not.
+
+First cycle of an access
+  The select is a register output, and the gate's latch needs it only set up
+  to the rising edge of the access. The macro's clock rises in exactly the
+  cycle in which the macro samples the select.
+
+Cycle after a write
+  The macro registers ``csb0`` and ``web0`` at a rising edge and keeps them
+  while its clock is stopped. A port 0 stopped right after a write would keep
+  the write in its registers, and a port 1 read of that word, in any later
+  cycle with port 0 still stopped, would give undefined data (rule 3 is
+  judged on the registered port 0 access). Port 0 therefore runs one cycle
+  after every write, in which it registers a deselect. A read needs no such
+  cycle, since a held read changes nothing without a clock edge. The pointer
+  banks would not need the cycle either (see below), but every wrapper is
+  built the same, so that no bank's correctness rests on the sequencer's
+  ordering, for 320 extra port 0 cycles a frame in each pointer bank.
+
+A bank that the traceback reads while the array writes
+  Rule 2 keeps every pointer write of a frame after the traceback of the
+  frames before it, and the traceback reads both words of a row in one cycle
+  on both ports, so pointer port 1 never reads beside a held write. The cost
+  banks are written by the front end while the array reads them, which the
+  cycle after a write covers.
+
+Reset in mid-frame
+  ``rst_n`` clears the selects and the stage controls at once, so every gate
+  closes at the next low phase, and the flop of the cycle after a write, which
+  has no reset, opens port 0 for one more cycle with ``csb0`` high. An SRAM
+  needs no reset, as before. ``presetn`` reaches no gate. The settings that a
+  frame carries (finding S2 of the design review) are copied in the framer,
+  the edge unit and the sequencer, and reach the lanes through the group
+  copies, all on the free clock.
+
+Shift and capture
+  In ``shift`` (``test_mode`` and ``scan_en`` high) every gate is open, as in
+  release 1.0, and the macros see whatever the chains shift through the
+  selects. In capture (``scan_en`` low) the gates follow their enables, which
+  are scanned registers. The macros are not scanned.
+
+ECO cones
+  ECO 1 changes the quantizers in the edge unit, whose branch is free. ECO 2
+  adds the shadow penalty field, its copies and the stage penalty register
+  in the register file, the framer and the sequencer, all on the free clock,
+  and the penalty reaches the lanes through the group copies, which stay on
+  the free clock. Its new flops therefore join a free leaf of the clock tree,
+  never a gated one.
+
+The gates add 24 SRAM port gates, 24 read-capture gates, 12 flops for the
+cycle after a write, 8 array group gates, one traceback gate and one argmin
+gate, 58 in all, to the 731 leaf gates. Setup of a gate's enable counts from
+the gate's own clock, which arrives earlier than at the registers below it.
+The clock-tree script therefore places each SRAM port 0 gate beside its
+macro's ``clk0`` pin on the spine face. ``clk1`` sits at the core edge end of
+its pin channel, which holds buffers only, so the port 1 gate stands at the
+channel's spine end and its gated clock runs the channel as the pin's branch
+did. The array's, the traceback's and the argmin's gates (branch gates) are
+not split by register count like the leaf gates. Their sinks run along the
+spine, so the script puts one copy in each trunk quarter that holds sinks,
+at their middle, at the root of the quarter's branch. A port gate adds a
+stage ahead of the macro's clock pin, and the tree builder balances the
+pin with the registers, so hold into the macros is judged on the built
+tree (see Clock tree).
+
 Scan
 ----
 

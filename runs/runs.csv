@@ -69,3 +69,4 @@ release-1 lcs_eco2,2026-12-24,2662654 (clean clone),"same run: lcs_eco2 SIGNOFF 
 mut-7,2026-12-24,3a3de46,"bench with the back-to-back threshold frame in test=settings and its mutants on the base: 93.3% and 90%, survivors 9, 26, 101, 108; mutant 107 caught",,,,,,,verification.rst
 mut-eco1-2,2026-12-24,3a3de46,"the same bench and mutants in the lcs_eco1 copy: 93.3% and 90%, survivors 9, 26, 101, 108; mutant 107 caught",,,,,,,verification.rst
 handoff-1,2026-12-24,81452f2 (clean clone of release-1; layouts of 2662654),"make handoff of lcs, lcs_eco1 and lcs_eco2: every views check passed, 76 files each, sign-off PASS; LEF identical across revisions",,,,,,5460712,handoff.rst
+power-1,2026-12-24,2662654 (release-1 sign-off output of the base),"power of release 1.0 split by SRAM clock pin, clock tree, clock gate, register and unit: 210.567 mW, SRAM clk0 35.792 and clk1 35.792, fixed 72.0, clock trees 20.645, gates 2.880, registers 26.799",,,,,,,power.rst
