@@ -273,6 +273,32 @@ model-test:
 	python3 -m pytest -q tests
 	python3 tests/cases/gen_frames.py --check --out tests/cases
 
+# the search unit bench at 16 and 8 depth lanes, which also checks every gated clock cycle by cycle
+UNIT := build/unit
+UNIT_LANES := 16 8
+
+.PHONY: unit unit-search-broken $(UNIT_LANES:%=unit-search-%)
+
+$(UNIT)/search.f: FORCE
+	mkdir -p $(UNIT)
+	printf '%s\n' $(RTL) tb/sram_model.sv tb/unit/search_tb.sv > $@
+
+define unit_search_run
+unit-search-$(1): $(UNIT)/search.f
+	$$(call simulate,$(UNIT)/search.f,search_tb,1,$(UNIT)/search_$(1).log,-GDEPTH_LANES=$(1))
+	grep -q "search_tb: 1 passed, 0 failed" $(UNIT)/search_$(1).log
+endef
+$(foreach lanes,$(UNIT_LANES),$(eval $(call unit_search_run,$(lanes))))
+
+unit: $(UNIT_LANES:%=unit-search-%)
+
+# a group gate held open must fail the cycle check, and a write without its deselect the held-write check
+unit-search-broken: $(UNIT)/search.f
+	! ( $(call simulate,$(UNIT)/search.f,search_tb,1,$(UNIT)/search_broken1.log,+plant_gate=1) )
+	grep -q "gated clock 27 ran unwanted" $(UNIT)/search_broken1.log
+	! ( $(call simulate,$(UNIT)/search.f,search_tb,1,$(UNIT)/search_broken2.log,+plant_gate=2) )
+	grep -q "cost bank 2 reads word .* that port 0 holds as a write" $(UNIT)/search_broken2.log
+
 # the top-level bench on the RTL at 8 depth lanes, one run for each run of the sign-off's bench with
 # the same seed, and the workload with one expected radius raised by one, which must fail on that word
 # alone. the sign-off's bench cannot take a parameter, so these runs use the simulator directly
@@ -314,6 +340,7 @@ ci:
 	$(MAKE) model-test
 	$(MAKE) function
 	$(MAKE) -j 3 bench-lanes8
+	$(MAKE) -j 2 unit
 	$(MAKE) place
 	$(MAKE) early EARLY_FROM=$(BUILD)/place.def
 	$(MAKE) check-floorplan
@@ -355,7 +382,8 @@ signoff-run:
 # each of the project's own checks failing on a planted fault
 negatives:
 	$(MAKE) -k scan-sim-broken four-state-broken clock-figures-broken check-layout-broken \
-	  equivalence-layout-broken check-views-broken bench-lanes8-broken eco-disturbance-broken
+	  equivalence-layout-broken check-views-broken bench-lanes8-broken eco-disturbance-broken \
+	  unit-search-broken
 
 EQUIVALENCE_NETLIST ?= $(BUILD)/synth.v
 

@@ -244,160 +244,172 @@ module lcs #(
 
   // cost banks
   lcs_sram u_cost0 (
-    .clk      (clk),
-    .p0_en    (cost_p0_en[0]),
-    .p0_write (cost_p0_write[0]),
-    .p0_mask  (cost_p0_mask[0*4 +: 4]),
-    .p0_addr  (cost_p0_addr[0*9 +: 9]),
-    .p0_wdata (cost_p0_wdata[0*32 +: 32]),
-    .p0_rdata (cost_p0_rdata[0*32 +: 32]),
-    .p1_en    (cost_p1_en[0]),
-    .p1_addr  (cost_p1_addr[0*9 +: 9]),
-    .p1_rdata (cost_p1_rdata[0*32 +: 32])
+    .clk         (clk),
+    .test_enable (scan_en),
+    .p0_en       (cost_p0_en[0]),
+    .p0_write    (cost_p0_write[0]),
+    .p0_mask     (cost_p0_mask[0*4 +: 4]),
+    .p0_addr     (cost_p0_addr[0*9 +: 9]),
+    .p0_wdata    (cost_p0_wdata[0*32 +: 32]),
+    .p0_rdata    (cost_p0_rdata[0*32 +: 32]),
+    .p1_en       (cost_p1_en[0]),
+    .p1_addr     (cost_p1_addr[0*9 +: 9]),
+    .p1_rdata    (cost_p1_rdata[0*32 +: 32])
   );
 
   lcs_sram u_cost1 (
-    .clk      (clk),
-    .p0_en    (cost_p0_en[1]),
-    .p0_write (cost_p0_write[1]),
-    .p0_mask  (cost_p0_mask[1*4 +: 4]),
-    .p0_addr  (cost_p0_addr[1*9 +: 9]),
-    .p0_wdata (cost_p0_wdata[1*32 +: 32]),
-    .p0_rdata (cost_p0_rdata[1*32 +: 32]),
-    .p1_en    (cost_p1_en[1]),
-    .p1_addr  (cost_p1_addr[1*9 +: 9]),
-    .p1_rdata (cost_p1_rdata[1*32 +: 32])
+    .clk         (clk),
+    .test_enable (scan_en),
+    .p0_en       (cost_p0_en[1]),
+    .p0_write    (cost_p0_write[1]),
+    .p0_mask     (cost_p0_mask[1*4 +: 4]),
+    .p0_addr     (cost_p0_addr[1*9 +: 9]),
+    .p0_wdata    (cost_p0_wdata[1*32 +: 32]),
+    .p0_rdata    (cost_p0_rdata[1*32 +: 32]),
+    .p1_en       (cost_p1_en[1]),
+    .p1_addr     (cost_p1_addr[1*9 +: 9]),
+    .p1_rdata    (cost_p1_rdata[1*32 +: 32])
   );
 
   lcs_sram u_cost2 (
-    .clk      (clk),
-    .p0_en    (cost_p0_en[2]),
-    .p0_write (cost_p0_write[2]),
-    .p0_mask  (cost_p0_mask[2*4 +: 4]),
-    .p0_addr  (cost_p0_addr[2*9 +: 9]),
-    .p0_wdata (cost_p0_wdata[2*32 +: 32]),
-    .p0_rdata (cost_p0_rdata[2*32 +: 32]),
-    .p1_en    (cost_p1_en[2]),
-    .p1_addr  (cost_p1_addr[2*9 +: 9]),
-    .p1_rdata (cost_p1_rdata[2*32 +: 32])
+    .clk         (clk),
+    .test_enable (scan_en),
+    .p0_en       (cost_p0_en[2]),
+    .p0_write    (cost_p0_write[2]),
+    .p0_mask     (cost_p0_mask[2*4 +: 4]),
+    .p0_addr     (cost_p0_addr[2*9 +: 9]),
+    .p0_wdata    (cost_p0_wdata[2*32 +: 32]),
+    .p0_rdata    (cost_p0_rdata[2*32 +: 32]),
+    .p1_en       (cost_p1_en[2]),
+    .p1_addr     (cost_p1_addr[2*9 +: 9]),
+    .p1_rdata    (cost_p1_rdata[2*32 +: 32])
   );
 
   lcs_sram u_cost3 (
-    .clk      (clk),
-    .p0_en    (cost_p0_en[3]),
-    .p0_write (cost_p0_write[3]),
-    .p0_mask  (cost_p0_mask[3*4 +: 4]),
-    .p0_addr  (cost_p0_addr[3*9 +: 9]),
-    .p0_wdata (cost_p0_wdata[3*32 +: 32]),
-    .p0_rdata (cost_p0_rdata[3*32 +: 32]),
-    .p1_en    (cost_p1_en[3]),
-    .p1_addr  (cost_p1_addr[3*9 +: 9]),
-    .p1_rdata (cost_p1_rdata[3*32 +: 32])
+    .clk         (clk),
+    .test_enable (scan_en),
+    .p0_en       (cost_p0_en[3]),
+    .p0_write    (cost_p0_write[3]),
+    .p0_mask     (cost_p0_mask[3*4 +: 4]),
+    .p0_addr     (cost_p0_addr[3*9 +: 9]),
+    .p0_wdata    (cost_p0_wdata[3*32 +: 32]),
+    .p0_rdata    (cost_p0_rdata[3*32 +: 32]),
+    .p1_en       (cost_p1_en[3]),
+    .p1_addr     (cost_p1_addr[3*9 +: 9]),
+    .p1_rdata    (cost_p1_rdata[3*32 +: 32])
   );
 
   // pointer banks
   lcs_sram u_ptr0 (
-    .clk      (clk),
-    .p0_en    (ptr_p0_en[0]),
-    .p0_write (ptr_p0_write[0]),
-    .p0_mask  (ptr_p0_mask[0*4 +: 4]),
-    .p0_addr  (ptr_p0_addr[0*9 +: 9]),
-    .p0_wdata (ptr_p0_wdata[0*32 +: 32]),
-    .p0_rdata (ptr_p0_rdata[0*32 +: 32]),
-    .p1_en    (ptr_p1_en[0]),
-    .p1_addr  (ptr_p1_addr[0*9 +: 9]),
-    .p1_rdata (ptr_p1_rdata[0*32 +: 32])
+    .clk         (clk),
+    .test_enable (scan_en),
+    .p0_en       (ptr_p0_en[0]),
+    .p0_write    (ptr_p0_write[0]),
+    .p0_mask     (ptr_p0_mask[0*4 +: 4]),
+    .p0_addr     (ptr_p0_addr[0*9 +: 9]),
+    .p0_wdata    (ptr_p0_wdata[0*32 +: 32]),
+    .p0_rdata    (ptr_p0_rdata[0*32 +: 32]),
+    .p1_en       (ptr_p1_en[0]),
+    .p1_addr     (ptr_p1_addr[0*9 +: 9]),
+    .p1_rdata    (ptr_p1_rdata[0*32 +: 32])
   );
 
   lcs_sram u_ptr1 (
-    .clk      (clk),
-    .p0_en    (ptr_p0_en[1]),
-    .p0_write (ptr_p0_write[1]),
-    .p0_mask  (ptr_p0_mask[1*4 +: 4]),
-    .p0_addr  (ptr_p0_addr[1*9 +: 9]),
-    .p0_wdata (ptr_p0_wdata[1*32 +: 32]),
-    .p0_rdata (ptr_p0_rdata[1*32 +: 32]),
-    .p1_en    (ptr_p1_en[1]),
-    .p1_addr  (ptr_p1_addr[1*9 +: 9]),
-    .p1_rdata (ptr_p1_rdata[1*32 +: 32])
+    .clk         (clk),
+    .test_enable (scan_en),
+    .p0_en       (ptr_p0_en[1]),
+    .p0_write    (ptr_p0_write[1]),
+    .p0_mask     (ptr_p0_mask[1*4 +: 4]),
+    .p0_addr     (ptr_p0_addr[1*9 +: 9]),
+    .p0_wdata    (ptr_p0_wdata[1*32 +: 32]),
+    .p0_rdata    (ptr_p0_rdata[1*32 +: 32]),
+    .p1_en       (ptr_p1_en[1]),
+    .p1_addr     (ptr_p1_addr[1*9 +: 9]),
+    .p1_rdata    (ptr_p1_rdata[1*32 +: 32])
   );
 
   lcs_sram u_ptr2 (
-    .clk      (clk),
-    .p0_en    (ptr_p0_en[2]),
-    .p0_write (ptr_p0_write[2]),
-    .p0_mask  (ptr_p0_mask[2*4 +: 4]),
-    .p0_addr  (ptr_p0_addr[2*9 +: 9]),
-    .p0_wdata (ptr_p0_wdata[2*32 +: 32]),
-    .p0_rdata (ptr_p0_rdata[2*32 +: 32]),
-    .p1_en    (ptr_p1_en[2]),
-    .p1_addr  (ptr_p1_addr[2*9 +: 9]),
-    .p1_rdata (ptr_p1_rdata[2*32 +: 32])
+    .clk         (clk),
+    .test_enable (scan_en),
+    .p0_en       (ptr_p0_en[2]),
+    .p0_write    (ptr_p0_write[2]),
+    .p0_mask     (ptr_p0_mask[2*4 +: 4]),
+    .p0_addr     (ptr_p0_addr[2*9 +: 9]),
+    .p0_wdata    (ptr_p0_wdata[2*32 +: 32]),
+    .p0_rdata    (ptr_p0_rdata[2*32 +: 32]),
+    .p1_en       (ptr_p1_en[2]),
+    .p1_addr     (ptr_p1_addr[2*9 +: 9]),
+    .p1_rdata    (ptr_p1_rdata[2*32 +: 32])
   );
 
   lcs_sram u_ptr3 (
-    .clk      (clk),
-    .p0_en    (ptr_p0_en[3]),
-    .p0_write (ptr_p0_write[3]),
-    .p0_mask  (ptr_p0_mask[3*4 +: 4]),
-    .p0_addr  (ptr_p0_addr[3*9 +: 9]),
-    .p0_wdata (ptr_p0_wdata[3*32 +: 32]),
-    .p0_rdata (ptr_p0_rdata[3*32 +: 32]),
-    .p1_en    (ptr_p1_en[3]),
-    .p1_addr  (ptr_p1_addr[3*9 +: 9]),
-    .p1_rdata (ptr_p1_rdata[3*32 +: 32])
+    .clk         (clk),
+    .test_enable (scan_en),
+    .p0_en       (ptr_p0_en[3]),
+    .p0_write    (ptr_p0_write[3]),
+    .p0_mask     (ptr_p0_mask[3*4 +: 4]),
+    .p0_addr     (ptr_p0_addr[3*9 +: 9]),
+    .p0_wdata    (ptr_p0_wdata[3*32 +: 32]),
+    .p0_rdata    (ptr_p0_rdata[3*32 +: 32]),
+    .p1_en       (ptr_p1_en[3]),
+    .p1_addr     (ptr_p1_addr[3*9 +: 9]),
+    .p1_rdata    (ptr_p1_rdata[3*32 +: 32])
   );
 
   lcs_sram u_ptr4 (
-    .clk      (clk),
-    .p0_en    (ptr_p0_en[4]),
-    .p0_write (ptr_p0_write[4]),
-    .p0_mask  (ptr_p0_mask[4*4 +: 4]),
-    .p0_addr  (ptr_p0_addr[4*9 +: 9]),
-    .p0_wdata (ptr_p0_wdata[4*32 +: 32]),
-    .p0_rdata (ptr_p0_rdata[4*32 +: 32]),
-    .p1_en    (ptr_p1_en[4]),
-    .p1_addr  (ptr_p1_addr[4*9 +: 9]),
-    .p1_rdata (ptr_p1_rdata[4*32 +: 32])
+    .clk         (clk),
+    .test_enable (scan_en),
+    .p0_en       (ptr_p0_en[4]),
+    .p0_write    (ptr_p0_write[4]),
+    .p0_mask     (ptr_p0_mask[4*4 +: 4]),
+    .p0_addr     (ptr_p0_addr[4*9 +: 9]),
+    .p0_wdata    (ptr_p0_wdata[4*32 +: 32]),
+    .p0_rdata    (ptr_p0_rdata[4*32 +: 32]),
+    .p1_en       (ptr_p1_en[4]),
+    .p1_addr     (ptr_p1_addr[4*9 +: 9]),
+    .p1_rdata    (ptr_p1_rdata[4*32 +: 32])
   );
 
   lcs_sram u_ptr5 (
-    .clk      (clk),
-    .p0_en    (ptr_p0_en[5]),
-    .p0_write (ptr_p0_write[5]),
-    .p0_mask  (ptr_p0_mask[5*4 +: 4]),
-    .p0_addr  (ptr_p0_addr[5*9 +: 9]),
-    .p0_wdata (ptr_p0_wdata[5*32 +: 32]),
-    .p0_rdata (ptr_p0_rdata[5*32 +: 32]),
-    .p1_en    (ptr_p1_en[5]),
-    .p1_addr  (ptr_p1_addr[5*9 +: 9]),
-    .p1_rdata (ptr_p1_rdata[5*32 +: 32])
+    .clk         (clk),
+    .test_enable (scan_en),
+    .p0_en       (ptr_p0_en[5]),
+    .p0_write    (ptr_p0_write[5]),
+    .p0_mask     (ptr_p0_mask[5*4 +: 4]),
+    .p0_addr     (ptr_p0_addr[5*9 +: 9]),
+    .p0_wdata    (ptr_p0_wdata[5*32 +: 32]),
+    .p0_rdata    (ptr_p0_rdata[5*32 +: 32]),
+    .p1_en       (ptr_p1_en[5]),
+    .p1_addr     (ptr_p1_addr[5*9 +: 9]),
+    .p1_rdata    (ptr_p1_rdata[5*32 +: 32])
   );
 
   lcs_sram u_ptr6 (
-    .clk      (clk),
-    .p0_en    (ptr_p0_en[6]),
-    .p0_write (ptr_p0_write[6]),
-    .p0_mask  (ptr_p0_mask[6*4 +: 4]),
-    .p0_addr  (ptr_p0_addr[6*9 +: 9]),
-    .p0_wdata (ptr_p0_wdata[6*32 +: 32]),
-    .p0_rdata (ptr_p0_rdata[6*32 +: 32]),
-    .p1_en    (ptr_p1_en[6]),
-    .p1_addr  (ptr_p1_addr[6*9 +: 9]),
-    .p1_rdata (ptr_p1_rdata[6*32 +: 32])
+    .clk         (clk),
+    .test_enable (scan_en),
+    .p0_en       (ptr_p0_en[6]),
+    .p0_write    (ptr_p0_write[6]),
+    .p0_mask     (ptr_p0_mask[6*4 +: 4]),
+    .p0_addr     (ptr_p0_addr[6*9 +: 9]),
+    .p0_wdata    (ptr_p0_wdata[6*32 +: 32]),
+    .p0_rdata    (ptr_p0_rdata[6*32 +: 32]),
+    .p1_en       (ptr_p1_en[6]),
+    .p1_addr     (ptr_p1_addr[6*9 +: 9]),
+    .p1_rdata    (ptr_p1_rdata[6*32 +: 32])
   );
 
   lcs_sram u_ptr7 (
-    .clk      (clk),
-    .p0_en    (ptr_p0_en[7]),
-    .p0_write (ptr_p0_write[7]),
-    .p0_mask  (ptr_p0_mask[7*4 +: 4]),
-    .p0_addr  (ptr_p0_addr[7*9 +: 9]),
-    .p0_wdata (ptr_p0_wdata[7*32 +: 32]),
-    .p0_rdata (ptr_p0_rdata[7*32 +: 32]),
-    .p1_en    (ptr_p1_en[7]),
-    .p1_addr  (ptr_p1_addr[7*9 +: 9]),
-    .p1_rdata (ptr_p1_rdata[7*32 +: 32])
+    .clk         (clk),
+    .test_enable (scan_en),
+    .p0_en       (ptr_p0_en[7]),
+    .p0_write    (ptr_p0_write[7]),
+    .p0_mask     (ptr_p0_mask[7*4 +: 4]),
+    .p0_addr     (ptr_p0_addr[7*9 +: 9]),
+    .p0_wdata    (ptr_p0_wdata[7*32 +: 32]),
+    .p0_rdata    (ptr_p0_rdata[7*32 +: 32]),
+    .p1_en       (ptr_p1_en[7]),
+    .p1_addr     (ptr_p1_addr[7*9 +: 9]),
+    .p1_rdata    (ptr_p1_rdata[7*32 +: 32])
   );
 
   lcs_feedthrough u_feedthrough (

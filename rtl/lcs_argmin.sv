@@ -26,8 +26,20 @@ module lcs_argmin #(
     end
   end
 
-  lcs_clock_gate u_tree_gate (
+  // window
+  // The tree gate is copied beside its registers by the clock-tree script, so
+  // one gate above the copies stops their branch outside the window.
+  logic window_clk;
+
+  lcs_clock_gate u_branch_gate (
     .clk         (clk),
+    .enable      (start || (|valid_q)),
+    .test_enable (scan_en),
+    .gclk        (window_clk)
+  );
+
+  lcs_clock_gate u_tree_gate (
+    .clk         (window_clk),
     .enable      (start || (|valid_q[STEPS-2:0])),
     .test_enable (scan_en),
     .gclk        (tree_clk)

@@ -125,6 +125,37 @@ module lcs_forward_array #(
       else $error("quad %0d costs loaded from the stream and the cost banks in one cycle", q);
   end
 
+  // group clocks
+  // Each group's lanes and pointer-word gates hang on a gate of their own, so
+  // that the branch above the leaf gates stops between stages. The enable
+  // covers every leaf enable of the group and every change of the lanes'
+  // stage and sweep flops. A sweep cycle is always a compare cycle.
+  logic [GROUPS-1:0]      group_clk;
+  logic [GROUPS-1:0][3:0] group_take_q;
+
+  for (genvar g = 0; g < GROUPS; g++) begin : g_group
+    logic active;
+
+    assign active = group_compare[g] || (|group_take_q[g]) || group_select[g] || group_shift[g]
+                 || (group_stream_valid[g] && group_stream_lane[g][5:3] == 3'(g))
+                 || (spread_valid[g/2] && spread_word[g/2][2] == 1'(g % 2));
+
+    lcs_clock_gate u_branch_gate (
+      .clk         (clk),
+      .enable      (active),
+      .test_enable (scan_en),
+      .gclk        (group_clk[g])
+    );
+
+    assert property (@(posedge clk) disable iff (!rst_n) !group_sweep[g] || group_compare[g])
+      else $error("group %0d sweeps without a compare", g);
+
+    for (genvar q = 8 * g; q < 8 * g + 8; q++) begin : g_covered
+      assert property (@(posedge clk) disable iff (!rst_n) !(load_bank0[q] || load_bank1[q]) || active)
+        else $error("quad %0d costs loaded while group %0d is stopped", q, g);
+    end
+  end
+
   // lanes
   logic [METRIC_BITS-1:0] bottom_metric [FORWARD_LANES];
   logic [METRIC_BITS-1:0] top_metric [FORWARD_LANES];
@@ -154,7 +185,7 @@ module lcs_forward_array #(
       .HAS_LOWER   (l != 0),
       .HAS_UPPER   (l != FORWARD_LANES - 1)
     ) u_lane (
-      .clk              (clk),
+      .clk              (group_clk[GROUP]),
       .rst_n            (rst_n),
       .scan_en          (scan_en),
       .compare          (group_compare[GROUP]),
@@ -185,6 +216,8 @@ module lcs_forward_array #(
     logic [31:0] word_q;
     logic [3:0]  take_q;
 
+    assign group_take_q[g] = take_q;
+
     // the lanes compare a cycle after the group copy
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -202,14 +235,14 @@ module lcs_forward_array #(
       assign taken = take_q[p];
 
       lcs_clock_gate u_word_gate (
-        .clk         (clk),
+        .clk         (group_clk[g]),
         .enable      (taken || group_shift[g]),
         .test_enable (scan_en),
         .gclk        (word_clk)
       );
 
       lcs_clock_gate u_upper_gate (
-        .clk         (clk),
+        .clk         (group_clk[g]),
         .enable      (taken),
         .test_enable (scan_en),
         .gclk        (upper_clk)

@@ -91,6 +91,14 @@ module lcs_traceback #(
 
   // row window, one register mid-spine and one at the east end
   logic [511:0] row_q;
+  logic         row_clk;
+
+  lcs_clock_gate u_branch_gate (
+    .clk         (clk),
+    .enable      (busy),
+    .test_enable (scan_en),
+    .gclk        (row_clk)
+  );
 
   for (genvar b = 0; b < 8; b++) begin : g_bank
     logic        middle_clk;
@@ -99,14 +107,14 @@ module lcs_traceback #(
     logic [63:0] east_q;
 
     lcs_clock_gate u_middle_gate (
-      .clk         (clk),
+      .clk         (row_clk),
       .enable      (token_pipe[2]),
       .test_enable (scan_en),
       .gclk        (middle_clk)
     );
 
     lcs_clock_gate u_east_gate (
-      .clk         (clk),
+      .clk         (row_clk),
       .enable      (token_pipe[3]),
       .test_enable (scan_en),
       .gclk        (east_clk)
@@ -207,6 +215,8 @@ module lcs_traceback #(
     else $error("traceback step before the argmin result");
   assert property (@(posedge clk) disable iff (!rst_n) credit <= CREDIT_BITS'(BUFFER_WORDS))
     else $error("traceback credit above the contour buffer depth");
+  assert property (@(posedge clk) disable iff (!rst_n) !(|token_pipe[3:2]) || busy)
+    else $error("traceback row loaded while its clock is stopped");
   assert property (@(posedge clk) disable iff (!rst_n) !start || !busy)
     else $error("traceback started while busy");
 

@@ -113,6 +113,7 @@ module search_tb;
   for (genvar c = 0; c < 4; c++) begin : g_cost
     lcs_sram u_sram (
       .clk      (clk),
+      .test_enable (scan_en),
       .p0_en    (cost_p0_en[c]),
       .p0_write (cost_p0_write[c]),
       .p0_mask  (cost_p0_mask[c*4 +: 4]),
@@ -128,6 +129,7 @@ module search_tb;
   for (genvar b = 0; b < 8; b++) begin : g_pointer
     lcs_sram u_sram (
       .clk      (clk),
+      .test_enable (scan_en),
       .p0_en    (ptr_p0_en[b]),
       .p0_write (ptr_p0_write[b]),
       .p0_mask  (ptr_p0_mask[b*4 +: 4]),
@@ -187,6 +189,129 @@ module search_tb;
   int          words_seen = 0;
   longint      latency_worst = 0;
   int          latency_count = 0;
+
+  // gated clocks
+  // Each gated clock must rise in exactly the cycles that the power section of
+  // the specification lists, so that a gate that runs too often fails here
+  // although it changes no result.
+  localparam int GATED = 58;
+
+  logic [3:0]  cost_wrote = '0;
+  logic [7:0]  ptr_wrote = '0;
+  logic [11:0] read0_pending = '0;
+  logic [11:0] read1_pending = '0;
+  int          gate_checks = 0;
+  int          gate_edges = 0;
+
+  always @(posedge clk) begin
+    cost_wrote <= cost_p0_en & cost_p0_write;
+    ptr_wrote <= ptr_p0_en & ptr_p0_write;
+    read0_pending <= {ptr_p0_en & ~ptr_p0_write, cost_p0_en & ~cost_p0_write};
+    read1_pending <= {ptr_p1_en, cost_p1_en};
+  end
+
+  logic [7:0] group_wanted;
+
+  for (genvar g = 0; g < 8; g++) begin : g_group_wanted
+    assign group_wanted[g] = dut.u_forward_array.group_compare[g]
+                          || dut.u_forward_array.g_pointer[g].take_q != '0
+                          || dut.u_forward_array.group_select[g]
+                          || dut.u_forward_array.group_shift[g]
+                          || (dut.u_forward_array.group_stream_valid[g]
+                              && dut.u_forward_array.group_stream_lane[g] / 8 == g)
+                          || (dut.u_forward_array.spread_valid[g / 2]
+                              && dut.u_forward_array.spread_word[g / 2] / 4 == g % 2);
+  end
+
+  function automatic bit clock_wanted(int k);
+    if (k < 4) return cost_p0_en[k] || cost_wrote[k];
+    if (k < 8) return cost_p1_en[k - 4];
+    if (k < 16) return ptr_p0_en[k - 8] || ptr_wrote[k - 8];
+    if (k < 24) return ptr_p1_en[k - 16];
+    if (k < 32) return group_wanted[k - 24];
+    if (k == 32) return dut.u_traceback.busy;
+    if (k == 33) return dut.u_argmin.start || dut.u_argmin.valid_q != '0;
+    if (k < 46) return read0_pending[k - 34];
+    return read1_pending[k - 46];
+  endfunction
+
+  wire  [GATED-1:0] gated;
+  logic [GATED-1:0] rose = '0;
+  logic [GATED-1:0] wanted = '0;
+
+  for (genvar c = 0; c < 4; c++) begin : g_cost_clock
+    assign gated[c] = g_cost[c].u_sram.p0_clk;
+    assign gated[4 + c] = g_cost[c].u_sram.p1_clk;
+    assign gated[34 + c] = g_cost[c].u_sram.p0_capture_clk;
+    assign gated[46 + c] = g_cost[c].u_sram.p1_capture_clk;
+  end
+
+  for (genvar b = 0; b < 8; b++) begin : g_pointer_clock
+    assign gated[8 + b] = g_pointer[b].u_sram.p0_clk;
+    assign gated[16 + b] = g_pointer[b].u_sram.p1_clk;
+    assign gated[24 + b] = dut.u_forward_array.group_clk[b];
+    assign gated[38 + b] = g_pointer[b].u_sram.p0_capture_clk;
+    assign gated[50 + b] = g_pointer[b].u_sram.p1_capture_clk;
+  end
+
+  assign gated[32] = dut.u_traceback.row_clk;
+  assign gated[33] = dut.u_argmin.window_clk;
+
+  for (genvar k = 0; k < GATED; k++) begin : g_gated
+    always @(posedge gated[k]) rose[k] = 1'b1;
+  end
+
+  always @(posedge clk) begin
+    for (int k = 0; k < GATED; k++) wanted[k] = clock_wanted(k);
+  end
+
+  always @(negedge clk) begin
+    if (rst_n && !scan_en) begin
+      for (int k = 0; k < GATED; k++) begin
+        gate_checks++;
+        if (rose[k]) gate_edges++;
+        if (rose[k] !== wanted[k]) begin
+          $error("gated clock %0d %s at cycle %0d", k, rose[k] ? "ran unwanted" : "missed", cycle);
+          errors++;
+        end
+      end
+    end
+    rose = '0;
+  end
+
+  // held writes
+  // A port 1 read of the word that port 0's registers still hold as a write
+  // gives x in the macro, so it is flagged where it happens.
+  for (genvar m = 0; m < 12; m++) begin : g_held_write
+    if (m < 4) begin : g_cost_bank
+      always @(negedge g_cost[m].u_sram.p1_clk) begin
+        if (!g_cost[m].u_sram.u_macro.csb1_reg && g_cost[m].u_sram.u_macro.port0_writes
+            && g_cost[m].u_sram.u_macro.addr0_reg == g_cost[m].u_sram.u_macro.addr1_reg) begin
+          $error("cost bank %0d reads word %0d that port 0 holds as a write", m, g_cost[m].u_sram.u_macro.addr1_reg);
+          errors++;
+        end
+      end
+    end else begin : g_pointer_bank
+      always @(negedge g_pointer[m - 4].u_sram.p1_clk) begin
+        if (!g_pointer[m - 4].u_sram.u_macro.csb1_reg && g_pointer[m - 4].u_sram.u_macro.port0_writes
+            && g_pointer[m - 4].u_sram.u_macro.addr0_reg == g_pointer[m - 4].u_sram.u_macro.addr1_reg) begin
+          $error("pointer bank %0d reads word %0d that port 0 holds as a write", m - 4,
+                 g_pointer[m - 4].u_sram.u_macro.addr1_reg);
+          errors++;
+        end
+      end
+    end
+  end
+
+  // planted faults for the negative runs: a group gate held open, a write without its deselect
+  initial begin
+    int plant;
+
+    if ($value$plusargs("plant_gate=%d", plant)) begin
+      if (plant == 1) force dut.u_forward_array.g_group[3].active = 1'b1;
+      if (plant == 2) force g_cost[2].u_sram.p0_write_done = 1'b0;
+    end
+  end
 
   // front end outputs change just after the clock edge
   always @(posedge clk) begin
@@ -673,6 +798,8 @@ module search_tb;
     wait_drained(3000);
     repeat (50) @(negedge clk);
 
+    $display("depth lanes %0d, forward lanes %0d", DEPTH_LANES, 4 * DEPTH_LANES);
+    $display("gated clocks: %0d edges in %0d gate cycles checked", gate_edges, gate_checks);
     $display("front end held %0d cycles for the replay and %0d for the search of its own frame",
              stall_replay_cycles, stall_search_cycles);
     $display("contours %0d of %0d, open %0d of %0d, words %0d", contours_seen, contours_expected,
