@@ -39,6 +39,9 @@ foreach gate [$block getInsts] {
   if {![string match *__sdlclkp_* [[$gate getMaster] getName]]} {
     continue
   }
+  if {[string match *u_branch_gate* [$gate getName]]} {
+    continue
+  }
   set gclk [[$gate findITerm GCLK] getNet]
   set sinks {}
   foreach iterm [$gclk getITerms] {
@@ -83,6 +86,96 @@ foreach gate [$block getInsts] {
 global_connect
 puts "cts: $split_gates clock gates with more than $gate_limit registers split, $gate_copies copies added"
 
+# branch gates, one copy for each trunk quarter that holds their sinks
+# The array's and the traceback's rows run along the whole spine, so one
+# branch gate per quarter stands at the middle of its sinks there, at the
+# root of the branch that its tap feeds.
+set die [$block getDieArea]
+set die_west [um [$die xMin]]
+set die_east [um [$die xMax]]
+set quarter [expr {($die_east - $die_west) / 4}]
+set branch_copies 0
+foreach gate [$block getInsts] {
+  if {![string match *u_branch_gate* [$gate getName]] || ![string match *__sdlclkp_* [[$gate getMaster] getName]]} {
+    continue
+  }
+  set gclk [[$gate findITerm GCLK] getNet]
+  set clusters [dict create]
+  foreach iterm [$gclk getITerms] {
+    if {[$iterm getInst] eq $gate} {
+      continue
+    }
+    set box [[$iterm getInst] getBBox]
+    set x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set y [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+    dict lappend clusters [expr {min(3, max(0, int(($x - $die_west) / $quarter)))}] [list $iterm $x $y]
+  }
+  set index 0
+  foreach tap [lsort -integer [dict keys $clusters]] {
+    set cluster [dict get $clusters $tap]
+    set x [expr {[tcl::mathfunc::max {*}[lmap sink $cluster {lindex $sink 1}]] / 2 + [tcl::mathfunc::min {*}[lmap sink $cluster {lindex $sink 1}]] / 2}]
+    set y [expr {[tcl::mathfunc::max {*}[lmap sink $cluster {lindex $sink 2}]] / 2 + [tcl::mathfunc::min {*}[lmap sink $cluster {lindex $sink 2}]] / 2}]
+    if {$index == 0} {
+      $gate setLocation [dbu $x] [dbu $y]
+      incr index
+      continue
+    }
+    set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_copy$index"]
+    foreach pin {CLK GATE SCE} {
+      [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+    }
+    set net [odb::dbNet_create $block "[$gclk getName]_copy$index"]
+    $net setSigType CLOCK
+    [$copy findITerm GCLK] connect $net
+    foreach sink $cluster {
+      set iterm [lindex $sink 0]
+      $iterm disconnect
+      $iterm connect $net
+    }
+    $copy setLocation [dbu $x] [dbu $y]
+    $copy setPlacementStatus PLACED
+    incr branch_copies
+    incr index
+  }
+}
+global_connect
+puts "cts: $branch_copies branch gate copies added, one for each further trunk quarter of their sinks"
+
+# SRAM port gates at the macros' clock pins
+# A gate on the spine face stands beside its pin. clk1 sits at the core edge
+# end of the port 1 face, in a pin channel that holds only buffers, so that
+# gate stands at the channel's spine end and its clock runs the channel as
+# the pin's branch did.
+set port_gates 0
+foreach gate [$block getInsts] {
+  if {![string match *u_port?_gate* [$gate getName]] || ![string match *__sdlclkp_* [[$gate getMaster] getName]]} {
+    continue
+  }
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[$iterm getInst] ne $gate} {
+      set sink $iterm
+    }
+  }
+  set macro [[$sink getInst] getBBox]
+  set pin [$sink getBBox]
+  set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+  set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+  set width [[$gate getMaster] getWidth]
+  set height [[$gate getMaster] getHeight]
+  set north_row [expr {[$macro yMin] + [$macro yMax] > [$die yMin] + [$die yMax]}]
+  set spine_y [expr {$north_row ? [$macro yMin] - $height - [dbu 2] : [$macro yMax] + [dbu 2]}]
+  set edges [list [expr {$x - [$macro xMin]}] west [expr {[$macro xMax] - $x}] east \
+    [expr {$y - [$macro yMin]}] south [expr {[$macro yMax] - $y}] north]
+  switch -- [lindex [lsort -integer -stride 2 -index 0 $edges] 1] {
+    west {set x [expr {[$macro xMin] - $width - [dbu 2]}]; set y $spine_y}
+    east {set x [expr {[$macro xMax] + [dbu 2]}]; set y $spine_y}
+    default {set x [expr {$x - $width / 2}]; set y $spine_y}
+  }
+  $gate setLocation $x $y
+  incr port_gates
+}
+puts "cts: $port_gates SRAM port gates moved to their clock pins or channel ends"
+
 # trunk
 # A balanced trunk of four levels runs along the middle of the spine from the
 # west pin, and each of its four taps takes the clock pins of one quarter of
@@ -93,11 +186,7 @@ puts "cts: $split_gates clock gates with more than $gate_limit registers split, 
 set block [ord::get_db_block]
 set trunk_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
 set clk_net [[$block findBTerm clk] getNet]
-set die [$block getDieArea]
-set die_west [um [$die xMin]]
-set die_east [um [$die xMax]]
 set middle [expr {([um [$die yMin]] + [um [$die yMax]]) / 2}]
-set quarter [expr {($die_east - $die_west) / 4}]
 
 proc trunk_net {name} {
   set net [odb::dbNet_create [ord::get_db_block] $name]
