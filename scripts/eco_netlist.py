@@ -120,6 +120,27 @@ def main():
         copy_pins["GCLK"] = net
         added.append((master, name, copy_pins))
 
+    # gates behind a gate copy in the layout, such as leaf gates below a branch gate's copy,
+    # take that copy's clock in the revision too
+    edits = set()
+    nested = 0
+    gate_pins_of = {name: pins for _, name, pins in added}
+    for name, (master, pins) in sorted(layout.cells.items()):
+        if not GATE_CELL.match(master) or "CLK" not in pins:
+            continue
+        source = layout.clock_source(pins["CLK"])
+        if source[1] not in copy_nets:
+            continue
+        original = re.sub(r"_copy\d+$", "", name)
+        target = gate_pins_of[name] if name in gate_pins_of else revision.cells[original][1]
+        if revision.clock_source(target["CLK"]) != ("gate", re.sub(r"_copy\d+$", "", source[1])):
+            fail(f"clock gate {name} is clocked from {source[1]} in the layout and from "
+                 f"{revision.clock_source(target['CLK'])[1]} in the revision")
+        target["CLK"] = copy_nets[source[1]]
+        if name not in gate_pins_of:
+            edits.add(original)
+        nested += 1
+
     # scan links: each flop's scan input comes from the flop before it in its chain
     scan_input = {}
     last_flop = {}
@@ -129,8 +150,6 @@ def main():
             scan_input[flop] = previous
             previous = flop
         last_flop[chain] = previous
-
-    edits = set()
 
     def q_net(flop):
         if flop.startswith("scan_in["):
@@ -213,7 +232,8 @@ def main():
         text.write("".join(pieces))
 
     print(f"eco_netlist: {kept} registers take the layout's cell, scan link and clock, "
-          f"{len(added)} clock gate copies added, {len(chains)} chains closed on scan_out")
+          f"{len(added)} clock gate copies added, {nested} gates clocked from a gate copy, "
+          f"{len(chains)} chains closed on scan_out")
     print(f"eco_netlist: {len(new_registers)} registers of the revision are new to the layout")
     for name in new_registers:
         print(f"eco_netlist: new register {name}")

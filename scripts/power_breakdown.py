@@ -546,12 +546,17 @@ def unit_of(name):
     return re.sub(r"\d+$", "*", parts[0])
 
 
+DUMMY = "(dummy loads)"
+
+
 def unit_label(unit):
+    if unit == DUMMY:
+        return "dummy loads of the tree builder"
     return f"``{unit}``" if unit else "top level"
 
 
 def unit_order(unit):
-    return (unit is None, unit or "")
+    return (unit == DUMMY, unit is None, unit or "")
 
 
 def added_line(name):
@@ -596,6 +601,7 @@ class ClockTree:
         self.gates = {}
         self.sinks = {}
         self.strays = []
+        self.diodes = []
         self.nets = set()
 
     def trace(self, port):
@@ -620,6 +626,7 @@ class ClockTree:
                 self.buffers[name] = record
                 next_trunk = name if name.startswith("clk_trunk_") else trunk
                 output = pins.get(library.outputs()[0])
+                record["dummy"] = not output or not self.loads.get(output)
                 record["sinks"] = self.walk(output, clock, next_trunk, gate, depth + 1) if output else Counter()
                 below += record["sinks"]
             elif kind == "gate" and pin in library.clock_pins:
@@ -631,6 +638,9 @@ class ClockTree:
             elif kind in ("register", "macro") and pin in library.clock_pins:
                 self.sinks[(name, pin)] = {"clock": clock, "trunk": trunk, "gate": gate}
                 below[unit_of(name)] += 1
+            elif cell.startswith("sky130_fd_sc_hd__diode_") and pin == "DIODE":
+                # antenna repair may put a diode on a clock net
+                self.diodes.append(name)
             else:
                 self.strays.append((name, pin))
         return below
@@ -854,7 +864,11 @@ def main():
         sinks = tree.buffers[name]["sinks"]
         pins = sum(sinks.values())
         if pins == 0:
-            fail(f"clock buffer {name} drives no clock pin")
+            # a dummy load of the tree builder balances a branch and drives nothing
+            if not tree.buffers[name]["dummy"]:
+                fail(f"clock buffer {name} drives no clock pin")
+            split[DUMMY][tree.buffers[name]["trunk"]] += power[name][4]
+            continue
         if len(sinks) > 1:
             mixed.append(name)
         for unit, share in sinks.items():
