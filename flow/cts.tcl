@@ -39,9 +39,6 @@ foreach gate [$block getInsts] {
   if {![string match *__sdlclkp_* [[$gate getMaster] getName]]} {
     continue
   }
-  if {[string match *u_branch_gate* [$gate getName]]} {
-    continue
-  }
   set gclk [[$gate findITerm GCLK] getNet]
   set sinks {}
   foreach iterm [$gclk getITerms] {
@@ -50,6 +47,13 @@ foreach gate [$block getInsts] {
     }
     set box [[$iterm getInst] getBBox]
     lappend sinks [list $iterm [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
+  }
+  # a branch gate clocks gates, not registers, and stands whole at the middle of its sinks
+  if {[string match *u_branch_gate* [$gate getName]]} {
+    set x [expr {[tcl::mathfunc::max {*}[lmap sink $sinks {lindex $sink 1}]] / 2 + [tcl::mathfunc::min {*}[lmap sink $sinks {lindex $sink 1}]] / 2}]
+    set y [expr {[tcl::mathfunc::max {*}[lmap sink $sinks {lindex $sink 2}]] / 2 + [tcl::mathfunc::min {*}[lmap sink $sinks {lindex $sink 2}]] / 2}]
+    $gate setLocation [dbu $x] [dbu $y]
+    continue
   }
   if {[llength $sinks] <= $gate_limit} {
     continue
@@ -86,60 +90,10 @@ foreach gate [$block getInsts] {
 global_connect
 puts "cts: $split_gates clock gates with more than $gate_limit registers split, $gate_copies copies added"
 
-# branch gates, one copy for each trunk quarter that holds their sinks
-# The array's and the traceback's rows run along the whole spine, so one
-# branch gate per quarter stands at the middle of its sinks there, at the
-# root of the branch that its tap feeds.
 set die [$block getDieArea]
 set die_west [um [$die xMin]]
 set die_east [um [$die xMax]]
 set quarter [expr {($die_east - $die_west) / 4}]
-set branch_copies 0
-foreach gate [$block getInsts] {
-  if {![string match *u_branch_gate* [$gate getName]] || ![string match *__sdlclkp_* [[$gate getMaster] getName]]} {
-    continue
-  }
-  set gclk [[$gate findITerm GCLK] getNet]
-  set clusters [dict create]
-  foreach iterm [$gclk getITerms] {
-    if {[$iterm getInst] eq $gate} {
-      continue
-    }
-    set box [[$iterm getInst] getBBox]
-    set x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
-    set y [um [expr {([$box yMin] + [$box yMax]) / 2}]]
-    dict lappend clusters [expr {min(3, max(0, int(($x - $die_west) / $quarter)))}] [list $iterm $x $y]
-  }
-  set index 0
-  foreach tap [lsort -integer [dict keys $clusters]] {
-    set cluster [dict get $clusters $tap]
-    set x [expr {[tcl::mathfunc::max {*}[lmap sink $cluster {lindex $sink 1}]] / 2 + [tcl::mathfunc::min {*}[lmap sink $cluster {lindex $sink 1}]] / 2}]
-    set y [expr {[tcl::mathfunc::max {*}[lmap sink $cluster {lindex $sink 2}]] / 2 + [tcl::mathfunc::min {*}[lmap sink $cluster {lindex $sink 2}]] / 2}]
-    if {$index == 0} {
-      $gate setLocation [dbu $x] [dbu $y]
-      incr index
-      continue
-    }
-    set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_copy$index"]
-    foreach pin {CLK GATE SCE} {
-      [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
-    }
-    set net [odb::dbNet_create $block "[$gclk getName]_copy$index"]
-    $net setSigType CLOCK
-    [$copy findITerm GCLK] connect $net
-    foreach sink $cluster {
-      set iterm [lindex $sink 0]
-      $iterm disconnect
-      $iterm connect $net
-    }
-    $copy setLocation [dbu $x] [dbu $y]
-    $copy setPlacementStatus PLACED
-    incr branch_copies
-    incr index
-  }
-}
-global_connect
-puts "cts: $branch_copies branch gate copies added, one for each further trunk quarter of their sinks"
 
 # SRAM port gates at the macros' clock pins
 # A gate on the spine face stands beside its pin. clk1 sits at the core edge

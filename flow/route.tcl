@@ -60,13 +60,15 @@ estimate_parasitics -global_routing
 puts "route: timing on global routes, before repair"
 report_worst_slack -max
 report_worst_slack -min
+# Nets into the SRAMs' pins run the channels, where detailed routes read up to
+# 20% more slew than the global routes, so slews are repaired with that margin.
 global_route -start_incremental
-repair_design
+repair_design -slew_margin 20
 repair_timing -setup -setup_margin 0.1
 repair_timing -hold -hold_margin 0.15
 # Hold buffers that drive an output port alone reach 0.84 ns of slew on its
 # load, over the 0.75 ns limit, so slews are repaired once more.
-repair_design
+repair_design -slew_margin 20
 puts "route: [remove_dead_trees] buffers and inverters of dead trees removed"
 detailed_placement
 global_route -end_incremental
@@ -87,6 +89,61 @@ report_tns -min
 # detailed route
 detailed_route -bottom_routing_layer met1 -top_routing_layer met4 \
   -output_drc $build/route_drc.rpt -droute_time_limit 10800 -verbose 1
+
+# slews on extracted wires
+# A few nets into SRAM data pins deep in a pin channel read up to 0.9 ns of
+# slew once extracted, against 0.6 ns on their global routes, so the
+# extraction is repaired once more and the nets whose pins changed are
+# routed again. The sign-off's extraction read one of them 10% higher than
+# this one, hence the margin.
+proc slew_violators {} {
+  with_output_to_variable text {report_check_types -max_slew -violators}
+  set pins {}
+  foreach line [split $text \n] {
+    if {[regexp {^\s*(\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+\s+\(VIOLATED\)} $line -> pin]} {
+      lappend pins $pin
+    } elseif {[regexp {VIOLATED} $line]} {
+      error "route: unread line of the slew report: '$line'"
+    }
+  }
+  return $pins
+}
+
+proc net_pins {net} {
+  lsort [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]
+}
+
+# A repeater that a round adds can leave its own input net over the limit,
+# so rounds go on while any pin is over, three at most.
+extract_parasitics -for_timing -ext_model_file $::env(FLOW_HOME)/platforms/sky130hd/rcx_patterns.rules
+set over [slew_violators]
+puts "route: [llength $over] pins over the slew limit on extracted wires: [lrange $over 0 9]"
+for {set round 1} {$round <= 3 && ($round == 1 || [llength $over])} {incr round} {
+  set before [dict create]
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+      dict set before [$net getName] [net_pins $net]
+    }
+  }
+  global_route -start_incremental
+  repair_design -slew_margin 15
+  detailed_placement
+  global_route -end_incremental
+  set rerouted 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && (![dict exists $before [$net getName]] || [dict get $before [$net getName]] ne [net_pins $net])} {
+      incr rerouted
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+  detailed_route -bottom_routing_layer met1 -top_routing_layer met4 \
+    -output_drc $build/route_drc.rpt -droute_time_limit 3600 -verbose 1
+  extract_parasitics -for_timing -ext_model_file $::env(FLOW_HOME)/platforms/sky130hd/rcx_patterns.rules
+  set over [slew_violators]
+  puts "route: slew round $round, $rerouted nets routed again, [llength $over] pins over the limit: [lrange $over 0 9]"
+}
 
 # report
 set violations 0

@@ -10,7 +10,7 @@ if {[info exists ::env(LCS_PORT_SKEW_LIMIT)]} {
 set kit_lef $::env(FLOW_HOME)/platforms/sky130hd/lef
 set kit_lib $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 set sram sky130_sram_2kbyte_1rw1r_32x512_8
-set corners {ss ff}
+set corners {ss tt ff}
 set clocks {clk pclk}
 
 # a failed run leaves no table behind
@@ -29,6 +29,7 @@ read_def $def_file
 
 define_corners {*}$corners
 read_liberty -corner ss $kit_lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+read_liberty -corner tt $kit_lib/sky130_fd_sc_hd__tt_025C_1v80.lib
 read_liberty -corner ff $kit_lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
 foreach corner $corners {
   read_liberty -corner $corner [glob $platform/${sram}_TT*.lib]
