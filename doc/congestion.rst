@@ -238,6 +238,21 @@ edge, where the 256 bits leave the south register band for their pins. The
 79 spine edges lie mostly in the band beside the south teeth (63 of them
 within 107 um of their spine faces).
 
+Release 1.1
+-----------
+
+The gated base of release 1.1 (flow-11) keeps the outline, the macros and
+the channels, and its global route after repair has 334 edges (379 tracks)
+over the derated capacity, against 121 (142) in release 1.0: 229 in the
+spine's horizontal tracks, 59 at the north channel mouths, 33 at the south
+mouths, 11 on the mouths' spine side and 2 in the north channels. No edge
+is short of real tracks and detailed routing ends with no violation. The
+tree builder places about 360 more clock buffers for the gated branches,
+the SRAM port gates and the read-capture gates, and their nets take the
+spine's met3 and met4 clock tracks, where the edge lanes' traffic to the
+array already runs. The map
+in ``doc/images/congestion.png`` is that of the placed base of release 1.1.
+
 Reading the figures
 -------------------
 

@@ -414,11 +414,14 @@ release 1.0 layout for the margins that it quotes.
        quarters. One gate at the root of their branch would need a gated
        branch of about 1.9 mm off one tap.
      - medium
-     - The clock-tree script puts one copy of each branch gate in every
-       trunk quarter that holds its sinks, at their middle, and splits no
-       branch gate by register count.
-     - tree step log (branch gate copies), ``make clock-figures``, sign-off
-       setup and hold
+     - One copy of each branch gate per trunk quarter of its sinks was
+       tried (flow-7), but the layout's proof against its starting netlist
+       cannot pair leaf gate copies clocked from a gate copy and stays
+       undecided. Each branch gate therefore stands whole at the middle of
+       its sinks, splits by no register count, and the tree builder
+       buffers its branch along the spine.
+     - ``make equivalence-layout``, ``make clock-figures``, sign-off setup
+       and hold
    * - P2
      - Hold into the macros at ff is +0.135 ns at its worst on release 1.0
        (``u_cost1`` ``din0``). A gate of about 0.16 ns at ff ahead of

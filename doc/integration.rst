@@ -142,22 +142,46 @@ Clocks and resets
    * - clock
      - ``func``
      - ``shift``
-     - insertion delay at ss / ff
+     - insertion delay at ss / tt / ff
    * - ``clk``
      - 108 MHz (9.259 ns)
      - tester clock, 25 MHz
-     - 4.54 / 1.81 ns
+     - 4.95 / 2.85 / 1.96 ns
    * - ``pclk``
      - 50 MHz, asynchronous to ``clk``
      - tester clock, 25 MHz
-     - 1.14 / 0.45 ns
+     - 1.11 / 0.64 / 0.44 ns
 
 The insertion delay is the mean clock arrival at the registers of the clock,
-from its pin, on the flow's extraction of the finished layout (flow-6). It is
-the same in both modes. At ss the ``clk`` registers see their clock from
-4.26 to 4.69 ns, a spread of 0.43 ns, and the furthest port register
-receives it 0.254 ns before the mean arrival (flow-6). No insertion delay
-was measured at tt on this layout.
+from its pin, on the flow's extraction of the finished layout of release 1.1
+(flow-8), the same in both modes. Release 1.1 gates the SRAMs' clocks and
+some branches, which adds a stage to the gated branches, and the insertion
+of ``clk`` rose by about 0.4 ns from release 1.0 (4.54 / 1.81 ns at ss / ff,
+flow-6). Port budgets count from the mean, so they do not change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``clk``
+     - ss
+     - tt
+     - ff
+   * - arrival at the registers, min to max
+     - 4.61 to 5.28 ns
+     - 2.66 to 3.01 ns
+     - 1.83 to 2.07 ns
+   * - skew over the registers
+     - 0.67 ns
+     - 0.36 ns
+     - 0.25 ns
+   * - furthest port register from the mean
+     - -0.27 ns
+     - -0.14 ns
+     - -0.10 ns
+   * - SRAM clock pins from the mean
+     - -0.29 to +0.16 ns
+     - -0.17 to +0.11 ns
+     - -0.12 to +0.08 ns
 
 Both resets are active low, asserted asynchronously, and released through a
 two-flop synchronizer inside the block. Each must be held low for at least

@@ -434,7 +434,10 @@ a stage.
    * - total, against a limit of 900
      - about 806
 
-The input is busy every cycle, so one A-line takes 64 cycles. Each extra
+The bench measures 798 cycles of frame latency and 64 cycles per A-line,
+the same in release 1.0 and release 1.1, since the clock gates change no
+cycle of the schedule. The input is busy every cycle, so one A-line takes 64
+cycles. Each extra
 cycle in a replay stage costs 64 cycles of latency, which is why the 8-cycle
 stage is an assertion.
 
@@ -651,7 +654,18 @@ reads higher than the starting figure on the same layout.
 RTL freeze
 ~~~~~~~~~~
 
-The RTL is frozen at commit d79add5, the last change to ``rtl/``. It adds
+Release 1.1 freezes the RTL again at commit 760ebdb, which adds the clock
+gates of the power section and nothing else. Its reason is the record of
+release 1.0's power (runs, "Power of release 1.0"), in which the SRAMs'
+clock pins took 71.6 mW on a 3% duty. The netlist synthesized from it has
+59,711 cells and 18,234 flops. It fills the same core to 54.5% by the
+floorplan check, since the read-capture registers behind their gates need
+no enable multiplexer, and its placed setup slack before repair is
+-0.12 ns. The outline, the pins, the macro placement and the power grid are
+those of release 1.0, and the figures below are release 1.0's.
+
+Release 1.0 froze the RTL at commit d79add5, the last change to ``rtl/`` before
+it. It adds
 register stages to the edge unit and the shadow detector and moves the counter
 clear of the register file behind its increment, because the placed slack
 before repair missed its limit (runs rtl-place-1 to rtl-place-4). The
@@ -834,6 +848,56 @@ and places each copy at its cluster's middle. On the base layout that made
 
 ``pclk`` has a small tree from the south-west corner, for the APB port and
 its synchronizers. In ``shift`` both trees carry the tester clock.
+
+Release 1.1 adds the 58 gates of the power section. The leaf gates are
+split as before, the 24 read-capture gates among them (193 copies of 111
+gates), and the branch gates are not split.
+Every register below a branch gate passes two gates, which adds a stage to
+those branches, and the tree builder balances the free branches with them,
+so the insertion delay rose by about 0.4 ns. A branch gate's net runs up to
+1.9 mm along the spine from the middle of its sinks, and the builder
+balances it against the taps' branches only coarsely, so the skew over the
+registers doubled to 0.67 ns at ss, with the port registers still within
+0.3 ns of the mean. The layout of release 1.1
+(run flow-8) measures as follows on the flow's extraction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``clk`` at ss
+     - ``clk`` at tt
+     - ``clk`` at ff
+     - ``pclk`` at ss
+   * - insertion delay, min / mean / max
+     - 4.61 / 4.95 / 5.28 ns
+     - 2.66 / 2.85 / 3.01 ns
+     - 1.83 / 1.96 / 2.07 ns
+     - 1.10 / 1.11 / 1.12 ns
+   * - skew over the registers
+     - 0.67 ns
+     - 0.36 ns
+     - 0.25 ns
+     - 0.01 ns
+   * - furthest port register from the mean arrival
+     - -0.27 ns
+     - -0.14 ns
+     - -0.10 ns
+     - -0.01 ns
+   * - SRAM clock pins from the mean arrival
+     - -0.29 to +0.16 ns
+     - -0.17 to +0.11 ns
+     - -0.12 to +0.08 ns
+     - none
+
+The trunk from the west pin sets most of the insertion: about 2.5 ns at ss
+before the first branch buffer, then four to six branch stages and, in the
+gated branches, one or two gates. A ``clk`` pin at the middle of the north
+or south edge would shorten the trunk's first leg from 1,478 um along the
+spine to about 911 um across the tooth row, which by the present trunk's
+hop delays saves 0.2 to 0.3 ns at ss, and the four taps would stay where
+they are. That moves a pin of the LEF, so it is left for the stepping after
+release 1.1.
 
 The insertion delay is set by the distance and by the stage delay of the
 kit's clock buffers. From the west pin to the furthest tap the trunk runs
@@ -1055,9 +1119,12 @@ macro's ``clk0`` pin on the spine face. ``clk1`` sits at the core edge end of
 its pin channel, which holds buffers only, so the port 1 gate stands at the
 channel's spine end and its gated clock runs the channel as the pin's branch
 did. The array's, the traceback's and the argmin's gates (branch gates) are
-not split by register count like the leaf gates. Their sinks run along the
-spine, so the script puts one copy in each trunk quarter that holds sinks,
-at their middle, at the root of the quarter's branch. A port gate adds a
+not split by register count like the leaf gates, and each stands whole at
+the middle of its sinks, at the root of its branch, which the tree builder
+buffers along the spine. Copies of a branch gate, one for each trunk quarter
+of its sinks, were tried first (flow-7): leaf gate copies clocked from a
+branch gate's copy have no partner in the layout's proof against its
+starting netlist, which then stays undecided. A port gate adds a
 stage ahead of the macro's clock pin, and the tree builder balances the
 pin with the registers, so hold into the macros is judged on the built
 tree (see Clock tree).

@@ -304,3 +304,83 @@ and met3 carry the spine's west-to-east traffic, and at the south mouths,
 where met2 keeps nine tenths of its tracks. The flow's own setup figure is
 thin (+0.052 ns); the sign-off's extraction reads +0.098 ns. A clean clone
 of the same commit rebuilt a byte-identical finished DEF.
+
+Release 1.1: the gated base
+---------------------------
+
+flow-7 to flow-11 build the base of release 1.1 from the gated RTL (commit
+760ebdb) on the outline, pins, macros and grid of release 1.0. The RTL's
+netlist fills the core to 54.5% (floorplan check), and its placed setup
+slack before repair is -0.12 ns, against -0.421 ns for release 1.0.
+
+flow-7 put one copy of each branch gate in every trunk quarter that held its
+sinks (6 copies). It closed at the flow's extraction with +0.219 ns of setup
+at ss and +0.102 ns of hold at ff, and the sign-off's power check gave
+130.85 mW (power-2). Its layout proof against its starting netlist, run in
+ECO 1's checks, ended undecided::
+
+  Verdict: INCONCLUSIVE (exit 2): unmatched-registers
+  u_search.u_traceback.g_bank[5].middle_q[0]$_DFF_P_:clock differs, with registers that no name pairs
+
+A leaf gate copy that hangs below a branch gate's copy has no partner in the
+starting netlist, where the leaf gate hangs below the original. flow-8
+keeps each branch gate whole at the middle of its sinks, and both proofs of
+the base then read EQUIVALENT. The tree builder buffers the branch gates'
+nets along the spine, and the skew over the registers rose from 0.34 to
+0.67 ns at ss.
+
+The whole sign-off of flow-7 failed electrical on four data inputs of
+``u_ptr2`` and was stopped (signoff-7). That of flow-8 failed electrical on
+two of them, at 0.88 and 0.82 ns against the 0.75 ns limit, and passed
+every other check that ended before it was stopped in DRC, LVS included
+(signoff-8).
+Those pins sit on the macro's channel face 160 to 240 um from the spine,
+and their nets read about 0.6 ns on the global routes. A slew margin of 20%
+on the route stage's repair (flow-8) did not reach them. The route stage
+now extracts the detailed routes and repairs slews with a 15% margin,
+reroutes the nets whose pins changed, and repeats while a pin is over the
+limit. One round (flow-9, without a margin) cleared the pin that the flow's
+extraction saw, and the sign-off's extraction reads such nets about 10%
+higher. One round with the margin (flow-10) left five pins over, the inputs
+of the new repeaters among them. flow-11 runs the rounds: the second ended
+with none over, and the worst slew on the flow's extraction is 0.64 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - flow-6 (release 1.0)
+     - flow-11 (release 1.1)
+   * - starting utilization (floorplan check)
+     - 54.9%
+     - 54.5%
+   * - worst placed slack before repair, ns
+     - -0.421
+     - -0.12
+   * - edges over the derated capacity after repair
+     - 121 (142 tracks)
+     - 334 (379 tracks): spine 229, north mouths 59, south mouths 33,
+       mouths' spine side 11, north channels 2
+   * - global-route edges over the raw tracks
+     - none
+     - none
+   * - router violations, antenna nets
+     - 0, 0
+     - 0, 0
+   * - setup at ss, hold at ff (flow's extraction), ns
+     - +0.052, +0.119
+     - +0.174, +0.086
+   * - mean clk insertion at ss, skew, ns
+     - 4.54, 0.43
+     - 4.95, 0.67
+   * - clock gates, copies
+     - 731, 173 copies of 91 gates
+     - 789, 193 copies of 111 gates
+   * - clock buffers of the tree builder
+     - 1,526
+     - 1,885
+
+The edges over the derated capacity nearly tripled, most of them in the
+spine's horizontal tracks, where the tree builder's buffers for the gated
+branches and their nets now run. Every edge keeps free real tracks, and
+detailed routing ends with no violation.
