@@ -14,8 +14,6 @@ gds = "build/lcs_eco1/finish.gds"
 [frozen]
 start = "build/lcs/finish.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["u_front.u_edge.g_quantizer*"]
-reason = "the ECO replaces the logic of the four quantizers, so cells of the base quantizers go where the new logic no longer needs them"
 
 # cells added and moved by the ECO, fill, decap and tap cells aside
 [[goal]]
