@@ -388,3 +388,73 @@ runs/signoff.csv. That run is partial and is no sign-off of the revision.
 Both revisions, built again from a clean checkout of commit 2662654 with the
 ECO stage of afec3e3, then passed their whole sign-off with ``--release``
 (release-1 in ``runs/release.rst``).
+
+Rounds on the gated base of release 1.1
+---------------------------------------
+
+Both revisions were built again by their ECO stages on the base of release
+1.1 with the ECO patches unchanged. They apply to the gated RTL with no
+fuzz, since its changes lie outside the patches' context.
+
+eco-7 ran ECO 1 on flow-7 and broke the clock tree: setup -3.56 ns and
+hold -6.16 ns after routing. The revision's netlist is written from its
+synthesis with the layout's gate copies added, and each copy took the clock
+of its original in the revision. Leaf gate copies that hung below a branch
+gate's copy in the layout were therefore moved to the original branch
+gate's net, up to 1.9 mm away, and 190 clock nets were rewired. The ECO
+netlist now gives every gate (original or copy) whose clock comes from a
+gate copy in the layout that copy's clock, and checks that the original of
+that copy clocks it in the revision (c1b007d). eco-8 then kept the tree and
+met timing, but the layout proof ended undecided on the same nested copies,
+which flow-8 removed from the base (``runs/layout.rst``).
+
+eco-9 (``lcs_eco1``) and eco-10 (``lcs_eco2``) ran on flow-11 with the
+stages of commit 9c524c1 on 8 threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - base (flow-11)
+     - eco-9 (``lcs_eco1``)
+     - eco-10 (``lcs_eco2``)
+   * - cells added, removed, resized, moved
+     -
+     - 118, 0, 0, 0
+     - 78, 3, 0, 0
+   * - nets rerouted
+     -
+     - 368
+     - 363
+   * - new flops, and the clock leaves they joined
+     -
+     - none
+     - 16, on free leaves of ``clk``
+   * - router violations, antenna nets
+     - 0, 0
+     - 0, 0
+     - 0, 0
+   * - setup at ss, hold at ff (layout gate), ns
+     - +0.174, +0.086
+     - +0.165, +0.090
+     - +0.166, +0.091
+   * - pins over the slew limit on the ECO stage's extraction
+     - 0
+     - 0
+     - 0
+   * - scan shift, four-state run
+     - pass, pass
+     - pass, pass
+     - pass (21,654 bits over 2,494 cycles), pass
+   * - proofs against the RTL and against the starting netlist
+     - EQUIVALENT, EQUIVALENT
+     - EQUIVALENT, EQUIVALENT against the patched RTL
+     - EQUIVALENT, EQUIVALENT against the patched RTL
+
+ECO 1 removed no base quantizer cell on this base, so the ``except`` entry
+of its ``[frozen]`` table, which named them, matched nothing, and the
+sign-off's frozen check failed on the stale entry. The entry is dropped, so
+the table now holds every kept item with no exception. ECO 2 removed two
+gates of the register file's read path and a repair buffer on it, other
+names than on release 1.0's base, and its ``except`` list names these three
+with the sixteen new flops.

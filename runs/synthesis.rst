@@ -211,3 +211,41 @@ runs on ``lcs_eco1``. With the shadow penalty added to its settings (written,
 read back, random in the random frames and used in flagged stages) it passed
 all six runs on ``lcs_eco2`` and failed all six on the ``lcs_eco1`` RTL, for
 example with ``register 010 reads 00000084, expected 00000484``.
+
+synth-4: the gated RTL of release 1.1
+-------------------------------------
+
+Commit 760ebdb adds 58 clock gates: two for the ports and two for the read
+capture in each SRAM wrapper, one for each of the array's eight groups, one
+for the traceback's rows and one for the argmin's window. Synthesis keeps
+each gate as its sdlclkp cell, 765 in all against 731.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.0 (d79add5)
+     - synth-4 (760ebdb)
+   * - cells
+     - 59,466
+     - 59,711
+   * - flops
+     - 18,218
+     - 18,234
+   * - forward array cells
+     - 38,063
+     - 38,161
+   * - argmin, traceback cells
+     - 3,964, 3,091
+     - 4,016, 3,100
+   * - SRAM wrapper cells, cost and pointer bank
+     - 37, 71
+     - 46, 78
+
+The 16 new flops are the write of the cycle before in each wrapper, and one
+more in each cost bank's port 0 read path, which has no reader but now ends
+at a gate's enable and stays. The read-capture registers behind their gates
+need no enable multiplexer, so the cells' area fell slightly and the
+floorplan check reads 54.5% against 54.9%. As before, synthesis moves the
+counts of units that the change does not touch by a few cells (the front
+end 10,257 to 10,243).

@@ -609,3 +609,76 @@ frame's threshold moving all 256 radii. The settings run grows by one frame
        caught by ``test=settings`` at seed 5
 
 The mutants of ``lcs_eco2`` were not run again on this bench.
+
+Release 1.1: the gated RTL
+--------------------------
+
+The bench is locked as it stood at commit 1e75f8a, so release 1.1 adds no
+test to it. Each run below is on the gated RTL of commit 760ebdb.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what ran
+     - result
+   * - bench-5, ``make bench``
+     - the locked bench, 14 runs
+     - pass, 14 of 14; 64 cycles per A-line, frame latency 798 cycles, as
+       in release 1.0
+   * - lanes8-2, ``make bench-lanes8``
+     - the bench at 8 depth lanes, 10 runs
+     - pass, 10 of 10
+   * - unit-1, ``make unit``
+     - the search unit bench at 16 and 8 depth lanes, with every gated
+       clock checked in every cycle and every port 1 read checked against
+       a held port 0 write
+     - pass at both; 799,746 gated edges in 26,823,028 gate cycles, about
+       3% duty
+   * - unit-2, ``make unit-search-broken``
+     - the same with a group gate held open, then with cost bank 2's
+       deselect after a write removed
+     - both fail as they must: ``gated clock 27 ran unwanted at cycle 5``,
+       and ``cost bank 2 reads word 7 that port 0 holds as a write``
+   * - four-state run, scan shift simulation, both proofs
+     - the finished base (``make four-state``, ``make scan-sim``,
+       ``make equivalence``, ``make equivalence-layout``)
+     - pass; EQUIVALENT and EQUIVALENT
+
+The unit bench's gate check follows the power section of the
+specification: a port 0 clock rises in every cycle of a select or after a
+write and in no other, a port 1 or capture clock with its select or its
+pending read, a group clock with the group's compare, compare a cycle
+later, select, shift, stream cost or bank read, the traceback's rows while
+it is busy and the argmin's window from its start. It takes 19 s a run and
+runs in CI.
+
+The sign-off's mutants on the gated RTL (the whole sign-off of the base,
+signoff-8 and signoff-9) draw new mutants in the wrappers, since their text
+changed. 29 of 30 were caught (96.7%) and 18 of 20 in control logic (90%).
+Mutant 9 (``u_ptr3.p0_write_done`` stuck at 0) was set aside by the
+command's rule for RAM pins while idle and redrawn. The survivors:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 44
+
+   * - mutant
+     - change
+     - judgement
+   * - 26
+     - ``u_regfile.taken`` never reset
+     - unobservable at the ports, as in release 1.0
+       (``runs/verification.rst``, mut-4)
+   * - 100
+     - the framer's ``frame_start`` never reset
+     - unobservable: the flag is a one-cycle pulse whose input is held low
+       by the framer's reset state, so any reset of the specified length
+       clears it before release, and in two-state simulation it powers up
+       low
+   * - 107
+     - ``u_ptr0``'s deselect after a write removed
+     - changes power only at the ports: a pointer bank's port 1 reads only
+       beside a port 0 read, which registers a deselect (finding P6). The
+       unit bench's gate check fails on it, as on the planted fault of
+       cost bank 2 in unit-2, where the missing deselect does change data
