@@ -431,7 +431,9 @@ release 1.0 layout for the margins that it quotes.
      - The tree builder balances each macro pin behind its gate with the
        registers, and the clock figures give the SRAM pins against the mean
        arrival per corner.
-     - sign-off hold at ff_n40C_1v95, ``make clock-figures`` (SRAM pin row)
+     - sign-off hold at ff_n40C_1v95 (+0.099 ns at its worst, signoff-9),
+       ``make clock-figures`` (SRAM pins -0.12 to +0.08 ns from the mean at
+       ff, flow-11)
    * - P3
      - ``clk1`` lies at the core edge end of a pin channel that holds only
        buffers, with 113 nets on about 114 tracks. A gate beside the pin
@@ -440,7 +442,8 @@ release 1.0 layout for the margins that it quotes.
      - The port 1 gate stands at the channel's spine end, and its gated
        clock runs the channel as the pin's branch did. The enable loses
        about 0.5 ns against at least 6.0 ns of ``csb1`` slack.
-     - global route of the flow (channel congestion), sign-off setup
+     - global route of the flow (2 channel edges over the derated
+       capacity, none short of tracks, flow-11), sign-off setup (signoff-9)
    * - P4
      - The plan did not say which clock the flop for the cycle after a
        write uses. On its own gated clock it would power up at x, and the
@@ -481,7 +484,8 @@ release 1.0 layout for the margins that it quotes.
      - low
      - None in the RTL: the tree builder balances the flops behind the group
        gate with the rest, and the path is judged on the built tree.
-     - sign-off setup at ss and hold at ff
+     - sign-off setup at ss (+0.276 ns) and hold at ff (+0.099 ns),
+       signoff-9
    * - P9
      - Release 1.1 changes the netlist and the tree that both ECO revisions
        start from, and the ECO patches must still apply.
@@ -489,12 +493,14 @@ release 1.0 layout for the margins that it quotes.
      - Both revisions are rebuilt by their scripts on the new base and
        signed off again. The RTL change leaves the patches' context as it
        is, and the patches apply with no fuzz.
-     - ``make eco-src`` of both revisions, their proofs and sign-off
+     - ``make eco-src`` of both revisions, their proofs (eco-9, eco-10) and
+       sign-off
    * - P10
      - The power section cited a record of release 1.0's power that did
        not exist yet.
      - low
-     - The record is written from the sign-off's power report (power-1).
+     - The record is written from the sign-off's power report (power-1,
+       and power-3 for release 1.1).
      - ``runs/power.rst``
    * - P11
      - The wrappers' 640 read-capture registers took a clock in every cycle

@@ -522,6 +522,17 @@ paths through an SRAM.
 Revisions
 ---------
 
+Release 1.1 gates the SRAMs' clocks and some clock branches of the base,
+for about 129 mW on the bench's workload against 211 mW in release 1.0, and
+rebuilds both ECO revisions on it. Function, ports, pins, outline, macro
+placement and power grid are release 1.0's. Its LEF view equals release
+1.0's in every line but the pins' antenna figures (``ANTENNA*``, 5,918
+lines), which follow the block's own wiring behind each pin and changed
+with the new layout, so a top that takes release 1.1 must read its LEF
+again for the antenna check of the nets into the block. The timing models
+change with the tree (see Clocks and resets).
+
+
 ``lcs_eco1`` rounds the edge cost to nearest and saturates it, and
 ``lcs_eco2`` adds ``SEARCH.SHADOW_PENALTY`` on top of it (see the interface
 specification of each revision). Both keep the base's ports, pin shapes and

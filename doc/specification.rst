@@ -1294,7 +1294,7 @@ margin at ss and 100 C is therefore unknown.
      - the typical view
      - no slower view exists in the kit
    * - SRAM power in the IR check
-     - about 12 mW each
+     - about 6.2 mW each with gated port clocks (12 mW in release 1.0)
      - the typical view and the added 6 mW
      - the sign-off's power check, still typical
    * - cells

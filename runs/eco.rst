@@ -458,3 +458,10 @@ the table now holds every kept item with no exception. ECO 2 removed two
 gates of the register file's read path and a repair buffer on it, other
 names than on release 1.0's base, and its ``except`` list names these three
 with the sixteen new flops.
+
+The recorded rows of both revisions come from runs of the checks that give
+the recorded figures with ``--record`` (signoff-eco1-4 and signoff-eco2-4:
+bench, size, placement, routing, power, slack, constrained, exceptions,
+frozen and goals), which also showed the two stale exceptions. The frozen
+check alone then passed on both revisions with the tables of commit
+4eaa9bc. These runs are partial and sign off neither revision.

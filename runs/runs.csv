@@ -70,3 +70,24 @@ mut-7,2026-12-24,3a3de46,"bench with the back-to-back threshold frame in test=se
 mut-eco1-2,2026-12-24,3a3de46,"the same bench and mutants in the lcs_eco1 copy: 93.3% and 90%, survivors 9, 26, 101, 108; mutant 107 caught",,,,,,,verification.rst
 handoff-1,2026-12-24,81452f2 (clean clone of release-1; layouts of 2662654),"make handoff of lcs, lcs_eco1 and lcs_eco2: every views check passed, 76 files each, sign-off PASS; LEF identical across revisions",,,,,,5460712,handoff.rst
 power-1,2026-12-24,2662654 (release-1 sign-off output of the base),"power of release 1.0 split by SRAM clock pin, clock tree, clock gate, register and unit: 210.567 mW, SRAM clk0 35.792 and clk1 35.792, fixed 72.0, clock trees 20.645, gates 2.880, registers 26.799",,,,,,,power.rst
+synth-4,2026-12-24,760ebdb,"synthesis of the gated RTL: 59,711 cells, 18,234 flops, 765 clock gates",,,,,,,synthesis.rst
+bench-5,2026-12-24,760ebdb,"locked bench on the gated RTL: 14 of 14, 64 cycles per A-line, latency 798",,,,,,,verification.rst
+lanes8-2,2026-12-24,760ebdb,"bench at 8 depth lanes on the gated RTL: 10 of 10",,,,,,,verification.rst
+unit-1,2026-12-24,760ebdb,"search unit bench at 16 and 8 depth lanes with every gated clock checked in every cycle: pass",,,,,,,verification.rst
+unit-2,2026-12-24,760ebdb,"unit bench with a group gate held open and with a deselect after a write removed: both fail as planted",,,,,,,verification.rst
+flow-7,2026-12-24,9e97230,"gated base, branch gates copied per trunk quarter: routed clean, setup +0.219 ns ss, hold +0.102 ns ff (flow's extraction)",0.219,0,0.102,391 edges over derated,0,5460712,layout.rst
+power-2,2026-12-24,9e97230,"sign-off power and IR checks alone on flow-7: 130.85 mW, IR 0.78%",,,,,,,layout.rst
+signoff-7,2026-12-24,9e97230,"whole sign-off of flow-7, stopped after electrical failed: 4 SRAM data pins of u_ptr2 over the slew limit (0.898 ns)",,,,,,,layout.rst
+eco-7,2026-12-24,9e97230,"ECO 1 on flow-7: leaf gate copies moved to the original branch gate's net by the ECO netlist; setup -3.56 ns, hold -6.16 ns",-3.56,-29.63,-6.16,,0,,eco.rst
+eco-8,2026-12-24,c1b007d,"ECO 1 on flow-7 with the ECO netlist fixed: setup +0.220 ns, hold +0.100 ns; layout proof undecided on gates below branch gate copies",0.22,0,0.1,,0,,eco.rst
+flow-8,2026-12-24,29a236d (flow as committed there but the route stage's slew rounds),"branch gates whole: setup +0.171 ns, hold +0.087 ns; both proofs EQUIVALENT; skew 0.67 ns at ss",0.171,0,0.087,334 edges over derated,0,5460712,layout.rst
+signoff-8,2026-12-24,29a236d (as flow-8),"whole sign-off of flow-8, stopped in DRC: electrical failed on two u_ptr2 data pins (0.88 and 0.82 ns), every other finished check passed, LVS included",,,,,,,layout.rst
+flow-9,2026-12-24,29a236d (one extracted slew round without margin),"slew round cleared the one pin that the flow's extraction saw",0.171,0,0.087,,0,5460712,layout.rst
+flow-10,2026-12-24,29a236d (one extracted slew round with a 15% margin),"five pins over the slew limit after the round, new repeaters' inputs among them",,,,,,,layout.rst
+flow-11,2026-12-24,29a236d,"slew rounds: none over after the second; setup +0.174 ns ss, hold +0.086 ns ff; worst slew 0.64 ns on the flow's extraction",0.174,0,0.086,334 edges over derated,0,5460712,layout.rst
+signoff-9,2026-12-24,9c524c1,"whole sign-off of the gated base with --record: SIGNOFF PASS (29 passed); 128.85 mW, setup +0.276 ns, hold +0.099 ns, IR 0.78%",0.276,0,0.099,,0,5460712,power.rst
+power-3,2026-12-24,9c524c1,"power of the gated base split by SRAM pin, tree, gate, register and unit: 128.848 mW, SRAM clock pins 1.791",,,,,,,power.rst
+eco-9,2026-12-24,9c524c1,"ECO 1 on flow-11: 118 added, 0 removed, 0 moved; setup +0.165 ns, hold +0.090 ns; own checks and both proofs pass",0.165,0,0.09,,0,,eco.rst
+eco-10,2026-12-24,9c524c1,"ECO 2 on eco-9: 78 added, 3 removed, 0 moved, 16 flops; setup +0.166 ns, hold +0.091 ns; own checks and both proofs pass",0.166,0,0.091,,0,,eco.rst
+signoff-eco1-4,2026-12-24,9c524c1,"partial sign-off of lcs_eco1 with --record (bench, size, placement, routing, power, slack, constrained, exceptions, frozen, goals): frozen failed on the stale quantizer exception, the rest passed; 128.99 mW",0.276,0,0.101,,,,eco.rst
+signoff-eco2-4,2026-12-24,9c524c1,"the same for lcs_eco2: frozen failed on the names of release 1.0, the rest passed; 129.11 mW; frozen alone passed on 4eaa9bc for both revisions",0.275,0,0.102,,,,eco.rst
