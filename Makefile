@@ -339,8 +339,7 @@ bench-lanes8-broken: $(LANES8)/files.f
 ci:
 	$(MAKE) model-test
 	$(MAKE) function
-	$(MAKE) -j 3 bench-lanes8
-	$(MAKE) -j 2 unit
+	$(MAKE) -j 5 bench-lanes8 unit SIM_THREADS=3
 	$(MAKE) place
 	$(MAKE) early EARLY_FROM=$(BUILD)/place.def
 	$(MAKE) check-floorplan
