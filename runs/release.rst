@@ -124,3 +124,100 @@ commit e7cc77d, with the new settings test and the hand-off fixes, passed in
 29 minutes: the model tests, the bench and its mutants (survivors 9, 26, 101
 and 108), the bench at 8 depth lanes, the flow to GDS with its own checks,
 the views check, and both ECO revisions' benches, ECO stages and own checks.
+
+Release 1.1
+===========
+
+Release 1.1 is the power recovery of the base: the gated RTL of commit
+760ebdb on release 1.0's outline, pins, macros and grid, with both ECO
+revisions rebuilt on it by their scripts.
+
+release-2
+---------
+
+``make signoff SIGNOFF_FLAGS=--release`` ran on a fresh clone of commit
+f4afc5d with an empty build folder, on this machine (15 cores, 47 GB) with
+8 threads for synthesis, for each layout stage and for the ECO stages, 4
+for each simulation and proof, and the sign-off command's own defaults. It
+rebuilt the base from the RTL, ran the project's own checks and the sign-off
+on it, then built each ECO revision on the layout before it and ran its own
+checks and its sign-off, each with ``--release``. The whole run took
+2 h 10 min (611 min of CPU). Every own check passed (floorplan check, three
+layout gates, scan shift and four-state run on each revision, clock figures,
+views check, and six proofs, all EQUIVALENT), and the command passed every
+revision::
+
+  SIGNOFF PASS lcs: 30 passed; not applicable: frozen, rebuilt, levels, faults
+  SIGNOFF PASS lcs_eco1: 30 passed; not applicable: lock, rebuilt, levels, faults
+  SIGNOFF PASS lcs_eco2: 30 passed; not applicable: lock, rebuilt, levels, faults
+
+The record check of each revision passed against its committed row, so the
+run repeats signoff-9, signoff-eco1-4 and signoff-eco2-4. The finished DEFs
+of the base and of ``lcs_eco2`` are byte for byte those of the working
+checkout. ``signoff/pending`` is empty.
+
+.. list-table:: Figures of release-2
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - figure
+     - ``lcs``
+     - ``lcs_eco1``
+     - ``lcs_eco2``
+   * - power on the workload (release 1.0)
+     - 128.85 mW (210.57)
+     - 128.99 mW (210.70)
+     - 129.11 mW (210.82)
+   * - cells by sign-off (synthesized netlist), placed with fill aside
+     - 59,539 (59,699), 77,984
+     - 59,464 (59,742), 78,102
+     - 59,408 (59,687), 78,177
+   * - cells added, removed, moved, resized against the start layout
+     -
+     - 118, 0, 0, 0
+     - 78, 3, 0, 0
+   * - worst setup, ``func`` at ss, tt, ff (ns)
+     - +0.276, +2.394, +3.159
+     - +0.276, +2.391, +3.157
+     - +0.275, +2.390, +3.156
+   * - worst setup, ``shift`` at ss, tt, ff (ns)
+     - +1.693, +5.121, +6.544
+     - +1.686, +5.118, +6.543
+     - +1.685, +5.118, +6.543
+   * - worst hold, both modes at ss, tt, ff (ns)
+     - +0.360, +0.184, +0.099
+     - +0.364, +0.188, +0.101
+     - +0.364, +0.188, +0.102
+   * - TNS, every mode and corner
+     - 0
+     - 0
+     - 0
+   * - worst slew at ss
+     - 0.562 ns
+     - 0.562 ns
+     - 0.562 ns
+   * - static IR drop, VDD / VSS
+     - 0.78% (14.0 mV) / 0.70%
+     - 0.78% / 0.70%
+     - 0.78% / 0.70%
+   * - ``clk`` latency, skew, port registers from the mean, at ss
+     - 5.23, 0.62, 0.229 ns
+     - 5.24, 0.62, 0.222 ns
+     - 5.24, 0.63, 0.223 ns
+   * - coverage, lines and branches
+     - 99.73%, 99.30%
+     - 99.73%, 99.30%
+     - 99.74%, 99.31%
+   * - mutants, all and control
+     - 96.7% (29 of 30), 90% (18 of 20)
+     - 96.7%, 90%
+     - 96.7%, 90%
+   * - mutant survivors
+     - 26, 100, 107; 9 set aside
+     - the same
+     - the same
+
+The mutant survivors are judged in ``runs/verification.rst``: 26 and 100
+cannot be seen at the ports, and 107 changes power only, which the search
+unit bench's gate check catches. The mutants of ``lcs_eco2`` on the bench
+of commit 3a3de46, which release 1.0 left unrecorded, are these.

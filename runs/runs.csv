@@ -91,3 +91,6 @@ eco-9,2026-12-24,9c524c1,"ECO 1 on flow-11: 118 added, 0 removed, 0 moved; setup
 eco-10,2026-12-24,9c524c1,"ECO 2 on eco-9: 78 added, 3 removed, 0 moved, 16 flops; setup +0.166 ns, hold +0.091 ns; own checks and both proofs pass",0.166,0,0.091,,0,,eco.rst
 signoff-eco1-4,2026-12-24,9c524c1,"partial sign-off of lcs_eco1 with --record (bench, size, placement, routing, power, slack, constrained, exceptions, frozen, goals): frozen failed on the stale quantizer exception, the rest passed; 128.99 mW",0.276,0,0.101,,,,eco.rst
 signoff-eco2-4,2026-12-24,9c524c1,"the same for lcs_eco2: frozen failed on the names of release 1.0, the rest passed; 129.11 mW; frozen alone passed on 4eaa9bc for both revisions",0.275,0,0.102,,,,eco.rst
+release-2 lcs,2026-12-24,f4afc5d (clean clone),"make signoff SIGNOFF_FLAGS=--release: SIGNOFF PASS, 30 checks; 128.85 mW; setup +0.276 ns, hold +0.099 ns; own checks pass; 2 h 10 min for the three revisions",0.276,0,0.099,,0,5460712,release.rst
+release-2 lcs_eco1,2026-12-24,f4afc5d (clean clone),"SIGNOFF PASS with --release, 30 checks; 118 cells added; 128.99 mW",0.276,0,0.101,,0,5460712,release.rst
+release-2 lcs_eco2,2026-12-24,f4afc5d (clean clone),"SIGNOFF PASS with --release, 30 checks; 78 cells added, 3 removed; 129.11 mW",0.275,0,0.102,,0,5460712,release.rst
