@@ -144,3 +144,20 @@ The LEF views of the three revisions are the same. Their timing models
 differ from the base's by at most 8.3 ps in ``lcs_eco1`` and, in
 ``lcs_eco2``, by 0.32 ns less setup slack on ``aline_tuser`` at ss (see the
 integration notes).
+
+handoff-2: release 1.1
+----------------------
+
+``make handoff`` ran in the clean clone of release-2 (commit f4afc5d) after
+its sign-off, in 36 min. It wrote and checked the views of the three
+revisions and collected them with their databases and sign-off reports::
+
+  handoff: build/handoff/lcs: 76 files, sign-off PASS, commit f4afc5d29e81c9ab0b369843eae823c1f799a817
+  handoff: build/handoff/lcs_eco1: 76 files, sign-off PASS, commit f4afc5d29e81c9ab0b369843eae823c1f799a817
+  handoff: build/handoff/lcs_eco2: 76 files, sign-off PASS, commit f4afc5d29e81c9ab0b369843eae823c1f799a817
+
+Every views check passed (29 passes, none failed). The three LEF views are
+identical. Against release 1.0's LEF (handoff-1), every line but the pins'
+``ANTENNA*`` figures is the same (``diff`` with those lines left out is
+empty): pins, shapes, obstructions and size did not change, and the
+antenna figures follow the new wiring behind each pin.

@@ -94,3 +94,4 @@ signoff-eco2-4,2026-12-24,9c524c1,"the same for lcs_eco2: frozen failed on the n
 release-2 lcs,2026-12-24,f4afc5d (clean clone),"make signoff SIGNOFF_FLAGS=--release: SIGNOFF PASS, 30 checks; 128.85 mW; setup +0.276 ns, hold +0.099 ns; own checks pass; 2 h 10 min for the three revisions",0.276,0,0.099,,0,5460712,release.rst
 release-2 lcs_eco1,2026-12-24,f4afc5d (clean clone),"SIGNOFF PASS with --release, 30 checks; 118 cells added; 128.99 mW",0.276,0,0.101,,0,5460712,release.rst
 release-2 lcs_eco2,2026-12-24,f4afc5d (clean clone),"SIGNOFF PASS with --release, 30 checks; 78 cells added, 3 removed; 129.11 mW",0.275,0,0.102,,0,5460712,release.rst
+handoff-2,2026-12-24,f4afc5d (clean clone of release-2),"make handoff of lcs, lcs_eco1 and lcs_eco2: every views check passed, 76 files each, sign-off PASS; LEF identical across revisions and equal to release 1.0 but for the pins' antenna figures",,,,,,5460712,handoff.rst
