@@ -52,6 +52,9 @@ source [file dirname [info script]]/scan_stitch.tcl
 repair_tie_fanout -separation 1 sky130_fd_sc_hd__conb_1/LO
 repair_tie_fanout -separation 1 sky130_fd_sc_hd__conb_1/HI
 
+# spare cells, fixed before the design's cells are legalized
+source [file dirname [info script]]/spares.tcl
+
 # A buffer on every switching port, which later repairs keep. The feedthrough
 # registers stand at their own pins, and buffers there crowd the blocked
 # column and push logic into the edge strip, so those ports keep none.

@@ -29,6 +29,30 @@ foreach inst [srams] {
 set_net_routing -layers met1-met3 [get_nets [lsort -unique $sram_inputs]]
 puts "route: [llength [lsort -unique $sram_inputs]] SRAM input nets kept on met1 to met3"
 
+# Nets of the spares and of the quantizers, whose cones a metal-only change
+# rebuilds, keep to met2 and above, so that each of their pins is reached by
+# its own short met1 stub and via. A change on met2 and above can then cut
+# any of those pins from its net and join it to another.
+set programmable {}
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]] ||
+      [string match {u_front.u_edge.g_quantizer\[*\].u_quantizer.*} [string map {\\ ""} [$inst getName]]]} {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+        dict set programmable [$net getName] 1
+      }
+    }
+  }
+}
+set programmable [lsort [dict keys $programmable]]
+set_net_routing -layers met2-met4 [get_nets $programmable]
+set file [open $build/programmable_nets.txt w]
+puts $file "# nets routed on met2 and above, one pin to each met1 stub; written by flow/route.tcl"
+puts $file [join $programmable \n]
+close $file
+puts "route: [llength $programmable] nets of the spares and quantizers kept on met2 to met4"
+
 # global route
 # met5 carries only the supply straps, so signals stay on met1 to met4
 set_routing_adjustments
@@ -144,6 +168,18 @@ for {set round 1} {$round <= 3 && ($round == 1 || [llength $over])} {incr round}
   set over [slew_violators]
   puts "route: slew round $round, $rerouted nets routed again, [llength $over] pins over the limit: [lrange $over 0 9]"
 }
+
+# pins of the spares and quantizers, for the check of their stubs
+set file [open $build/programmable_pins.txt w]
+puts $file "# net, instance, pin and the pin's box in database units; written by flow/route.tcl"
+foreach name $programmable {
+  set net [$block findNet $name]
+  foreach iterm [$net getITerms] {
+    set box [$iterm getBBox]
+    puts $file [join [list $name [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]] \t]
+  }
+}
+close $file
 
 # report
 set violations 0
