@@ -38,8 +38,8 @@ LCS_FLOORPLAN ?= a
 export LCS_FLOORPLAN
 STAGE_SETTINGS_floorplan = LCS_FLOORPLAN=$(LCS_FLOORPLAN)
 STAGE_SETTINGS_place = flow/spares.tcl flow/spare_cells.txt
-FLOW_SHARED := $(filter-out $(STAGES:%=flow/%.tcl) flow/views.tcl flow/congestion.tcl flow/eco.tcl flow/eco_metal.tcl \
-  flow/eco_metal_patch.tcl flow/spares.tcl,$(sort $(wildcard flow/*.tcl)))
+FLOW_SHARED := $(filter-out $(STAGES:%=flow/%.tcl) flow/views.tcl flow/congestion.tcl flow/eco.tcl flow/eco_metal%.tcl \
+  flow/spares.tcl,$(sort $(wildcard flow/*.tcl)))
 
 include tools/tools.mk
 include tools/views.mk

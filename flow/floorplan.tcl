@@ -175,13 +175,7 @@ if {abs([um [$core yMin]] - $core_bottom) > 0.001 || abs([um [$core yMax]] - $co
   error "floorplan: the core was moved to [um [$core yMin]] [um [$core yMax]]"
 }
 
-# tracks of the kit
-make_tracks li1 -x_offset 0.23 -x_pitch 0.46 -y_offset 0.17 -y_pitch 0.34
-make_tracks met1 -x_offset 0.17 -x_pitch 0.34 -y_offset 0.17 -y_pitch 0.34
-make_tracks met2 -x_offset 0.23 -x_pitch 0.46 -y_offset 0.23 -y_pitch 0.46
-make_tracks met3 -x_offset 0.34 -x_pitch 0.68 -y_offset 0.34 -y_pitch 0.68
-make_tracks met4 -x_offset 0.46 -x_pitch 0.92 -y_offset 0.46 -y_pitch 0.92
-make_tracks met5 -x_offset 1.70 -x_pitch 3.40 -y_offset 1.70 -y_pitch 3.40
+make_kit_tracks
 
 # teeth west to east, port 0's control face toward the spine
 set north_teeth {u_ptr0 u_ptr1 u_cost1 u_ptr4 u_ptr5 u_cost3}

@@ -91,8 +91,17 @@ repair_design -slew_margin 20
 repair_timing -setup -setup_margin 0.1
 repair_timing -hold -hold_margin 0.15
 # Hold buffers that drive an output port alone reach 0.84 ns of slew on its
-# load, over the 0.75 ns limit, so slews are repaired once more.
-repair_design -slew_margin 20
+# load, over the 0.75 ns limit, so slews are repaired once more. That repair
+# also cuts every wire longer than 1,000 um: the sign-off's extraction read
+# 0.90 ns of slew at the end of a 1,650 um feedthrough hop on met2 that this
+# flow's extraction read at 0.60 ns, and a 1,600 um hop on met3 at 0.96 ns
+# against 0.32 ns, while every hop of release 1.1 was under 980 um. The
+# test_mode tree is repaired with its case analysis lifted, since a held port's
+# nets carry no slew here, while the sign-off times them: a buf_4 of that tree
+# drove 956 um of wire at 1.17 ns of slew by the sign-off.
+unset_case_analysis [get_ports test_mode]
+repair_design -slew_margin 20 -max_wire_length 1000
+set_case_analysis 0 [get_ports test_mode]
 puts "route: [remove_dead_trees] buffers and inverters of dead trees removed"
 detailed_placement
 global_route -end_incremental

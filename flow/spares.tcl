@@ -1,8 +1,8 @@
 # Spare cells for metal-only changes, placed after global placement and
-# fixed before the design's cells are legalized around them. Groups stand
-# around the quantizers, on a grid over the spine and at the spine side of
-# every channel mouth. Each group is one run of cells in a row behind its own
-# tie cell, every input on the tie's low output and every output open.
+# fixed before the design's cells are legalized around them. Groups ring the
+# quantizers, stand on a grid over the spine and at the spine side of every
+# channel mouth. Each group is one run of cells in a row with its own tie
+# cell and a diode.
 
 set spare_prefix spare_
 set spare_margin 15.0
@@ -81,14 +81,26 @@ foreach entry [dict get $spare_set quantizers] {
   incr total [lindex $entry 1]
 }
 set groups [expr {($total + $spare_group_cells - 1) / $spare_group_cells}]
-set columns 6
-set rows [expr {($groups + $columns - 1) / $columns}]
+
+# The groups ring the quantizers' box rather than stand in it, since spares
+# among the quantizers' cells spread them and slowed the cost path by 0.5 ns,
+# which the all-layer ECO then missed by 0.41 ns (eco-11).
+set width [expr {$quantizer_x2 - $quantizer_x1}]
+set height [expr {$quantizer_y2 - $quantizer_y1}]
+set along [expr {max(1, round($groups * $width / (2.0 * ($width + $height))))}]
+set beside [expr {($groups - 2 * $along + 1) / 2}]
+set places {}
+for {set n 0} {$n < $along} {incr n} {
+  set x [expr {$quantizer_x1 + ($n + 0.5) * $width / $along}]
+  lappend places [list $x [expr {$quantizer_y2 + 3.0}]] [list $x [expr {$quantizer_y1 - 3.0}]]
+}
+for {set n 0} {$n < $beside} {incr n} {
+  set y [expr {$quantizer_y1 + ($n + 0.5) * $height / $beside}]
+  lappend places [list [expr {$quantizer_x1 - 14.0}] $y] [list [expr {$quantizer_x2 + 14.0}] $y]
+}
 set index 0
-foreach masters [spread [dict get $spare_set quantizers] $groups] {
-  set column [expr {$index % $columns}]
-  set row [expr {$index / $columns}]
-  set x [expr {$quantizer_x1 + ($column + 0.5) * ($quantizer_x2 - $quantizer_x1) / $columns}]
-  set y [expr {$quantizer_y1 + ($row + 0.5) * ($quantizer_y2 - $quantizer_y1) / $rows}]
+foreach masters [spread [dict get $spare_set quantizers] $groups] place [lrange $places 0 [expr {$groups - 1}]] {
+  lassign $place x y
   lappend anchors [list quantizers $index $x $y $masters]
   incr index
 }
@@ -105,8 +117,8 @@ set index 0
 for {set level 0} {$level < $spare_levels} {incr level} {
   set y [expr {$spine_low + ($level + 0.5) * ($spine_high - $spine_low) / $spare_levels}]
   for {set x [expr {$spine_west + ($level % 2 + 0.5) * $spare_pitch_x / 2}]} {$x < $spine_east} {set x [expr {$x + $spare_pitch_x}]} {
-    if {$x > $quantizer_x1 - $spare_pitch_x / 4 && $x < $quantizer_x2 + $spare_pitch_x / 4 &&
-        $y > $quantizer_y1 - $spare_margin && $y < $quantizer_y2 + $spare_margin} {
+    if {$x > $quantizer_x1 - $spare_pitch_x / 2 && $x < $quantizer_x2 + $spare_pitch_x / 2 &&
+        $y > $quantizer_y1 - 2 * $spare_margin && $y < $quantizer_y2 + 2 * $spare_margin} {
       continue
     }
     lappend anchors [list spine $index $x $y [repeated [dict get $spare_set spine]]]
