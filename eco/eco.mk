@@ -4,9 +4,10 @@
 # git checkout, so the copy's own Makefile does not define them again
 ifneq ($(wildcard .git),)
 
-ECO_REVISIONS := lcs_eco1 lcs_eco2
+ECO_REVISIONS := lcs_eco1 lcs_eco2 lcs_eco1_metal
 ECO_CHAIN_lcs_eco1 := lcs_eco1
 ECO_CHAIN_lcs_eco2 := lcs_eco1 lcs_eco2
+ECO_CHAIN_lcs_eco1_metal := lcs_eco1
 
 ECO_BUILD = build/$(REVISION)
 ECO_SRC = $(ECO_BUILD)/src

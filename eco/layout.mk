@@ -7,17 +7,68 @@ ifneq ($(wildcard .git),)
 ECO_THREADS := 6
 ECO_START_lcs_eco1 := $(BUILD)
 ECO_START_lcs_eco2 := build/lcs_eco1/layout
+ECO_START_lcs_eco1_metal := $(BUILD)
+ECO_KIND_lcs_eco1_metal := metal
 ECO_START = $(ECO_START_$(REVISION))
 ECO_LAYOUT = $(ECO_BUILD)/layout
 ECO_LAYOUT_PATH = $(abspath $(ECO_LAYOUT))
 ECO_SDC = $(ECO_SRC)/constraints/func.sdc
 
-.PHONY: eco eco-start eco-links eco-signoff eco-handoff eco-checks eco-disturbance eco-disturbance-broken
+.PHONY: eco eco-start eco-links eco-signoff eco-handoff eco-checks eco-disturbance eco-disturbance-broken eco-base-layers \
+  eco-base-layers-broken
 
 # the layout that a revision starts from, made by its own flow or ECO
 eco-start: eco-check-revision
 	$(if $(filter $(BUILD),$(ECO_START)),$(MAKE) finish,$(MAKE) eco REVISION=lcs_eco1)
 
+ifeq ($(ECO_KIND_$(REVISION)),metal)
+# A metal-only revision binds the cells that the netlist update adds to free spares of the start
+# layout, each on the spare type of its own function where the set has one for every new cell, or
+# else mapped by synthesis onto the spare types, and routes the changed nets on met2 to met4 in a scratch
+# layout that holds every other wire, so that every cell and every wire below met2 stays.
+SPARE_TYPES = $(sort $(addprefix sky130_fd_sc_hd__,$(shell awk '!/^\#/ && NF == 3 {print $$2}' flow/spare_cells.txt)))
+ECO_TLEF := $(KIT_PLATFORM)/lef/sky130_fd_sc_hd.tlef
+
+$(ECO_LAYOUT)/eco.digest: FORCE
+	@scripts/stamp.sh $@ flow/eco_metal_patch.tcl flow/eco_metal.tcl flow/eco_metal_route.tcl flow/eco_metal_finish.tcl \
+	  flow/common.tcl flow/spare_cells.txt flow/eco_patch.sdc tools/eco_netlist.tcl tools/eco.mk scripts/eco_netlist.py scripts/eco_spare_map.py \
+	  scripts/eco_wiring.py $(ECO_BUILD)/synth.v $(ECO_START)/finish.odb $(ECO_START)/finish.def $(ECO_START)/finish.v \
+	  $(ECO_START)/scan_chains.txt $(ECO_START)/programmable_nets.txt $(ECO_START)/programmable_pins.txt \
+	  $(ECO_SDC) $(SDC_HELPER) $(ECO_BUILD)/platform/$(SRAM).lef ECO_THREADS=$(ECO_THREADS)
+
+$(ECO_LAYOUT)/finish.odb $(ECO_LAYOUT)/finish.def &: $(ECO_LAYOUT)/eco.digest
+	ln -sfn ../platform $(ECO_LAYOUT)/platform
+	ln -sfn ../synth.v $(ECO_LAYOUT)/synth.v
+	scripts/eco_netlist.py --netlist $(ECO_BUILD)/synth.v --layout $(ECO_START)/finish.v \
+	  --chains $(ECO_START)/scan_chains.txt --out $(ECO_LAYOUT)/eco_netlist.v | tee $(ECO_LAYOUT)/eco_netlist.log
+	$(call run_eco_metal_script,eco_metal_patch,$(ECO_LAYOUT_PATH),$(ECO_BUILD_PATH),\
+	  LCS_ECO_START=$(ECO_START)/finish.odb LCS_ECO_NETLIST=$(ECO_LAYOUT)/eco_netlist.v LCS_ECO_PATCH=$(ECO_LAYOUT)/patch.txt)
+	scripts/eco_spare_map.py logic --patch $(ECO_LAYOUT)/patch.txt --lib $(KIT_LIB) \
+	  --out $(ECO_LAYOUT)/patch_logic.v --names $(ECO_LAYOUT)/patch_ports.txt
+	$(call map_onto_spares,$(ECO_LAYOUT)/patch_logic.v,$(SPARE_TYPES),$(ECO_LAYOUT)/patch_mapped.v,flow/eco_patch.sdc)
+	{ scripts/eco_spare_map.py substitute --patch $(ECO_LAYOUT)/patch.txt --lib $(KIT_LIB) --types $(SPARE_TYPES) \
+	    --out $(ECO_LAYOUT)/gates.txt || \
+	  scripts/eco_spare_map.py gates --mapped $(ECO_LAYOUT)/patch_mapped.v --names $(ECO_LAYOUT)/patch_ports.txt \
+	    --types $(SPARE_TYPES) --out $(ECO_LAYOUT)/gates.txt; } | tee $(ECO_LAYOUT)/gates.log
+	scripts/eco_wiring.py landings --tlef $(ECO_TLEF) --def $(ECO_START)/finish.def \
+	  --nets $(ECO_START)/programmable_nets.txt --pins $(ECO_START)/programmable_pins.txt \
+	  --usable $(ECO_LAYOUT)/usable_spares.txt | tee $(ECO_LAYOUT)/landings.log
+	$(call run_eco_metal_script,eco_metal,$(ECO_LAYOUT_PATH),$(ECO_BUILD_PATH),\
+	  LCS_ECO_START=$(ECO_START)/finish.odb LCS_ECO_NETLIST=$(ECO_LAYOUT)/eco_netlist.v \
+	  LCS_ECO_GATES=$(ECO_LAYOUT)/gates.txt LCS_ECO_USABLE=$(ECO_LAYOUT)/usable_spares.txt)
+	scripts/eco_wiring.py scratch --tlef $(ECO_TLEF) --start $(ECO_START)/finish.def --bound $(ECO_LAYOUT)/bound.def \
+	  --changes $(ECO_LAYOUT)/changed_nets.txt --out $(ECO_LAYOUT)/scratch.def | tee $(ECO_LAYOUT)/scratch.log
+	$(call run_eco_metal_script,eco_metal_route,$(ECO_LAYOUT_PATH),$(ECO_BUILD_PATH),\
+	  LCS_ECO_SCRATCH=$(ECO_LAYOUT)/scratch.def LCS_ECO_SCRATCH_ROUTED=$(ECO_LAYOUT)/scratch_routed.def)
+	scripts/eco_wiring.py splice --tlef $(ECO_TLEF) --start $(ECO_START)/finish.def --bound $(ECO_LAYOUT)/bound.def \
+	  --changes $(ECO_LAYOUT)/changed_nets.txt --routed $(ECO_LAYOUT)/scratch_routed.def --out $(ECO_LAYOUT)/spliced.def \
+	  | tee $(ECO_LAYOUT)/splice.log
+	$(call run_eco_metal_script,eco_metal_finish,$(ECO_LAYOUT_PATH),$(ECO_BUILD_PATH),\
+	  LCS_ECO_SPLICED=$(ECO_LAYOUT)/spliced.def LCS_ECO_CHANGED=$(ECO_LAYOUT)/changed_nets.txt LCS_SDC=$(ECO_SDC))
+	cp $(ECO_START)/scan_chains.txt $(ECO_LAYOUT)/scan_chains.txt
+	@test -f $(ECO_LAYOUT)/finish.odb -a -f $(ECO_LAYOUT)/finish.def || { echo "flow/eco_metal_finish.tcl wrote no finish.odb and finish.def"; exit 1; }
+
+else
 $(ECO_LAYOUT)/eco.digest: FORCE
 	@scripts/stamp.sh $@ flow/eco.tcl flow/common.tcl tools/eco_netlist.tcl tools/eco.mk scripts/eco_netlist.py \
 	  $(ECO_BUILD)/synth.v $(ECO_START)/finish.odb $(ECO_START)/finish.v $(ECO_START)/scan_chains.txt \
@@ -32,6 +83,8 @@ $(ECO_LAYOUT)/finish.odb $(ECO_LAYOUT)/finish.def &: $(ECO_LAYOUT)/eco.digest
 	  --chains $(ECO_START)/scan_chains.txt --out $(ECO_LAYOUT)/eco_netlist.v | tee $(ECO_LAYOUT)/eco_netlist.log
 	$(call run_eco_stage,$(ECO_LAYOUT_PATH),$(abspath $(ECO_START)),$(ECO_BUILD_PATH),$(ECO_SDC))
 	@test -f $(ECO_LAYOUT)/finish.odb -a -f $(ECO_LAYOUT)/finish.def || { echo "flow/eco.tcl wrote no finish.odb and finish.def"; exit 1; }
+
+endif
 
 $(ECO_LAYOUT)/gds.digest: $(ECO_LAYOUT)/finish.def FORCE
 	@scripts/stamp.sh $@ scripts/gds_merge.py $(ECO_LAYOUT)/finish.def $(ECO_BUILD)/platform/$(SRAM).lef
@@ -78,7 +131,24 @@ eco-checks: eco-links
 	$(MAKE) -C $(ECO_SRC) BUILD=$(ECO_LAYOUT_PATH) SYNTH_REPORTS=$(ECO_BUILD_PATH)/synth -o $(ECO_LAYOUT_PATH)/finish.odb -k \
 	  check-layout scan-sim four-state equivalence-layout || status=1; \
 	$(MAKE) --no-print-directory eco-disturbance || status=1; \
+	$(if $(filter metal,$(ECO_KIND_$(REVISION))),$(MAKE) --no-print-directory eco-base-layers || status=1;) \
 	exit $$status
+
+# the base layers of a metal-only revision's merged GDS against its start's: every layer but the
+# wiring layers that the change may alter
+METAL_LAYERS := 69/*,70/*,71/5,71/16,71/20
+
+eco-base-layers: eco-check-revision
+	klayout -zz -r scripts/gds_base_layers.py -rd start=$(ECO_START)/finish.gds -rd final=$(ECO_LAYOUT)/finish.gds \
+	  -rd metal="$(METAL_LAYERS)" -rd report=$(ECO_LAYOUT)/base_layers.txt
+
+# the check on the all-layer ECO 1 against the base, whose new cells change the base layers
+eco-base-layers-broken: $(BUILD)/finish.gds
+	mkdir -p build/eco_base_layers_broken
+	! klayout -zz -r scripts/gds_base_layers.py -rd start=$(BUILD)/finish.gds -rd final=build/lcs_eco1/layout/finish.gds \
+	  -rd metal="$(METAL_LAYERS)" -rd report=build/eco_base_layers_broken/check.txt > /dev/null
+	grep -q "^FAIL: .*67/20 differs in [0-9]* polygons" build/eco_base_layers_broken/check.txt
+	grep -q "^FAIL: .*68/20 differs in [0-9]* polygons" build/eco_base_layers_broken/check.txt
 
 # the disturbance check on a copy of the base layout with 301 cells moved by a site
 ECO_BROKEN := build/eco_disturbance_broken

@@ -179,7 +179,7 @@ class Design:
         self.nets = {}
         self.order = []
         self.spans = {}
-        for found in re.finditer(r"\n(\s*- (\S+) .*?;)(?=\s*\n)", self.text[start:end], re.S):
+        for found in re.finditer(r"\n(\s*- (\S+) .*?;)(?=\s*\n)", self.text[start:end + 1], re.S):
             name = found.group(2)
             self.nets[name] = found.group(1)
             self.order.append(name)
@@ -316,6 +316,216 @@ def command_landings(arguments):
         sys.exit(1)
 
 
+def read_changes(path):
+    changes = defaultdict(list)
+    with open(path) as text:
+        for line in text:
+            if line.startswith("#") or not line.strip():
+                continue
+            net, instance, pin, start_net, *box = line.rstrip("\n").split("\t")
+            changes[net].append((instance, pin, start_net, tuple(int(value) for value in box)))
+    return changes
+
+
+def net_stubs(design, net, entries):
+    """The stubs of a changed net's pins in the start layout: their statements, and one via top
+    for each group of li1 and met1 that they stand on. A group may join several pins only if they
+    all stay on this net, since no metal-only change can cut met1."""
+    technology = design.technology
+    groups = {}
+    for instance, pin, start_net, box in entries:
+        if start_net not in design.nets:
+            fail(f"{instance}/{pin}: its start net {start_net} is not in the start layout")
+        statements = design.routing(start_net)
+        found = False
+        for component in lower_components(statements, technology):
+            contacts, vias = landing_summary(statements, component)
+            if contacts:
+                reached = any(inside(contact.points[-1][:2], box) for contact in contacts)
+            else:
+                rects = [rect for index in component for rect in statements[index].rects(technology) if rect[0] == "met1"]
+                reached = any(overlaps(("met1", *box), rect) for rect in rects)
+            if reached:
+                found = True
+                groups[(start_net, tuple(sorted(component)))] = (statements, component, contacts, vias)
+        if not found:
+            fail(f"{instance}/{pin} on {start_net} has no stub in the start layout")
+    boxes = [box for _, _, _, box in entries]
+    texts = []
+    tops = []
+    for (start_net, _), (statements, component, contacts, vias) in groups.items():
+        for contact in contacts:
+            if not any(inside(contact.points[-1][:2], box) for box in boxes):
+                fail(f"net {net}: a met1 group of {start_net} also joins a pin that leaves the net")
+        texts += [statements[index].text for index in sorted(component)]
+        if vias:
+            x, y, _ = vias[0].points[-1]
+            for layer, a, b, c, d in technology.vias[vias[0].via]:
+                if layer == "met2":
+                    tops.append((x + a, y + b, x + c, y + d))
+        elif len(groups) > 1:
+            fail(f"net {net}: a met1 group of {start_net} has no via to join the net's other pins")
+    return texts, tops
+
+
+def section(text, name):
+    found = re.search(rf"^{name} \d+ ;.*?^END {name}\n", text, re.S | re.M)
+    return found.group(0) if found else ""
+
+
+def command_scratch(arguments):
+    technology = Technology(arguments.tlef)
+    start = Design(arguments.start, technology)
+    bound = Design(arguments.bound, technology)
+    changes = read_changes(arguments.changes)
+    pins = []
+    for net, entries in sorted(changes.items()):
+        _, tops = net_stubs(start, net, entries)
+        pins += [(net, top) for top in tops]
+    margin = round(arguments.margin * 1000)
+    x1 = min(top[0] for _, top in pins) - margin
+    y1 = min(top[1] for _, top in pins) - margin
+    x2 = max(top[2] for _, top in pins) + margin
+    y2 = max(top[3] for _, top in pins) + margin
+    die = [int(value) for value in re.search(r"DIEAREA \( (\d+) (\d+) \) \( (\d+) (\d+) \)", start.text).groups()]
+    x1, y1, x2, y2 = max(x1, die[0]), max(y1, die[1]), min(x2, die[2]), min(y2, die[3])
+
+    # every other wire in the window, as blockages
+    held = set(start.nets) & set(bound.nets) - set(changes)
+    coordinate = re.compile(r"\(\s*(-?\d+)\s+(-?\d+)")
+    blockages = []
+    for net in held:
+        body = start.nets[net]
+        if "+ ROUTED" not in body:
+            continue
+        if not any(x1 - 5000 <= int(x) <= x2 + 5000 and y1 - 5000 <= int(y) <= y2 + 5000 for x, y in coordinate.findall(body)):
+            continue
+        for statement in start.routing(net):
+            for rect in statement.rects(technology):
+                if rect[0] in HELD and rect[1] < x2 and rect[3] > x1 and rect[2] < y2 and rect[4] > y1:
+                    blockages.append(rect)
+    for layer in ("met2", "met3", "met4"):
+        for box in ((die[0], die[1], die[2], y1), (die[0], y2, die[2], die[3]), (die[0], y1, x1, y2), (x2, y1, die[2], y2)):
+            if box[0] < box[2] and box[1] < box[3]:
+                blockages.append((layer, *box))
+
+    head = start.text[: start.text.index("\nDIEAREA")]
+    head = re.sub(r"^DESIGN \S+ ;", "DESIGN eco_scratch ;", head, flags=re.M)
+    out = [head, "\n" + re.search(r"^DIEAREA.*$", start.text, re.M).group(0) + "\n\n"]
+    out.append(section(start.text, "VIAS") + "\n")
+    macros = [line for line in section(start.text, "COMPONENTS").splitlines()[1:-1] if arguments.macro in line]
+    out.append(f"COMPONENTS {len(macros)} ;\n" + "\n".join(macros) + "\nEND COMPONENTS\n\n")
+    supply = re.findall(r"^\s*- (?:VDD|VSS) \+ NET (?:VDD|VSS) .*?;\s*$", section(start.text, "PINS"), re.S | re.M)
+    out.append(f"PINS {len(supply) + len(pins)} ;\n" + "\n".join(entry.rstrip() for entry in supply) + "\n")
+    pin_names = defaultdict(list)
+    for number, (net, top) in enumerate(pins):
+        name = f"eco_pin_{number}"
+        pin_names[net].append(name)
+        cx, cy = (top[0] + top[2]) // 2, (top[1] + top[3]) // 2
+        out.append(f"    - {name} + NET {net} + DIRECTION INOUT + USE SIGNAL\n"
+                   f"      + PORT\n        + LAYER met2 ( {top[0] - cx} {top[1] - cy} ) ( {top[2] - cx} {top[3] - cy} )\n"
+                   f"        + FIXED ( {cx} {cy} ) N ;\n")
+    out.append("END PINS\n\n")
+    out.append(f"BLOCKAGES {len(blockages)} ;\n")
+    for layer, a, b, c, d in blockages:
+        out.append(f"    - LAYER {layer} RECT ( {a} {b} ) ( {c} {d} ) ;\n")
+    out.append("END BLOCKAGES\n\n")
+    out.append(section(start.text, "SPECIALNETS") + "\n")
+    routed = [net for net in sorted(pin_names) if len(pin_names[net]) > 1]
+    out.append(f"NETS {len(routed)} ;\n")
+    for net in routed:
+        out.append(f"    - {net} " + " ".join(f"( PIN {name} )" for name in pin_names[net]) + " + USE SIGNAL ;\n")
+    out.append("END NETS\n\nEND DESIGN\n")
+    with open(arguments.out, "w") as text:
+        text.write("".join(out))
+    print(f"eco_wiring: {len(routed)} nets with {len(pins)} pins to route in a window of "
+          f"{(x2 - x1) / 1000:.1f} x {(y2 - y1) / 1000:.1f} um, {len(blockages)} held shapes")
+
+
+def command_splice(arguments):
+    technology = Technology(arguments.tlef)
+    start = Design(arguments.start, technology)
+    bound = Design(arguments.bound, technology)
+    routed = Design(arguments.routed, technology)
+    changes = read_changes(arguments.changes)
+    for name in ("COMPONENTS", "SPECIALNETS", "PINS", "BLOCKAGES"):
+        if section(start.text, name) != section(bound.text, name):
+            fail(f"the {name} of {arguments.bound} differ from the start layout's")
+    for net in bound.order:
+        if net not in changes and net in start.nets and bound.nets[net] != start.nets[net]:
+            fail(f"net {net} keeps its pins but its wiring differs from the start layout")
+    replaced = {}
+    lower_layers = set()
+    for net, entries in changes.items():
+        if net not in bound.nets:
+            fail(f"changed net {net} is not in {arguments.bound}")
+        texts, tops = net_stubs(start, net, entries)
+        if len(tops) > 1 and net in routed.nets:
+            statements = list(routed.routing(net))
+            for statement in statements:
+                if statement.layer not in UPPER_ROUTING:
+                    lower_layers.add(statement.layer)
+                texts.append(statement.text)
+            # the route meets each pin somewhere on its met2 shape. A route that passes over the
+            # via's centre is split there, and one that ends beside it gets a met2 jog to it, so
+            # that the join is a shared point, as the checks read it
+            for top in tops:
+                centre = ((top[0] + top[2]) // 2, (top[1] + top[3]) // 2)
+                met2 = [statement for statement in statements if statement.layer == "met2" and len(statement.points) == 2]
+                if any(centre in [point[:2] for point in statement.points] for statement in met2):
+                    continue
+                # the point of a met2 wire or via nearest the centre, if it lies on the pin
+                best = None
+                for statement in statements:
+                    if statement.via and statement.via.startswith("M2M3"):
+                        point = statement.points[-1][:2]
+                        candidate = (abs(point[0] - centre[0]) + abs(point[1] - centre[1]), point, None)
+                    elif statement in met2:
+                        (x1, y1, _), (x2, y2, _) = statement.points
+                        point = (min(max(centre[0], min(x1, x2)), max(x1, x2)), min(max(centre[1], min(y1, y2)), max(y1, y2)))
+                        candidate = (abs(point[0] - centre[0]) + abs(point[1] - centre[1]), point, statement)
+                    else:
+                        continue
+                    if inside(candidate[1], top) and (best is None or candidate[0] < best[0]):
+                        best = candidate
+                if best is None:
+                    fail(f"changed net {net}: its route does not reach the pin at {centre}")
+                _, (x, y), wire = best
+                if wire is not None and (x, y) not in [point[:2] for point in wire.points]:
+                    if any(point[2] is not None for point in wire.points):
+                        fail(f"changed net {net}: a wire with extensions passes over the pin at {centre}")
+                    (x1, y1, _), (x2, y2, _) = wire.points
+                    texts.remove(wire.text)
+                    statements.remove(wire)
+                    for a, b in (((x1, y1), (x, y)), ((x, y), (x2, y2))):
+                        piece = Statement(f"met2 ( {a[0]} {a[1]} ) ( {b[0]} {b[1]} )", "met2",
+                                          [(*a, None), (*b, None)], None, None, wire.width)
+                        statements.append(piece)
+                        texts.append(piece.text)
+                if x != centre[0]:
+                    texts.append(f"met2 ( {x} {y} ) ( {centre[0]} * )")
+                if y != centre[1]:
+                    texts.append(f"met2 ( {centre[0]} {y} ) ( * {centre[1]} )")
+        elif len(tops) > 1:
+            fail(f"changed net {net} was not routed")
+        head = re.split(r"\s\+ (?:ROUTED|USE)", bound.nets[net], maxsplit=1)[0]
+        use = re.search(r"\+ USE \w+", bound.nets[net])
+        body = head + (" " + use.group(0) if use else "")
+        if texts:
+            body += "\n      + ROUTED " + "\n      NEW ".join(texts)
+        replaced[net] = body + " ;"
+    if lower_layers:
+        fail(f"the scratch route used {sorted(lower_layers)}, below met2")
+    nets = bound.text[bound.nets_start:bound.nets_end]
+    for net, body in replaced.items():
+        if nets.count(bound.nets[net]) != 1:
+            fail(f"net {net} is not found once in {arguments.bound}")
+        nets = nets.replace(bound.nets[net], body)
+    with open(arguments.out, "w") as text:
+        text.write(bound.text[: bound.nets_start] + nets + bound.text[bound.nets_end:])
+    print(f"eco_wiring: {len(replaced)} changed nets take their start stubs and new wiring on met2 to met4")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     commands = parser.add_subparsers(dest="command", required=True)
@@ -326,9 +536,19 @@ def main():
     landings.add_argument("--pins", required=True)
     landings.add_argument("--spare-prefix", default="spare_")
     landings.add_argument("--usable")
+    scratch = commands.add_parser("scratch")
+    splice = commands.add_parser("splice")
+    for command in (scratch, splice):
+        command.add_argument("--tlef", required=True)
+        command.add_argument("--start", required=True)
+        command.add_argument("--bound", required=True)
+        command.add_argument("--changes", required=True)
+        command.add_argument("--out", required=True)
+    scratch.add_argument("--margin", type=float, default=60.0)
+    scratch.add_argument("--macro", default="sky130_sram_2kbyte_1rw1r_32x512_8")
+    splice.add_argument("--routed", required=True)
     arguments = parser.parse_args()
-    if arguments.command == "landings":
-        command_landings(arguments)
+    {"landings": command_landings, "scratch": command_scratch, "splice": command_splice}[arguments.command](arguments)
 
 
 if __name__ == "__main__":
