@@ -346,19 +346,17 @@ ci:
 	$(MAKE) early EARLY_FROM=$(BUILD)/place.def
 	$(MAKE) check-floorplan
 	$(MAKE) finish
-	$(MAKE) check-layout
-	$(MAKE) scan-sim
-	$(MAKE) four-state
-	$(MAKE) clock-figures
-	$(MAKE) equivalence-layout
-	$(MAKE) views
+	$(MAKE) -j 6 check-layout scan-sim four-state clock-figures equivalence-layout views SIM_THREADS=3
 	$(MAKE) -j 3 check-views
-	$(MAKE) eco-bench REVISION=lcs_eco1
-	$(MAKE) eco-bench REVISION=lcs_eco2
+	$(call in_parallel,$(MAKE) eco-bench REVISION=lcs_eco1,$(MAKE) eco-bench REVISION=lcs_eco2)
 	$(MAKE) eco REVISION=lcs_eco1
-	$(MAKE) eco-checks REVISION=lcs_eco1
-	$(MAKE) eco REVISION=lcs_eco2
+	$(call in_parallel,$(MAKE) eco-checks REVISION=lcs_eco1,$(MAKE) eco REVISION=lcs_eco2)
 	$(MAKE) eco-checks REVISION=lcs_eco2
+
+# two commands side by side, failing if either fails
+define in_parallel
+	status=0; { $(1); } & first=$$!; { $(2); } || status=1; wait $$first || status=1; exit $$status
+endef
 
 # every result from the netlist to the GDS, then the project's own checks and the whole
 # sign-off; -k runs them all and fails at the end if one failed
