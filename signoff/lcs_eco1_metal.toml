@@ -11,11 +11,13 @@ def = "build/lcs_eco1_metal/finish.def"
 gds = "build/lcs_eco1_metal/finish.gds"
 
 # the base's finished layout. a metal-only change keeps every cell, fill included, where it
-# stands, and changes only the wiring above the cells' own layers and the first via
+# stands, and changes only the wiring on met2, via2, met3, via3 and met4. the layers listed
+# here are those whose wires and vias stay as in the base: the cells' own met1 and its via, and
+# the supply straps' via4 and met5
 [frozen]
 start = "build/lcs/finish.def"
 keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
-layers = ["met2", "via2", "met3", "via3", "met4"]
+layers = ["met1", "via", "via4", "met5"]
 reason = "ECO 1 on the spare cells of the base, for the case that it is approved after the base's front-end masks are made"
 
 # cells added and moved by the ECO, fill, decap and tap cells aside
