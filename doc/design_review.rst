@@ -7,9 +7,10 @@ and carried into the specification. Findings R1 to R24 come from that review,
 S1 and S2 from a later reading of the plan against the requirements, E1
 to E5 from the review of the ECO provisions after the base layout had been
 signed off without the plan's spare cells, E6 from the testbench of ECO 2,
-O1 to O8 from the review of the outline derived again at 54%, and P1 to P11
+O1 to O8 from the review of the outline derived again at 54%, P1 to P11
 from the review of the specification's power section before its RTL was
-written. The reviewer of the power section had no part in it, worked each
+written, and M1 to M11 from the review of the spare cells and the metal-only
+ECO stage (M1 to M9) and from that stage's first runs (M10, M11). The reviewer of the power section had no part in it, worked each
 case cycle by cycle against the SRAM model and the RTL, and timed the
 release 1.0 layout for the margins that it quotes.
 
@@ -508,3 +509,104 @@ release 1.0 layout for the margins that it quotes.
      - low
      - Each wrapper port gets a capture gate enabled by its pending read.
      - ``make unit`` (capture clocks checked in every cycle), sign-off power
+   * - M1
+     - A drive-1 spare (nor3_1) on 57 um of new wire reached 0.78 ns of slew at
+       ss, over the 0.75 ns limit, and 63 of the 115 gates of the first trial
+       mapping were drive 1. With two more hops per path, the changed path
+       would be 1.5 to 2.5 ns slower than in ``lcs_eco1``.
+     - high
+     - Every spare is drive 2, the quantizers' groups hold 24 buf_4, and the
+       stage maps the patch with a 2 ns target or takes each new cell's own
+       type at drive 2. Every stage run still missed setup at ss, by 4.83 to
+       6.09 ns (4.90 ns on the base of release 1.2): the changed nets run
+       up to 840 um between spares on opposite sides of the quantizers'
+       ring, each drive-2 gate drives 90 to 160 fF with up to 2 ns of slew,
+       and a weak base gate (a22oi_1) now drives a spare. The revision is
+       not signed off.
+     - ``flow/eco_metal_finish.tcl`` timing, eco-metal-1 to eco-metal-6 in
+       ``runs/``; pending rows ``lcs_eco1_metal``
+   * - M2
+     - The plan stopped the stage on a removed base cell, while its own
+       counts (184 patched quantizer cells against 106 + 112) implied that
+       34 base cells go.
+     - high
+     - The router's netlist update removes no base cell for ECO 1 ("0 go and
+       112 come"); the old count came from a whole synthesis. A base cell
+       that a change left without loads would stay as dead logic.
+     - ``flow/eco_metal_patch.tcl`` and ``flow/eco_metal.tcl`` stop on a
+       removed or resized cell; eco-metal-1
+   * - M3
+     - Tying "the next spare" of a chain without checking it is free joins
+       the tie to a bound spare's functional input, two drivers on one net.
+     - medium
+     - Only a spare or diode that is not bound takes the group's tie, and the
+       stage stops if any input of any cell is undriven.
+     - ``flow/eco_metal.tcl`` (34 and 54 inputs moved to ties in eco-metal-1
+       and eco-metal-2, none left undriven)
+   * - M4
+     - A met2 leg over 72 um or a met3 leg over 31.5 um into a 0.126 um2 gate
+       breaks the antenna ratio, and no diode can be added.
+     - medium
+     - The finish step counts antenna violations and marks them as a miss,
+       and the sign-off judges them. Repair by cutting a group's diode from
+       its chain and joining it to the net is described and not yet written.
+     - ``check_antennas`` in ``flow/eco_metal_finish.tcl`` (0 antenna nets in
+       eco-metal-1, 2 in eco-metal-5 and eco-metal-6, still open)
+   * - M5
+     - The GDS compare left via, via4, met5 and the supply grid unchecked, and
+       nothing held the met2 to met4 wiring of unchanged nets.
+     - medium
+     - The compare covers every layer but met2, via2, met3, via3 and met4.
+       The splice fails if any unchanged net, supply wire, pin, blockage or
+       cell differs from the base.
+     - ``scripts/gds_base_layers.py``, ``scripts/eco_wiring.py splice``
+   * - M6
+     - The plan said every pin of the library is on li1, while 56 signal pins
+       have met1 shapes, the met1 obstructions reach 7.9 um, and the probe
+       cells draw met2 to met4.
+     - low
+     - The text is corrected, and the rule is read on the cell types that the
+       design may use.
+     - specification, "Base layers"
+   * - M7
+     - The spares take about two fifths of the free room within 30 um of the
+       quantizers, which ``lcs_eco1`` needs too.
+     - low
+     - The room was measured again on the base with spares inside the
+       quantizers' box (2,130 um2 of fill and decap, against 3,283 um2 on
+       flow-6); ``lcs_eco1`` missed setup by 0.41 ns on that base, so the
+       spares now ring the box (2,743 um2 free on flow-14) and ``lcs_eco1``
+       is rebuilt on it.
+     - ``make eco-room``; eco-11 and eco-13 in ``runs/``
+   * - M8
+     - The stated margin gave 203 cells, not 204, and a grid of six by four
+       has 24 points for 23 groups.
+     - low
+     - The set is derived again with the rounding stated (each type one and a
+       half times over, rounded up), and the groups are spread around the
+       box in proportion to its edges.
+     - specification, "Spare set"; ``flow/spare_cells.txt``
+   * - M9
+     - Hold at ff on a rewired short path (Q, inv_2, mux2_1, D), about 0.30 ns
+       against at most 0.27 ns needed.
+     - none
+     - No fault; a dlygate4sd3_1 adds 0.37 ns at ff if needed.
+     - ``flow/eco_metal_finish.tcl`` hold report (+0.09 ns worst in
+       eco-metal-1)
+   * - M10
+     - The router joined pins of short spare nets on met1 although their nets
+       were held to met2 and above, so 55 group cells could not be cut on
+       met2. Rerouting those nets with met1 barred broke 1,709 rules of
+       other nets that the router had moved.
+     - medium
+     - The stage takes only spares whose every pin has a stub of its own, and
+       the base check fails on any quantizer pin without one.
+     - ``scripts/eco_wiring.py landings`` (0 design pins without a stub;
+       1,421 of 1,467 group cells usable on the base of release 1.2)
+   * - M11
+     - An incremental route on the base moved the met1 of 56 nets that the
+       change did not touch.
+     - high
+     - The changed nets are routed in a scratch layout that holds every other
+       wire as a blockage, and spliced into the base's wiring.
+     - ``flow/eco_metal_route.tcl``, ``scripts/eco_wiring.py``

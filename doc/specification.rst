@@ -896,8 +896,16 @@ gated branches, one or two gates. A ``clk`` pin at the middle of the north
 or south edge would shorten the trunk's first leg from 1,478 um along the
 spine to about 911 um across the tooth row, which by the present trunk's
 hop delays saves 0.2 to 0.3 ns at ss, and the four taps would stay where
-they are. That moves a pin of the LEF, so it is left for the stepping after
-release 1.1.
+they are. That moves a pin of the LEF, so it stays open for the stepping
+that may move the ``clk`` pin; releases 1.1 and 1.2 keep the west pin.
+
+The base of release 1.2 (flow-14, the same tree builder and settings, the
+placement changed by the spares) measures 4.56 / 4.81 / 5.01 ns of
+``clk`` insertion at ss with 0.45 ns of skew over the registers, 2.62 /
+2.77 / 2.89 ns and 0.27 ns at tt, and 1.81 / 1.91 / 1.99 ns and 0.19 ns at
+ff; the furthest port register stands 0.21 ns before the mean at ss and the
+SRAM clock pins -0.19 to +0.13 ns from it (``make clock-figures``). The
+sign-off's figures of each release are in the README.
 
 The insertion delay is set by the distance and by the stage delay of the
 kit's clock buffers. From the west pin to the furthest tap the trunk runs
@@ -1212,25 +1220,25 @@ that never writes either field sees penalty 4 in all stages, as in the base.
 Note that a driver that changes ``STEP_PENALTY`` but never writes
 ``SHADOW_PENALTY`` gets 4 in shadow stages, not the common penalty it chose.
 
-The base layout holds no spare cells, although the plan placed them after
-global placement. The base was signed off without them and its netlist has
-been frozen since, so they are not added. Both ECOs therefore change the base
-layers as well as the metal: each new cell takes the place of fill and decap
-cells near its loads and is placed, legalized and routed by the ECO script,
-and neither revision can be a metal-only change on the base masks. Spare
-flops placed after global placement would have been clocked and stitched with
-the base. The new flops of ECO 2 are joined to an existing clock leaf and to
-a scan chain by the ECO script instead.
+Revisions ``lcs_eco1`` and ``lcs_eco2`` change the base layers as well as
+the metal: each new cell takes the place of fill and decap cells near its
+loads and is placed, legalized and routed by the ECO script. The new flops of
+ECO 2 are joined to an existing clock leaf and to a scan chain by the ECO
+script. From release 1.2 the base also holds spare cells, and revision
+``lcs_eco1_metal`` carries ECO 1 out on them as a metal-only change
+(see "Spare cells and metal-only changes" below).
 
 The denser outline leaves less fill beside the changes, so the flow keeps
 room for them. Detailed placement in every stage keeps three free sites on
 each side of every quantizer cell and ten on each side of the step penalty
 registers in the register file, the framer and the stage sequencer
-(``reserve_eco_room`` in the flow). A placement density region or spare
-cells would serve too, but the padding needs no new cells in the base and
-leaves the room exactly where the changed cones' cells stand. ``make
-eco-room`` measures the fill and decap within 30 um of each group on the
-finished base (flow-6):
+(``reserve_eco_room`` in the flow). The padding needs no new cells and
+leaves the room exactly where the changed cones' cells stand, for the
+all-layer revisions. ``make eco-room`` measures the fill and decap within 30
+um of each group on the finished base. With spares inside the quantizers'
+box (flow-12 in ``runs/``) they took about two fifths of that room; on the
+base of release 1.2 they ring the box, partly inside the 30 um, and leave
+more of it free:
 
 .. list-table::
    :header-rows: 1
@@ -1238,16 +1246,27 @@ finished base (flow-6):
    * - within 30 um of
      - standard cells
      - fill and decap
-   * - the 106 quantizer cells (x = 442 to 663 um, y = 749 to 923 um)
+   * - the 106 quantizer cells, flow-6 (x = 442 to 663 um, y = 749 to 923 um)
      - 20,478 um2
      - 3,283 um2
-   * - the 24 step penalty registers (x = 365 to 1,206 um)
+   * - the 100 quantizer cells, spares inside their box, flow-12 (x = 504 to 682 um, y = 836 to 942 um)
+     - 21,526 um2, spares included
+     - 2,130 um2
+   * - the 100 quantizer cells, release 1.2 base, flow-14 (x = 509 to 683 um, y = 834 to 942 um)
+     - 18,455 um2, spares included
+     - 2,743 um2
+   * - the 24 step penalty registers, flow-6 (x = 365 to 1,206 um)
      - 15,372 um2
      - 5,318 um2
+   * - the 24 step penalty registers, release 1.2 base, flow-14 (x = 347 to 1,176 um)
+     - 20,144 um2
+     - 5,569 um2
 
-ECO 1 replaces the quantizers' cells with about 184 (a trial synthesis of the
-patched RTL), about 1,000 um2, of which the removed cells' sites give back
-about half; ECO 2 adds 16 flops (about 420 um2) and a 4-bit multiplexer. No
+A trial synthesis of the patched RTL gave the quantizers about 184 cells, but
+the router's netlist update keeps every base cell that still serves: ECO 1
+adds 112 cells to the base's quantizer cells and removes none (118 with its
+repair buffers in release 1.1). ECO 2 adds 16 flops (about 420 um2) and a
+4-bit multiplexer. No
 cell of a changed cone is placed in the feedthrough column or the strip west
 of it (x below 168 um), whose soft blockage does not hold the legalizer back.
 Repair buffers are the exception in the west strip: where a base register
@@ -1268,6 +1287,225 @@ removes (the base quantizers' cells in ECO 1), each with its reason. Fill,
 decap and tap cells count in neither item. A goal holds the cells added and
 moved to 300. Each revision has its own scan chain file and chain lengths,
 since the 16 new flops of ECO 2 join the chains.
+
+
+Spare cells and metal-only changes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+ECO 1 waits for the customer's clinical approval. If that comes after the
+base's front-end masks are made, ECO 1 must go in on the metal and via layers
+alone. The base therefore holds spare cells, and ``lcs_eco1_metal`` is ECO 1
+made on them with every cell of the base, fill included, where it stands.
+``lcs_eco1`` stays the all-layer version that the next stepping takes with
+ECO 2.
+
+Base layers
+^^^^^^^^^^^
+
+Every layer up to and including the one that a standard cell draws its own
+wiring on is a base layer. The rule is read on the cell types that the
+design may use (the probe cells, which also draw met2 to met4, are barred
+from it). sky130_fd_sc_hd wires its transistors on li1, but 111 of its cell
+types also wire inside the cell on met1, among them every flip-flop, latch,
+clock gate and 4-input multiplexer of this design (the met1 obstructions of
+their LEF views, up to 7.9 um long). met1 is therefore a base layer. mcon
+lies under met1 and every cell draws it, for its supply rails and for its
+met1 wiring, so mcon is a base layer too and does not count as metal. The
+metal-only layers start at the first cut above the cells' own layers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layers
+     - kind
+     - reason
+   * - nwell, diff, tap, poly, licon1, the implants and marker layers
+     - base
+     - the devices
+   * - li1, mcon, met1
+     - base
+     - the cells' own wiring and contacts
+   * - via, met2, via2, met3, via3, met4, via4, met5
+     - metal-only
+     - routing above the cells
+
+Signal routing keeps to met4, so a metal-only change of this block alters
+met2, via2, met3, via3 and met4 at most, and leaves via, via4 and met5 as
+they are.
+
+A change can draw no new way into a pin, since the library's pins are on li1,
+reached through mcon and met1, or on met1 itself (56 signal pins, such as the
+scan flop's RESET_B and the clock gate's CLK). Every pin that a metal-only
+change cuts from its net or joins to another must already be reached by a
+met1 stub and a via of its own in the base. The base routes the nets of the
+spares and of the quantizers on met2 to met4 (``set_net_routing`` in the
+route stage), so that each of their pins is reached by a stub of its own,
+about 0.4 um of met1 with an mcon and a via. A metal-only change may change
+only such nets. The quantizers hold every net that ECO 1 cuts or joins: the
+quantizers' inputs, their internal nets and the 16 cost nets, whose
+loads are the A1 inputs of the cost multiplexers.
+
+Spare set
+^^^^^^^^^
+
+The set follows a trial mapping of ECO 1. The netlist update of ECO 1 adds 112
+cells of the full library to the base. Written as plain logic and mapped with
+a target of 2 ns at ss (``flow/eco_patch.sdc``) onto drive-2 versions of the
+types that synthesis gave ECO 1 (a21boi, a21oi, a22o, a22oi, and2, inv, nand2,
+nand2b, nand3, nor2, nor2b, nor3, o211ai, o21a, o21ai, o31ai, xor2, xnor2
+and mux2, with buf_4 and dlygate4sd3_1), they became 122 gates in nine levels:
+21 nand2_2, 20 nor2_2, 17 a21oi_2, 17 inv_2, 14 o21ai_2, 6 nand3_2, 5
+nand2b_2, 4 a21boi_2, 4 nor3_2, 4 o21a_2, 3 a22o_2, 3 a22oi_2, 2 nor2b_2, 1
+and2_2 and 1 o211ai_2. The groups around the quantizers hold each of these
+types one and a half times over, rounded up (187 cells), 24 buf_4 (one a group
+and one more) to buffer a weak base driver whose net the change extends or to
+drive a long new wire, eight dlygate4sd3_1 for hold, and two each of xor2_2,
+xnor2_2 and mux2_2 for a change that is not known yet. Drive 2 is taken
+throughout: a drive-1 gate such as nor3_1 breaks the 0.75 ns slew limit at
+ss on about 57 um of new wire, and a spare may stand that far from its
+loads. The mapping that the stage runs on the final base can differ from the
+trial in a few gates (the counts of each run are in ``runs/``).
+
+A general spread serves changes that are not known yet: a group of ten
+cells (inv_2, nand2_2, nor2_2, nand3_2, a22oi_2, a21oi_2, o21ai_2, xor2_2,
+mux2_2 and buf_4) on a grid of 120 um along the spine at four heights, about
+one cell per 1,200 um2 of spine, and a group of eight (inv_2, nand2_2,
+nor2_2, a22oi_2, mux2_2, two buf_4 and dlygate4sd3_1) at each of the 14
+channel mouths. ``flow/spare_cells.txt`` holds the set.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - groups
+     - spare cells
+   * - around the quantizers
+     - 25
+     - 221
+   * - spine
+     - 88
+     - 880
+   * - channel mouths
+     - 14
+     - 112
+   * - all
+     - 127
+     - 1,213, with 127 tie cells and 127 diodes
+
+The set holds no flops. A spare flop must either take a clock in the base,
+as a sink of the tree that switches every cycle and joins a scan chain, or
+stand with its clock tied, so that a metal-only change would add a sink to a
+clock leaf and change the tree that the revision keeps. Neither ECO 1 nor a
+change of the quantizers' logic needs state, and a change that does (as ECO
+2) goes into the next stepping on all layers.
+
+Placement
+^^^^^^^^^
+
+The spares are placed by ``flow/spares.tcl`` in the place stage, after the
+first global placement and the scan stitching and before repair, detailed
+placement and the clock tree. Each group is one run of cells in a row, fixed
+(FIRM) and dont_touch, and the design's cells are legalized around it. The
+script finds the quantizers' cells by name and lays 25 groups in a ring
+around their box, where the edge lanes feed the array: along the top and
+bottom edges 3 um outside the box and beside the west and east edges 14 um
+outside it, spread in proportion to the edges' lengths. Spares inside the
+box spread the quantizers' own cells and slowed the cost path by about 0.5
+ns, which the all-layer ECO 1 then missed by 0.41 ns at ss; with the ring it
+meets timing (the runs are in ``runs/``). The spine grid starts 15 um east
+of the feedthrough column and stays 15 um from the tooth rows, and leaves out
+the quantizers' box and half a grid pitch around it. A mouth group stands at the middle of its channel, 18 um into the spine,
+just past the soft blockage that keeps the mouth thin. A run that meets a
+tap steps over it, and one that would spread to twice its width tries
+places further along the row and then the rows above and below. The script
+stops if a group would stand in the feedthrough column or the strip west
+of it, or if it finds no room.
+
+Each group is a tie cell (conb_1, with a free site on each side, since conb_1
+against some cells breaks npc.2), then its spares a site apart, then a diode
+(diode_2).
+Every spare's output drives the first input of the next spare, the last
+output drives the diode, and every other input takes the tie's low output,
+up to 22 inputs on one tie within about 30 um. So every spare pin has a net,
+and the route stage reaches each through its own stub. Where two pins of a
+short spare net stand close, the router still joins them on met1, and such a
+spare cannot be cut on met2. The stage takes only spares whose every pin has a
+stub of its own, which ``scripts/eco_wiring.py landings`` lists from the
+finished base (1,421 of the 1,467 cells of the groups, ties and diodes
+included, on the base of release 1.2). It also fails the base if any pin of a
+quantizer net lacks such a stub. The group's logic is
+static: no input moves once the tie is up. The spares have no scan or clock
+connection. The DEF of the finished base writes the FIRM spares as FIXED.
+
+The sign-off checks see ordinary cells. The structure check finds every spare
+input driven and every output loaded, so it needs no allowed item. The
+spares drive no register, macro or port, so the equivalence checks compare
+the rest of the design and leave them out, and LVS finds them in both the
+layout and the netlist. The layout netlist and the hand-off netlists carry
+them.
+
+The cost of the spares in area, leakage, tracks and congestion, measured
+on the base of release 1.2, is in ``runs/`` ("Spares in the base").
+
+Metal-only ECO stage
+^^^^^^^^^^^^^^^^^^^^
+
+The steps up to ``flow/eco_metal_finish.tcl`` take ECO 1's patch unchanged
+and work on the routed base:
+
+#. The patched RTL is synthesized with the base's settings. The router's
+   netlist update is run on a copy of the base, and the cells that it adds
+   are written out with their nets (``flow/eco_metal_patch.tcl``). ECO 1
+   removes no base cell. A start cell removed or resized, or a new flop,
+   stops the stage. A base cell that a change left without loads would stay
+   in place as dead logic.
+#. Those cells are written as plain logic, from each cell's Liberty function,
+   with a port for every net that joins them to the base
+   (``scripts/eco_spare_map.py``). Where the set holds a spare type of the
+   same function for every new cell (drive 2 of the cell's own type, as for
+   ECO 1), each cell takes that type. Otherwise synthesis maps the module onto
+   the spare types alone, with the 2 ns target.
+#. ``flow/eco_metal.tcl`` aims each mapped gate at the weighted middle of the
+   base pins on its nets and of the gates that share them, as the all-layer
+   ECO aims new cells, and binds it to the nearest free spare of its type, the
+   gates with the fewest free spares within 60 um first. Swaps between gates
+   of one type, and moves to nearer free spares, then shorten the sum of the
+   distances.
+#. A bound spare's inputs are cut from the tie or from the spare before it and
+   joined to the gate's nets, and its output is cut from the chain. A spare or
+   diode that the chain fed and that is not bound itself takes the group's
+   tie. The 16 cost multiplexer inputs move from the old cost nets to the new
+   ones. The stage stops if any input of any cell is left undriven.
+#. ``scripts/eco_wiring.py scratch`` writes a scratch layout that holds the
+   changed nets alone, each pin a met2 shape on top of its stub, with every
+   other wire within 60 um on met2 to met4 as a blockage and the rest of the
+   die closed. ``flow/eco_metal_route.tcl`` routes it on met2 to met4.
+#. ``scripts/eco_wiring.py splice`` gives each changed net the stubs of its
+   pins from the base and the new met2 to met4 wiring, with a met2 jog where
+   a route meets a pin off the via's centre. A stub that joins a pin which
+   leaves the net on met1, or any other net, cell, pin, blockage or supply
+   wire that differs from the base, stops it.
+#. ``flow/eco_metal_finish.tcl`` reads the result, extracts it and times it at
+   ss and ff, also through the changed nets, and counts router and antenna
+   violations. A route or layout with violations is still written, marked as
+   a miss in the stage's log, so that the sign-off judges it and the miss
+   stands in its report. Setup, hold and slew are to be met by the choice of spares, by
+   spare buffers and delay cells, and by the route. No cell is added,
+   removed, moved or resized, and no wire below met2 is drawn. An antenna
+   violation could be repaired only by cutting a group's diode from its chain
+   and joining it to the net, which the stage does not do yet.
+
+``signoff/lcs_eco1_metal.toml`` takes the base's finished layout as its
+``[frozen]`` start and keeps ``base_layers``, ports, pins and their order,
+outline and clock tree, and holds the wiring on met1, via, via4 and met5 as in
+the base, so that only met2, via2, met3, via3 and met4 may change.
+An own check (``scripts/gds_base_layers.py``) compares the merged GDS of the
+revision with the base's on every layer but those five, so via, via4, met5
+and the supply grid are compared too, and fails on any difference and on a
+missing layer.
+
+The state of the revision, its figures and what limits it are in ``runs/``
+("Metal-only ECO 1") and in the README.
 
 Estimates
 ---------

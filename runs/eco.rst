@@ -465,3 +465,170 @@ bench, size, placement, routing, power, slack, constrained, exceptions,
 frozen and goals), which also showed the two stale exceptions. The frozen
 check alone then passed on both revisions with the tables of commit
 4eaa9bc. These runs are partial and sign off neither revision.
+
+Rounds on the base of release 1.2
+---------------------------------
+
+The ECO patches are unchanged and apply with no fuzz. eco-11 and eco-12 ran
+on an earlier machine whose build folder was lost when the machine was
+replaced; their figures stand here from the runs' own report lines, and no
+log is kept. eco-13 and eco-14 ran with the stages of commit c909bb0 on 6
+threads, on flow-14.
+
+- eco-11: ``lcs_eco1`` on flow-12 (spares inside the quantizers' box):
+  setup -0.41 ns at ss on the cost path (``cost_data``). The spares spread
+  the quantizers' cells, so the new cells stood further from their loads.
+- eco-12: ``lcs_eco1`` on the first base with the ring: +0.030 ns at ss on
+  the ECO stage's extraction.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - base (flow-14)
+     - eco-13 (``lcs_eco1``)
+     - eco-14 (``lcs_eco2``)
+   * - cells added, removed, resized, moved (``make eco-checks``)
+     -
+     - 116, 0, 0, 0
+     - 77, 1, 0, 0
+   * - nets rerouted
+     -
+     - 194
+     - 152
+   * - new flops, and the clock leaves they joined
+     -
+     - none
+     - 16, on free leaves of ``clk``
+   * - router violations, antenna nets
+     - 0, 0
+     - 0, 0
+     - 0, 0
+   * - setup at ss, hold at ff (layout gate), ns
+     - +0.150, +0.070 (flow's extraction)
+     - +0.157, +0.074
+     - +0.161, +0.082
+   * - scan shift, four-state run
+     - 
+     - pass (21,542 bits over 2,486 cycles), pass
+     - pass (21,718 bits over 2,498 cycles), pass
+   * - proofs against the patched RTL and against the starting netlist
+     -
+     - EQUIVALENT, EQUIVALENT
+     - EQUIVALENT, EQUIVALENT
+
+Metal-only ECO 1
+----------------
+
+``make eco REVISION=lcs_eco1_metal`` binds ECO 1's new cells to spares of
+the base and routes the changed nets on met2 to met4 (the specification's
+"Metal-only ECO stage"). eco-metal-1 to eco-metal-4 ran on the earlier
+machine, whose build folder was lost; their figures stand here from the
+runs' own report lines and no log is kept. eco-metal-5 and eco-metal-6 ran
+on this machine with the stage of commit c909bb0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - spare plan and binding
+     - result
+   * - eco-metal-1
+     - spares inside the quantizers' box (flow-12), a small set of drive-2
+       types; the patch mapped by synthesis for area; nearest free spare
+     - 120 gates bound and routed, 1 DeadEnd after the splice; setup -4.83
+       ns at ss (``cost_data[5]``), hold +0.09 ns at ff, 147 pins over the
+       slew limit or setup; spare to its farthest pin 40 um median, 129 um
+       at the 90th percentile
+   * - eco-metal-2
+     - the same base with a richer set; the patch mapped with the 2 ns
+       target (122 gates in nine levels)
+     - the scratch route ended with 13 violations; not taken further
+   * - eco-metal-3
+     - spares ringing the box (the set of ECO 1's own types at drive 2, one
+       and a half times over); each new cell takes the spare type of its
+       own function (112 gates); nearest free spare, scarcest type first
+     - setup -6.09 ns at ss, 15 router violations, 2 antenna nets
+   * - eco-metal-4
+     - the same, then moves and swaps that shorten the nets' half
+       perimeters (8 rounds at most)
+     - setup -5.44 ns at ss, 21 router violations
+   * - eco-metal-5
+     - eco-metal-4's stage on flow-13, rebuilt on this machine
+     - setup -5.44 ns, TNS -46.76 ns at ss, hold +0.06 ns; 3 violations in
+       the scratch route, 21 after the splice, 2 antenna nets; the flow's
+       extractor keeps no parasitics (4 nets touch another net's metal)
+   * - eco-metal-6
+     - the same stage on flow-14, the base of release 1.2
+     - setup -4.90 ns, TNS -37.79 ns at ss, hold +0.06 ns; 6 violations in
+       the scratch route, 22 after the splice (7 Short, 10 DeadEnd, 3 Tie,
+       2 Open), 2 antenna nets; no parasitics written
+
+eco-metal-6 in detail, with ``lcs_eco1`` (eco-13) beside it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``lcs_eco1_metal`` (eco-metal-6)
+     - ``lcs_eco1`` (eco-13)
+   * - cells added, removed, resized, moved
+     - 0, 0, 0, 0
+     - 116, 0, 0, 0
+   * - spares used, by type
+     - 112: 23 inv_2, 15 o21ai_2, 10 and2_2, 8 nand2_2, 8 nor2_2, 7 o21a_2,
+       7 a22o_2, 7 a21oi_2, 6 nand3_2, 4 nor3_2, 4 a32o_2, 2 o31ai_2,
+       2 o211ai_2, 2 nor2b_2, 2 a21boi_2, 2 a211oi_2, 1 nand2b_2, 1 a21o_2,
+       1 a211o_2; 106 from the quantizers' ring, 6 from the spine
+     - none
+   * - spare inputs and diodes moved to their group's tie
+     - 45
+     -
+   * - distance from each bound spare to the farthest base pin on its nets
+     - median 79 um, 90th percentile 178 um, worst 295 um
+     - new cells placed beside their loads
+   * - nets rerouted
+     - 244, 26,708 um of wire against 18,999 um of half perimeter
+     - 194
+   * - worst setup at ss into the 16 cost registers (flow's extraction),
+       base +0.622 ns
+     - -4.903 ns
+     - +0.377 ns
+   * - worst hold at ff into the cost registers, base +0.294 ns
+     - +0.283 ns
+     - +0.293 ns
+   * - worst setup at ff into the cost registers, base +3.785 ns
+     - +3.794 ns
+     - +3.796 ns
+   * - scan shift, four-state run, proof against the patched RTL
+     - pass, pass, EQUIVALENT (both proofs)
+     - pass, pass, EQUIVALENT
+   * - base layers of the merged GDS against the base's
+     - all 43 equal (``make eco-base-layers``)
+     - 19 differ (``make eco-base-layers-broken``)
+
+The worst path of eco-metal-5 shows the limit. From ``qshift[2]`` through
+the base's quantizer logic the path reaches a base a22oi_1, which now drives
+a spare 1.35 ns later, then five spares: an inv_2, an o21ai_2 on 90 fF (1.42
+ns, 1.6 ns of slew), an o211ai_2 on 156 fF (2.25 ns), an a21oi_2 on 106 fF
+(2.42 ns) and an and2_2, into the cost multiplexer, 19.09 ns against 13.65
+ns required. Each of those nets runs between groups on different sides of
+the ring, up to 840 um routed for 330 um of half perimeter, since each type
+stands one and a half times over around a 570 um ring and the chain's types
+seldom meet in one group. In ``lcs_eco1`` the same gates stand beside each
+other and the path keeps +0.38 ns. Closing the revision needs each
+quantizer's chain of types within a few tens of microns of its loads (a
+group per quantizer holding its own cone's types, or several times the
+count), a binding that keeps a chain in one group, and spare buffers on the
+nets of weak base drivers; the stage does none of that yet.
+
+The whole sign-off of eco-metal-6 (signoff-eco1m-1, commit c909bb0) failed
+as expected on timing, slew, the router's rules, LVS (2 shorts), antennas
+(1 net), parasitics (one tie net left partly open by the splice) and the
+record (no figures recorded), and passed 22 checks, DRC among them. Its
+frozen check also failed, on the table: ``layers`` names the layers that
+must stay as in the start, and it listed the five that the change may
+alter. The table now lists met1, via, via4 and met5, and the frozen check
+alone then passed (10 of 10 items) on the same layout. The failing checks
+stand in ``signoff/pending`` with their causes; the revision is not
+signed off.

@@ -384,3 +384,87 @@ The edges over the derated capacity nearly tripled, most of them in the
 spine's horizontal tracks, where the tree builder's buffers for the gated
 branches and their nets now run. Every edge keeps free real tracks, and
 detailed routing ends with no violation.
+
+Release 1.2: spares in the base
+-------------------------------
+
+flow-12 to flow-14 build the base of release 1.2: the netlist of release 1.1
+(the same synthesis, byte for byte) with the spare groups of
+``flow/spares.tcl`` placed after the first global placement. Timing is the
+flow's extraction at ss (setup) and ff (hold); the sign-off figures of the
+base are those of release-3 in ``release.rst``.
+
+flow-12 (files of commit b81b5b3 with the set of ECO 1's types; run on an
+earlier machine whose build folder was lost when the machine was replaced,
+so its figures stand here from the run's own report lines and no log is
+kept) laid the quantizers' 25 groups on a grid of six columns inside the
+quantizers' box. It routed with 0 router violations and 0 antenna nets, and
+the whole sign-off of that base (signoff-base-1, same machine) passed every
+check that it had reported when the machine stopped, up to LVS. ECO 1 on all
+layers then missed setup by 0.41 ns at ss on the cost path (eco-11 in
+``eco.rst``): the spares spread the quantizers' own cells, which the
+all-layer ECO needs next to each other.
+
+flow-13 (the files of commit d56ec4a without its route-stage change) rings
+the quantizers' box with the 25 groups instead. It routed clean, and its
+whole sign-off (signoff-10) passed 29 checks and failed one, ``electrical``:
+7 pins over the 0.75 ns slew limit at ss, where this flow's extraction saw
+none. Six were feedthrough registers' D pins at the end of a single hop of
+up to 1,690 um (1,460 um on met2) from a repair inverter at the north stage
+to the south stage, read at 0.90 ns by the sign-off and 0.60 ns here; the
+seventh a buf_4 of the ``test_mode`` tree that drove 956 um of wire at 1.17
+ns by the sign-off, while this flow's timer carries no slew on a net held by
+case analysis. Release 1.1's longest feedthrough hop was 977 um.
+
+flow-14 (commit d56ec4a) cuts every wire over 1,000 um in the last repair
+before detailed routing and repairs the ``test_mode`` tree with its case
+analysis lifted. The longest feedthrough hop is 978 um, and the sign-off's
+``electrical`` and ``slack`` checks pass on it (signoff-11, partial, in a
+copy of the working tree: setup +0.232 ns, hold +0.101 ns).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.1 (flow-11)
+     - flow-14, with spares
+   * - spares, ties and diodes
+     - none
+     - 1,213 spares in 127 groups (221 around the quantizers, 880 on the
+       spine, 112 at the channel mouths), 127 tie cells, 127 diodes
+   * - placed cells, area, share of the row area after placement
+     - 71,572, 47.6%
+     - 73,473, 873,281 um2, 48.1%; 72,006 and 861,734 um2 (47.5%) without
+       the 1,467 cells of the groups (11,547 um2)
+   * - worst placed slack before repair, ns
+     - -0.12
+     - -0.133
+   * - gcells over the derated capacity after placement, by region
+     - not recorded in flow-11
+     - spine horizontal 236 (253 tracks), south mouths 41, north mouths 11,
+       mouths' spine side 7
+   * - edges over the derated capacity after repair
+     - 334 (379 tracks)
+     - 299 (335 tracks): spine 212, south mouths 53, north mouths 22,
+       mouths' spine side 7, feedthrough column 4, south channels 1
+   * - global-route edges short of real tracks
+     - none
+     - none ("all have free tracks")
+   * - router violations, antenna nets
+     - 0, 0
+     - 0, 0
+   * - setup at ss, hold at ff (flow's extraction), ns
+     - +0.174, +0.086
+     - +0.150, +0.070
+   * - leakage of the spare groups at tt (Liberty, cell average)
+     - none
+     - 4.4 nW, against 0.213 mW of leakage on the workload by the sign-off
+   * - spare cells whose every pin has a stub of its own
+     - none
+     - 1,421 of 1,467 (``scripts/eco_wiring.py landings``), and every pin of
+       a quantizer net
+
+The spares cost 1.2% of the placed cells' area and 0.6 points of the row
+area. After repair the spine's edges over the derated capacity fell from
+229 to 212 and all edges from 334 to 299 against release 1.1, since the
+placement differs throughout; none is short of real tracks in either.

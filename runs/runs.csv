@@ -95,3 +95,21 @@ release-2 lcs,2026-12-24,f4afc5d (clean clone),"make signoff SIGNOFF_FLAGS=--rel
 release-2 lcs_eco1,2026-12-24,f4afc5d (clean clone),"SIGNOFF PASS with --release, 30 checks; 118 cells added; 128.99 mW",0.276,0,0.101,,0,5460712,release.rst
 release-2 lcs_eco2,2026-12-24,f4afc5d (clean clone),"SIGNOFF PASS with --release, 30 checks; 78 cells added, 3 removed; 129.11 mW",0.275,0,0.102,,0,5460712,release.rst
 handoff-2,2026-12-24,f4afc5d (clean clone of release-2),"make handoff of lcs, lcs_eco1 and lcs_eco2: every views check passed, 76 files each, sign-off PASS; LEF identical across revisions and equal to release 1.0 but for the pins' antenna figures",,,,,,5460712,handoff.rst
+flow-12,2026-12-24/25,b81b5b3 with the quantizers' spares inside their box (earlier machine; log lost),finish and GDS,,,,"route after repair 308 edges, 360 tracks over derated, none short of tracks; 1,237 spares in 129 groups",0,5460712,layout.rst
+signoff-base-1,2026-12-24/25,as flow-12 (earlier machine; log lost),"whole sign-off of flow-12, stopped with the machine: every check reported up to LVS passed",,,,,,,layout.rst
+eco-11,2026-12-24/25,as flow-12 (earlier machine; log lost),"ECO 1 on all layers on flow-12: setup -0.41 ns at ss on the cost path",-0.41,,,,,,eco.rst
+eco-12,2026-12-24/25,first ring of spares (earlier machine; log lost),"ECO 1 on all layers on the first ring base: setup +0.030 ns at ss on the ECO stage's extraction",0.03,,,,,,eco.rst
+eco-metal-1,2026-12-24/25,in-box spares (earlier machine; log lost),"lcs_eco1_metal, area mapping, nearest spare: 120 gates, setup -4.83 ns ss, hold +0.09 ns, 1 DeadEnd",-4.83,,0.09,,1,,eco.rst
+eco-metal-2,2026-12-24/25,in-box spares (earlier machine; log lost),"lcs_eco1_metal, richer set, mapping at 2 ns: 122 gates; scratch route 13 violations, stopped",,,,,13,,eco.rst
+eco-metal-3,2026-12-24/25,first ring of spares (earlier machine; log lost),"lcs_eco1_metal, own types at drive 2: 112 gates, setup -6.09 ns ss, 15 router violations, 2 antenna nets",-6.09,,,,15,,eco.rst
+eco-metal-4,2026-12-24/25,first ring of spares (earlier machine; log lost),"lcs_eco1_metal with moves and swaps: setup -5.44 ns ss, 21 router violations",-5.44,,,,21,,eco.rst
+flow-13,2026-12-25,d56ec4a without the route-stage change,finish and GDS,0.16 (flow's extraction),0.00,0.08 at ff,"route after repair 297 edges, 330 tracks over derated, none short of tracks; 1,213 spares in 127 groups",0,5460712,layout.rst
+signoff-10,2026-12-25,as flow-13,"whole sign-off of flow-13 with --release: SIGNOFF FAIL, 29 passed, electrical failed on 7 slews at ss (feedthrough hop 0.90 ns, test_mode tree 0.96 ns); 129.02 mW",0.223,0,0.099,,0,5460712,layout.rst
+eco-metal-5,2026-12-25,as flow-13 with the stage of c909bb0,"lcs_eco1_metal on flow-13: setup -5.44 ns ss, TNS -46.76, hold +0.06; 21 router violations, 2 antenna nets, no parasitics",-5.44,-46.76,0.06,,21,,eco.rst
+flow-14,2026-12-25,d56ec4a,finish and GDS,0.15 (flow's extraction),0.00,0.07 at ff,"route after repair 299 edges, 335 tracks over derated, none short of tracks; longest feedthrough hop 978 um",0,5460712,layout.rst
+signoff-11,2026-12-25,d56ec4a (working copy),"sign-off --only electrical,slack on flow-14: both pass; setup +0.232 ns, hold +0.101 ns",0.232,,0.101,,,,layout.rst
+eco-13,2026-12-25,c909bb0,"ECO 1 on flow-14: 116 added, 0 removed, 0 moved; setup +0.157 ns, hold +0.074 ns; own checks and both proofs pass",0.157,0,0.074,,0,,eco.rst
+eco-14,2026-12-25,c909bb0,"ECO 2 on eco-13: 77 added, 1 removed, 0 moved; setup +0.161 ns, hold +0.082 ns; own checks and both proofs pass",0.161,0,0.082,,0,,eco.rst
+eco-metal-6,2026-12-25,c909bb0,"lcs_eco1_metal on flow-14: 112 spares bound, 0 cells added or moved; setup -4.90 ns ss, TNS -37.79, hold +0.06; 22 router violations, 2 antenna nets; proofs EQUIVALENT, scan and four-state pass; 43 base layers of the GDS equal",-4.90,-37.79,0.06,,22,,eco.rst
+signoff-eco1m-1,2026-12-25,c909bb0,"whole sign-off of eco-metal-6: SIGNOFF FAIL, 22 passed; failed frozen (layers listed the wrong way round), routing, antenna, lvs, parasitics, slack (-4.91 ns), electrical, record; drc passed",-4.911,-37.79,,,22,,eco.rst
+ci-dry-1,2026-12-25,aff13ed (clean clone; empty HOME),".ci/run passed in 27 min 39 s on this machine, beside a whole sign-off of another revision",,,,,,,release.rst
