@@ -382,7 +382,7 @@ signoff-run:
 negatives:
 	$(MAKE) -k scan-sim-broken four-state-broken clock-figures-broken check-layout-broken \
 	  equivalence-layout-broken check-views-broken bench-lanes8-broken eco-disturbance-broken \
-	  unit-search-broken eco-base-layers-broken
+	  unit-search-broken eco-base-layers-broken eco-landings-broken eco-splice-broken
 
 EQUIVALENCE_NETLIST ?= $(BUILD)/synth.v
 

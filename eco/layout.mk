@@ -5,6 +5,7 @@
 ifneq ($(wildcard .git),)
 
 ECO_THREADS := 6
+ECO_TLEF := $(KIT_PLATFORM)/lef/sky130_fd_sc_hd.tlef
 ECO_START_lcs_eco1 := $(BUILD)
 ECO_START_lcs_eco2 := build/lcs_eco1/layout
 ECO_START_lcs_eco1_metal := $(BUILD)
@@ -15,7 +16,7 @@ ECO_LAYOUT_PATH = $(abspath $(ECO_LAYOUT))
 ECO_SDC = $(ECO_SRC)/constraints/func.sdc
 
 .PHONY: eco eco-start eco-links eco-signoff eco-handoff eco-checks eco-disturbance eco-disturbance-broken eco-base-layers \
-  eco-base-layers-broken
+  eco-base-layers-broken eco-landings-broken eco-splice-broken
 
 # the layout that a revision starts from, made by its own flow or ECO
 eco-start: eco-check-revision
@@ -27,7 +28,6 @@ ifeq ($(ECO_KIND_$(REVISION)),metal)
 # else mapped by synthesis onto the spare types, and routes the changed nets on met2 to met4 in a scratch
 # layout that holds every other wire, so that every cell and every wire below met2 stays.
 SPARE_TYPES = $(sort $(addprefix sky130_fd_sc_hd__,$(shell awk '!/^\#/ && NF == 3 {print $$2}' flow/spare_cells.txt)))
-ECO_TLEF := $(KIT_PLATFORM)/lef/sky130_fd_sc_hd.tlef
 
 $(ECO_LAYOUT)/eco.digest: FORCE
 	@scripts/stamp.sh $@ flow/eco_metal_patch.tcl flow/eco_metal.tcl flow/eco_metal_route.tcl flow/eco_metal_finish.tcl \
@@ -149,6 +149,34 @@ eco-base-layers-broken: $(BUILD)/finish.gds
 	  -rd metal="$(METAL_LAYERS)" -rd report=build/eco_base_layers_broken/check.txt > /dev/null
 	grep -q "^FAIL: .*67/20 differs in [0-9]* polygons" build/eco_base_layers_broken/check.txt
 	grep -q "^FAIL: .*68/20 differs in [0-9]* polygons" build/eco_base_layers_broken/check.txt
+
+# the landing check on a copy of the base layout in which one quantizer pin's stub lost its via
+# up to met2, so that the pin is reached by no stub of its own
+LANDINGS_BROKEN := build/eco_landings_broken
+
+eco-landings-broken: $(BUILD)/finish.def
+	mkdir -p $(LANDINGS_BROKEN)
+	net=$$(awk '!/^#/ && !/^spare_/ {print; exit}' $(BUILD)/programmable_nets.txt); \
+	scripts/break_stub.py $(BUILD)/finish.def $$net $(LANDINGS_BROKEN)/finish.def
+	! scripts/eco_wiring.py landings --tlef $(ECO_TLEF) --def $(LANDINGS_BROKEN)/finish.def \
+	  --nets $(BUILD)/programmable_nets.txt --pins $(BUILD)/programmable_pins.txt > $(LANDINGS_BROKEN)/check.log
+	grep -q "^FAIL  .*is not reached by a stub of its own" $(LANDINGS_BROKEN)/check.log
+	grep -q " 1 pins of the design without a stub of their own" $(LANDINGS_BROKEN)/check.log
+
+# the splice of the metal-only revision against a copy of the base layout in which a spare net
+# of the spine, which the revision does not change, lost a via: the splice must find that net's
+# wiring differing from the start's
+SPLICE_BROKEN := build/eco_splice_broken
+METAL_LAYOUT := build/lcs_eco1_metal/layout
+
+eco-splice-broken: $(BUILD)/finish.def
+	$(MAKE) eco REVISION=lcs_eco1_metal
+	mkdir -p $(SPLICE_BROKEN)
+	scripts/break_stub.py $(BUILD)/finish.def spare_spine_0_0_out $(SPLICE_BROKEN)/start.def
+	! scripts/eco_wiring.py splice --tlef $(ECO_TLEF) --start $(SPLICE_BROKEN)/start.def --bound $(METAL_LAYOUT)/bound.def \
+	  --changes $(METAL_LAYOUT)/changed_nets.txt --routed $(METAL_LAYOUT)/scratch_routed.def \
+	  --out $(SPLICE_BROKEN)/spliced.def > $(SPLICE_BROKEN)/check.log 2>&1
+	grep -q "net spare_spine_0_0_out keeps its pins but its wiring differs from the start layout" $(SPLICE_BROKEN)/check.log
 
 # the disturbance check on a copy of the base layout with 301 cells moved by a site
 ECO_BROKEN := build/eco_disturbance_broken
