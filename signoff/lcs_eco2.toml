@@ -17,9 +17,9 @@ keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 except = [
   "u_regfile.cfg_shadow_penalty*", "u_front.u_framer.frame_shadow_penalty*",
   "u_search.u_sequencer.waiting_shadow_penalty*", "u_search.u_sequencer.run_shadow_penalty*",
-  "u_regfile._420_", "u_regfile._429_", "rebuffer15180",
+  "u_regfile._420_",
 ]
-reason = "the sixteen shadow penalty registers are new flops, each a new sink on the clock leaf of its nearest register; the register file's read path for SEARCH changes, so two of its gates and the repair buffer rebuffer15180 on that path go"
+reason = "the sixteen shadow penalty registers are new flops, each a new sink on the clock leaf of its nearest register; the register file's read path for SEARCH changes, so one of its gates (u_regfile._420_) goes"
 
 # cells added and moved by the ECO, fill, decap and tap cells aside
 [[goal]]
