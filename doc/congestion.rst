@@ -250,8 +250,26 @@ is short of real tracks and detailed routing ends with no violation. The
 tree builder places about 360 more clock buffers for the gated branches,
 the SRAM port gates and the read-capture gates, and their nets take the
 spine's met3 and met4 clock tracks, where the edge lanes' traffic to the
-array already runs. The map
-in ``doc/images/congestion.png`` is that of the placed base of release 1.1.
+array already runs.
+
+Release 1.2
+-----------
+
+The base of release 1.2 (flow-14) adds 1,213 spare cells in 127 groups: a
+ring around the quantizers, a grid of groups over the spine and one group
+at the spine side of each channel mouth. Each group is a short run of cells
+whose nets are local, so the spares add little wire; their area (11,547
+um2, 0.6 points of the row area) and the padding of their tie cells take
+placement room that the design's cells would use. After placement 236
+horizontal gcells of the spine stand over the derated capacity, 41 at the
+south mouths, 11 at the north mouths and 7 on the mouths' spine side. After
+repair the global route has 299 edges (335 tracks) over the derated
+capacity, against 334 (379) in release 1.1: 212 in the spine, 53 at the
+south mouths, 22 at the north mouths, 7 on the mouths' spine side, 4 in the
+feedthrough column and 1 in the south channels. The placement differs
+throughout, so the drop is not the spares' doing; no edge is short of real
+tracks, and detailed routing ends with no violation. The map in
+``doc/images/congestion.png`` is that of the placed base of release 1.2.
 
 Reading the figures
 -------------------

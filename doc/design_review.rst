@@ -551,7 +551,7 @@ release 1.0 layout for the margins that it quotes.
        and the sign-off judges them. Repair by cutting a group's diode from
        its chain and joining it to the net is described and not yet written.
      - ``check_antennas`` in ``flow/eco_metal_finish.tcl`` (0 antenna nets in
-       eco-metal-1, 2 in eco-metal-5 and eco-metal-6, still open)
+       eco-metal-1, 2 in eco-metal-5, 1 in eco-metal-6, still open)
    * - M5
      - The GDS compare left via, via4, met5 and the supply grid unchecked, and
        nothing held the met2 to met4 wiring of unchanged nets.
@@ -602,7 +602,7 @@ release 1.0 layout for the margins that it quotes.
      - The stage takes only spares whose every pin has a stub of its own, and
        the base check fails on any quantizer pin without one.
      - ``scripts/eco_wiring.py landings`` (0 design pins without a stub;
-       1,421 of 1,467 group cells usable on the base of release 1.2)
+       1,431 of 1,467 group cells usable on the base of release 1.2)
    * - M11
      - An incremental route on the base moved the met1 of 56 nets that the
        change did not touch.

@@ -146,18 +146,20 @@ Clocks and resets
    * - ``clk``
      - 108 MHz (9.259 ns)
      - tester clock, 25 MHz
-     - 4.95 / 2.85 / 1.96 ns
+     - 4.81 / 2.77 / 1.91 ns
    * - ``pclk``
      - 50 MHz, asynchronous to ``clk``
      - tester clock, 25 MHz
-     - 1.11 / 0.64 / 0.44 ns
+     - 1.09 / 0.63 / 0.43 ns
 
 The insertion delay is the mean clock arrival at the registers of the clock,
-from its pin, on the flow's extraction of the finished layout of release 1.1
-(flow-8), the same in both modes. Release 1.1 gates the SRAMs' clocks and
-some branches, which adds a stage to the gated branches, and the insertion
-of ``clk`` rose by about 0.4 ns from release 1.0 (4.54 / 1.81 ns at ss / ff,
-flow-6). Port budgets count from the mean, so they do not change.
+from its pin, on the flow's extraction of the finished layout of release 1.2
+(flow-14, ``make clock-figures``), the same in both modes. Release 1.1 gated
+the SRAMs' clocks and some branches, which adds a stage to the gated
+branches, and the insertion of ``clk`` rose by about 0.4 ns from release 1.0
+(4.54 / 1.81 ns at ss / ff, flow-6) to 4.95 / 1.96 ns (flow-8); the
+placement of release 1.2 around its spare cells gives 4.81 / 1.91 ns. Port
+budgets count from the mean, so they do not change.
 
 .. list-table::
    :header-rows: 1
@@ -167,21 +169,21 @@ flow-6). Port budgets count from the mean, so they do not change.
      - tt
      - ff
    * - arrival at the registers, min to max
-     - 4.61 to 5.28 ns
-     - 2.66 to 3.01 ns
-     - 1.83 to 2.07 ns
+     - 4.56 to 5.01 ns
+     - 2.62 to 2.89 ns
+     - 1.81 to 1.99 ns
    * - skew over the registers
-     - 0.67 ns
-     - 0.36 ns
-     - 0.25 ns
+     - 0.45 ns
+     - 0.27 ns
+     - 0.19 ns
    * - furthest port register from the mean
-     - -0.27 ns
-     - -0.14 ns
-     - -0.10 ns
+     - -0.21 ns
+     - -0.11 ns
+     - -0.08 ns
    * - SRAM clock pins from the mean
-     - -0.29 to +0.16 ns
-     - -0.17 to +0.11 ns
-     - -0.12 to +0.08 ns
+     - -0.19 to +0.13 ns
+     - -0.12 to +0.07 ns
+     - -0.08 to +0.04 ns
 
 Both resets are active low, asserted asynchronously, and released through a
 two-flop synchronizer inside the block. Each must be held low for at least
@@ -286,11 +288,12 @@ to the grid, and they are joined to the met4 straps of every pin channel.
        699.38 (``VDD``) and 702.78 (``VSS``), 1118.94 (``VSS``) and
        1122.34 (``VDD``), 1794.18 (``VDD``) and 1797.58 (``VSS``) (flow-6)
    * - block power at 108 MHz, sustained workload
-     - 210.57 mW at tt in ``func`` (signoff-5, estimate)
+     - 129.00 mW at tt in ``func`` for the base of release 1.2 (release-3,
+       estimate); 210.57 mW in release 1.0 (signoff-5)
    * - block static IR drop, from the strap ends
-     - 1.41% (25.4 mV), the worse of ``VDD`` and ``VSS`` (ir-1, a run of the
-       sign-off's IR check alone on flow-6 with the strap ends of the new
-       die, estimate)
+     - 0.77% (13.9 mV) on ``VDD`` and 0.70% on ``VSS`` for the base of
+       release 1.2 (release-3, estimate); 1.41% (25.4 mV) in release 1.0
+       (ir-1)
 
 The power comes from the activity of the sustained workload without cell
 delays, so glitch power is left out. It and the IR drop rest on the SRAM's
@@ -370,7 +373,8 @@ still 1. ``test_mode`` then falls, and the resets are released after it.
 Hand-off views
 --------------
 
-Each revision is delivered: the base ``lcs``, ``lcs_eco1`` and ``lcs_eco2``.
+Each signed-off revision is delivered: the base ``lcs``, ``lcs_eco1`` and
+``lcs_eco2``.
 ``make views`` writes the views of the base into ``build/lcs/views/``, and
 ``make check-views`` checks the pins and size of the LEF view against the
 layout, each Liberty model against flat timing of the layout at its corner,
@@ -532,6 +536,23 @@ with the new layout, so a top that takes release 1.1 must read its LEF
 again for the antenna check of the nets into the block. The timing models
 change with the tree (see Clocks and resets).
 
+
+Release 1.2 places 1,213 spare cells in 127 groups in the base, each group
+with its own tie cell (conb_1) and an antenna diode, for a metal-only
+change (the specification's "Spare cells and metal-only changes"). They are
+ordinary instances named ``spare_*`` in the layout, in the netlists of the
+hand-off (with and without supplies) and in the DEF, GDS and SPEF; the
+timing models do not see them, since they drive no register, macro or port.
+A top that runs its own LVS or power analysis on the block's netlist counts
+them (about 11,500 um2 of cells, 4.4 nW of leakage at tt). Function, ports,
+pins, outline, macros and power grid are release 1.1's, and so is the clock
+tree's structure; the placement around the spares differs. The LEF view
+equals release 1.1's in every line but the pins' antenna figures: 4,155
+``ANTENNA*`` lines of release 1.1 stand as 3,976 others (flow-14 against
+flow-11, each written by ``make views``), so a top must read the LEF again
+for its antenna check. ``lcs_eco1_metal``, ECO 1 made on the spares with
+every base layer unchanged, is not signed off in release 1.2 and has no
+hand-off (see the README).
 
 ``lcs_eco1`` rounds the edge cost to nearest and saturates it, and
 ``lcs_eco2`` adds ``SEARCH.SHADOW_PENALTY`` on top of it (see the interface

@@ -562,7 +562,7 @@ on this machine with the stage of commit c909bb0.
      - the same stage on flow-14, the base of release 1.2
      - setup -4.90 ns, TNS -37.79 ns at ss, hold +0.06 ns; 6 violations in
        the scratch route, 22 after the splice (7 Short, 10 DeadEnd, 3 Tie,
-       2 Open), 2 antenna nets; no parasitics written
+       2 Open), 1 antenna net; no parasitics written
 
 eco-metal-6 in detail, with ``lcs_eco1`` (eco-13) beside it:
 

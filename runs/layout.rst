@@ -461,7 +461,7 @@ copy of the working tree: setup +0.232 ns, hold +0.101 ns).
      - 4.4 nW, against 0.213 mW of leakage on the workload by the sign-off
    * - spare cells whose every pin has a stub of its own
      - none
-     - 1,421 of 1,467 (``scripts/eco_wiring.py landings``), and every pin of
+     - 1,431 of 1,467 (``scripts/eco_wiring.py landings``), and every pin of
        a quantizer net
 
 The spares cost 1.2% of the placed cells' area and 0.6 points of the row

@@ -110,6 +110,6 @@ flow-14,2026-12-25,d56ec4a,finish and GDS,0.15 (flow's extraction),0.00,0.07 at 
 signoff-11,2026-12-25,d56ec4a (working copy),"sign-off --only electrical,slack on flow-14: both pass; setup +0.232 ns, hold +0.101 ns",0.232,,0.101,,,,layout.rst
 eco-13,2026-12-25,c909bb0,"ECO 1 on flow-14: 116 added, 0 removed, 0 moved; setup +0.157 ns, hold +0.074 ns; own checks and both proofs pass",0.157,0,0.074,,0,,eco.rst
 eco-14,2026-12-25,c909bb0,"ECO 2 on eco-13: 77 added, 1 removed, 0 moved; setup +0.161 ns, hold +0.082 ns; own checks and both proofs pass",0.161,0,0.082,,0,,eco.rst
-eco-metal-6,2026-12-25,c909bb0,"lcs_eco1_metal on flow-14: 112 spares bound, 0 cells added or moved; setup -4.90 ns ss, TNS -37.79, hold +0.06; 22 router violations, 2 antenna nets; proofs EQUIVALENT, scan and four-state pass; 43 base layers of the GDS equal",-4.90,-37.79,0.06,,22,,eco.rst
+eco-metal-6,2026-12-25,c909bb0,"lcs_eco1_metal on flow-14: 112 spares bound, 0 cells added or moved; setup -4.90 ns ss, TNS -37.79, hold +0.06; 22 router violations, 1 antenna net; proofs EQUIVALENT, scan and four-state pass; 43 base layers of the GDS equal",-4.90,-37.79,0.06,,22,,eco.rst
 signoff-eco1m-1,2026-12-25,c909bb0,"whole sign-off of eco-metal-6: SIGNOFF FAIL, 22 passed; failed frozen (layers listed the wrong way round), routing, antenna, lvs, parasitics, slack (-4.91 ns), electrical, record; drc passed",-4.911,-37.79,,,22,,eco.rst
 ci-dry-1,2026-12-25,aff13ed (clean clone; empty HOME),".ci/run passed in 27 min 39 s on this machine, beside a whole sign-off of another revision",,,,,,,release.rst
