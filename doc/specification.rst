@@ -1431,7 +1431,7 @@ and the route stage reaches each through its own stub. Where two pins of a
 short spare net stand close, the router still joins them on met1, and such a
 spare cannot be cut on met2. The stage takes only spares whose every pin has a
 stub of its own, which ``scripts/eco_wiring.py landings`` lists from the
-finished base (1,421 of the 1,467 cells of the groups, ties and diodes
+finished base (1,431 of the 1,467 cells of the groups, ties and diodes
 included, on the base of release 1.2). It also fails the base if any pin of a
 quantizer net lacks such a stub. The group's logic is
 static: no input moves once the tie is up. The spares have no scan or clock
