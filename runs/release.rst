@@ -221,3 +221,185 @@ The mutant survivors are judged in ``runs/verification.rst``: 26 and 100
 cannot be seen at the ports, and 107 changes power only, which the search
 unit bench's gate check catches. The mutants of ``lcs_eco2`` on the bench
 of commit 3a3de46, which release 1.0 left unrecorded, are these.
+
+Release 1.2
+===========
+
+Release 1.2 places 1,213 spare cells in the base and makes ECO 1 once more
+as a metal-only change of the base's masks, the revision
+``lcs_eco1_metal``. Function, ports, pins, outline, macro placement and
+power grid are release 1.1's, and ``lcs_eco1`` and ``lcs_eco2`` are rebuilt
+on the new base by their scripts with the patches unchanged.
+
+release-3
+---------
+
+``make signoff SIGNOFF_FLAGS=--release`` ran on a fresh clone of commit
+8e006d8 with an empty build folder, on this machine, with the thread counts
+of release-2 (6 for the ECO stages). The clone stood outside the project's
+working folder, where the sign-off finds no locked files, so its ``lock``
+check was not applicable. The whole run took 2 h 33 min and ended with
+exit status 2::
+
+  SIGNOFF PASS lcs: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+  SIGNOFF PASS lcs_eco1: 30 passed; not applicable: lock, rebuilt, levels, faults
+  SIGNOFF FAIL lcs_eco2: frozen failed
+  SIGNOFF FAIL lcs_eco1_metal: 23 passed; failed routing, antenna, lvs, parasitics, slack, electrical, record
+
+``lcs_eco2`` failed only its frozen check: its table still named two base
+cells that ECO 2 removed on release 1.1's base, and not the one that it
+removes on the new base (``u_regfile._420_``). Commit 5e84b82 corrected the
+table. ``lcs_eco1_metal`` failed as its rows of ``signoff/pending`` say. The
+finished DEFs of the four revisions were byte for byte those of the working
+checkout.
+
+release-3b, lock-1 and handoff-3
+--------------------------------
+
+In the same clone, pulled to commit 5e84b82, ``lcs_eco2`` was judged again
+on the same layout (release-3b); its frozen check passed (7 of 7 items), and
+the machine stopped during its DRC, so no verdict stands from that run. A
+clone of commit 8e006d8 inside the working folder gave ``signoff run --only
+lock`` PASS (3 of 3) and ``signoff lock`` LOCK PASS (lock-1). ``make
+handoff`` started in the release clone (handoff-3) built and checked the
+base's hand-off::
+
+  handoff: build/handoff/lcs: 76 files, sign-off PASS, commit 5e84b82...
+
+and was stopped with the machine during ``lcs_eco1``'s. The whole release
+was therefore run again (release-4).
+
+release-4
+---------
+
+``make signoff SIGNOFF_FLAGS=--release`` ran on a fresh clone of commit
+53ec71f inside the project's working folder, so that the sign-off found the
+locked files and compared them, with an empty build folder, on this machine
+(15 cores, 47 GB) with 8 threads for synthesis and each layout stage, 6 for
+each ECO stage, 4 for each simulation and proof, and the sign-off command's
+own defaults. It rebuilt the base from the RTL, ran the project's own checks
+and the sign-off on it, then built each ECO revision on its start layout
+and ran its own checks and its sign-off, each with ``--release``. The whole
+run took 2 h 38 min (08:21 to 10:59 UTC) and ended with exit status 2, from
+the metal-only revision::
+
+  SIGNOFF PASS lcs: 30 passed; not applicable: frozen, rebuilt, levels, faults
+  SIGNOFF PASS lcs_eco1: 30 passed; not applicable: lock, rebuilt, levels, faults
+  SIGNOFF PASS lcs_eco2: 30 passed; not applicable: lock, rebuilt, levels, faults
+  SIGNOFF FAIL lcs_eco1_metal (not signed off): 23 passed; failed: routing, antenna, lvs, parasitics, slack, electrical, record; not applicable: lock, rebuilt, levels, faults
+
+The base's ``lock`` check passed (3 of 3 items). The record checks of the
+three signed-off revisions passed against their committed rows, so
+``runs/signoff.csv`` is unchanged. Every own check of ``lcs``, ``lcs_eco1``
+and ``lcs_eco2`` passed: floorplan check, layout gates, scan shift and
+four-state run on each, clock figures, views check, disturbance counts and
+both proofs of each (all EQUIVALENT). The finished DEFs of the three are
+byte for byte those of release-3 and of the working build.
+
+``lcs_eco1_metal`` failed the checks that ``signoff/pending`` lists, and
+its own checks read::
+
+  check_layout: 3 failed, 0 pending, 6 passed
+  FAIL router violations: 21 in .../lcs_eco1_metal/layout/finish_drc.rpt (6 Short, 10 DeadEnd, 3 Tie, 2 Open)
+  FAIL setup at ss: not run, .../lcs_eco1_metal/layout/finish.spef is missing
+  FAIL hold at ff: not run, .../lcs_eco1_metal/layout/finish.spef is missing
+  scan_shift_tb: 21542 bits checked over 2486 shift cycles, 0 wrong
+  four_state_tb: PASS
+  PASS  cells added and moved: 0, within the limit of 300
+  PASS: 43 base layers equal
+
+and both proofs against the patched RTL were EQUIVALENT. Its finished DEF
+differs from release-3's, from the same stage files and the same base
+layout. A second run of the stage on this machine (metal-repeat-1, in the
+working build at the same commit) gave a finished DEF byte for byte
+release-4's, with every file between equal too (mapping, binding, bound
+layout, scratch route, splice). release-3 ran on the earlier machine, whose
+files are gone, so where the two runs part was not found; release-3 read
+-4.911 ns of setup at ss and 22 router violations in the stage's own check
+against release-4's -4.883 ns and 21.
+
+.. list-table:: Figures of release-4 (commit 53ec71f); TNS 0 unless stated
+   :header-rows: 1
+   :widths: 24 19 19 19 19
+
+   * - figure
+     - ``lcs``
+     - ``lcs_eco1``
+     - ``lcs_eco2``
+     - ``lcs_eco1_metal`` (not signed off)
+   * - verdict with ``--release``
+     - PASS, 30 checks
+     - PASS, 30 checks
+     - PASS, 30 checks
+     - FAIL, 23 passed, 7 failed (all in ``signoff/pending``)
+   * - power on the workload
+     - 129.00 mW
+     - 129.15 mW
+     - 129.27 mW
+     - 129.20 mW
+   * - worst setup, ``func`` at ss, tt, ff (ns)
+     - +0.232, +2.269, +3.053
+     - +0.232, +2.260, +3.048
+     - +0.231, +2.260, +3.048
+     - -4.883 (TNS -37.28, 14 endpoints), +2.055, +3.050
+   * - worst setup, ``shift`` at ss, tt, ff (ns)
+     - +1.832, +5.056, +6.450
+     - +1.833, +5.056, +6.450
+     - +1.832, +5.056, +6.450
+     - +1.827, +5.053, +6.449
+   * - worst hold, both modes at ss, tt, ff (ns)
+     - +0.375, +0.214, +0.101
+     - +0.366, +0.209, +0.101
+     - +0.366, +0.209, +0.101
+     - +0.363, +0.208, +0.096
+   * - slew and capacitance at ss
+     - 0 pins over; worst slew 0.556 ns
+     - the same
+     - the same
+     - 247 pins over the slew limit (worst 2.726 ns), 9 over capacitance
+   * - static IR drop, VDD / VSS
+     - 0.77% (13.9 mV) / 0.70%
+     - 0.77% / 0.70%
+     - 0.78% (14.0 mV) / 0.70%
+     - 0.77% / 0.70%
+   * - ``clk`` port registers from the mean arrival, at ss
+     - 0.177 ns
+     - 0.158 ns
+     - 0.158 ns
+     - 0.174 ns
+   * - cells by sign-off (synthesized netlist), placed with fill aside
+     - 59,539 (59,699), 79,646, 1,213 of them spares
+     - 59,464 (59,742), 79,762
+     - 59,408 (59,687), 79,838
+     - 59,464 (59,742), 79,646; 112 spares bound
+   * - cells added, removed, moved, resized against the start layout
+     -
+     - 116, 0, 0, 0
+     - 77 (16 flops), 1, 0, 0
+     - 0, 0, 0, 0
+   * - router rules, shorts, LVS, antennas by the sign-off
+     - pass
+     - pass
+     - pass
+     - 19 shorts (16 on met3, 3 on met4) where the spliced wires meet
+       ``spare_quantizers_5_tie_lo`` and quantizer nets; LVS 2 shorts; 1
+       antenna net (met3 ratio 580 at ``spare_quantizers_8_6``); one tie
+       net with partial parasitics
+   * - coverage, lines and branches
+     - 99.73%, 99.30%
+     - 99.73%, 99.30%
+     - 99.74%, 99.31%
+     - 99.73%, 99.30%
+   * - mutants, all and control
+     - 96.7%, 90%; survivors 26, 100, 107
+     - the same
+     - the same
+     - the same
+
+ci-dry-1 and ci-dry-2
+---------------------
+
+``.ci/run`` ran on a fresh clone with an empty ``HOME`` on this machine.
+ci-dry-1 (commit aff13ed) passed in 27 min 39 s beside a whole sign-off of
+another revision. ci-dry-2 (commit 53ec71f, the build of release-4) passed in 22 min
+36 s, beside release-4's own checks and sign-off of the base.

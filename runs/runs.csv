@@ -113,3 +113,16 @@ eco-14,2026-12-25,c909bb0,"ECO 2 on eco-13: 77 added, 1 removed, 0 moved; setup 
 eco-metal-6,2026-12-25,c909bb0,"lcs_eco1_metal on flow-14: 112 spares bound, 0 cells added or moved; setup -4.90 ns ss, TNS -37.79, hold +0.06; 22 router violations, 1 antenna net; proofs EQUIVALENT, scan and four-state pass; 43 base layers of the GDS equal",-4.90,-37.79,0.06,,22,,eco.rst
 signoff-eco1m-1,2026-12-25,c909bb0,"whole sign-off of eco-metal-6: SIGNOFF FAIL, 22 passed; failed frozen (layers listed the wrong way round), routing, antenna, lvs, parasitics, slack (-4.91 ns), electrical, record; drc passed",-4.911,-37.79,,,22,,eco.rst
 ci-dry-1,2026-12-25,aff13ed (clean clone; empty HOME),".ci/run passed in 27 min 39 s on this machine, beside a whole sign-off of another revision",,,,,,,release.rst
+release-3 lcs,2026-12-25,8e006d8 (clean clone outside the working folder),"make signoff SIGNOFF_FLAGS=--release: SIGNOFF PASS, 29 checks, lock not applicable there; 129.00 mW; own checks pass; 2 h 33 min for the four revisions, exit 2",0.232,0,0.101,,0,5460712,release.rst
+release-3 lcs_eco1,2026-12-25,8e006d8 (clean clone),"SIGNOFF PASS with --release, 30 checks; 116 cells added; 129.15 mW",0.232,0,0.101,,0,5460712,release.rst
+release-3 lcs_eco2,2026-12-25,8e006d8 (clean clone),"SIGNOFF FAIL with --release: frozen failed on the table's stale exceptions (two cells of release 1.1); corrected in 5e84b82",0.231,0,0.101,,0,5460712,release.rst
+release-3 lcs_eco1_metal,2026-12-25,8e006d8 (clean clone),"SIGNOFF FAIL with --release: 23 passed; routing, antenna, lvs, parasitics, slack, electrical, record failed, each in signoff/pending",-4.911,-37.79,0.096,,19,5460712,release.rst
+release-3b lcs_eco2,2026-12-25,5e84b82 (the clean clone of release-3 pulled),"sign-off of lcs_eco2 again on the same layout: frozen passed (7 of 7); the machine stopped during DRC, no verdict",,,,,,5460712,release.rst
+lock-1,2026-12-25,8e006d8 (clone in the working folder),"signoff run --only lock: PASS, 3 of 3; signoff lock: LOCK PASS",,,,,,,release.rst
+handoff-3,2026-12-25,5e84b82 (clean clone of release-3),"make handoff: the base's hand-off built and checked, 76 files, sign-off PASS; stopped with the machine during lcs_eco1's",,,,,,5460712,release.rst
+ci-dry-2,2026-12-25,53ec71f (clean clone; empty HOME),".ci/run passed in 22 min 36 s on this machine, beside release-4",,,,,,,release.rst
+metal-repeat-1,2026-12-25,53ec71f (working build),"make eco REVISION=lcs_eco1_metal again on this machine: finished DEF and every file between byte for byte release-4's",,,,,21,,release.rst
+release-4 lcs,2026-12-25,53ec71f (clean clone in the working folder),"make signoff SIGNOFF_FLAGS=--release: SIGNOFF PASS, 30 checks, lock among them; 129.00 mW; own checks pass; 2 h 38 min for the four revisions, exit 2 from lcs_eco1_metal",0.232,0,0.101,,0,5460712,release.rst
+release-4 lcs_eco1,2026-12-25,53ec71f (clean clone),"SIGNOFF PASS with --release, 30 checks; 116 cells added, 0 removed, 0 moved; 129.15 mW; own checks and both proofs pass",0.232,0,0.101,,0,5460712,release.rst
+release-4 lcs_eco2,2026-12-25,53ec71f (clean clone),"SIGNOFF PASS with --release, 30 checks; 77 cells added (16 flops), 1 removed, 0 moved; 129.27 mW; own checks and both proofs pass",0.231,0,0.101,,0,5460712,release.rst
+release-4 lcs_eco1_metal,2026-12-25,53ec71f (clean clone),"SIGNOFF FAIL with --release: 23 passed; routing (19 shorts), antenna (1 net), lvs (2 shorts), parasitics, slack, electrical (247 slews), record failed, each in signoff/pending; 0 cells added or moved, 112 spares bound; own layout gate 21 router violations; scan, four-state, proofs and 43 base layers pass; 129.20 mW",-4.883,-37.28,0.096,,19,5460712,release.rst
