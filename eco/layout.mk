@@ -142,8 +142,10 @@ eco-base-layers: eco-check-revision
 	klayout -zz -r scripts/gds_base_layers.py -rd start=$(ECO_START)/finish.gds -rd final=$(ECO_LAYOUT)/finish.gds \
 	  -rd metal="$(METAL_LAYERS)" -rd report=$(ECO_LAYOUT)/base_layers.txt
 
-# the check on the all-layer ECO 1 against the base, whose new cells change the base layers
+# the check on the all-layer ECO 1 against the base, whose new cells change the base layers;
+# the all-layer revision is built first, so that the check runs from an empty build folder too
 eco-base-layers-broken: $(BUILD)/finish.gds
+	$(MAKE) eco REVISION=lcs_eco1
 	mkdir -p build/eco_base_layers_broken
 	! klayout -zz -r scripts/gds_base_layers.py -rd start=$(BUILD)/finish.gds -rd final=build/lcs_eco1/layout/finish.gds \
 	  -rd metal="$(METAL_LAYERS)" -rd report=build/eco_base_layers_broken/check.txt > /dev/null
