@@ -525,7 +525,8 @@ the base and routes the changed nets on met2 to met4 (the specification's
 "Metal-only ECO stage"). eco-metal-1 to eco-metal-4 ran on the earlier
 machine, whose build folder was lost; their figures stand here from the
 runs' own report lines and no log is kept. eco-metal-5 and eco-metal-6 ran
-on this machine with the stage of commit c909bb0.
+with the stage of commit c909bb0, in build folders that were gone when
+release-4 began.
 
 .. list-table::
    :header-rows: 1
@@ -554,7 +555,7 @@ on this machine with the stage of commit c909bb0.
        perimeters (8 rounds at most)
      - setup -5.44 ns at ss, 21 router violations
    * - eco-metal-5
-     - eco-metal-4's stage on flow-13, rebuilt on this machine
+     - eco-metal-4's stage on flow-13, rebuilt
      - setup -5.44 ns, TNS -46.76 ns at ss, hold +0.06 ns; 3 violations in
        the scratch route, 21 after the splice, 2 antenna nets; the flow's
        extractor keeps no parasitics (4 nets touch another net's metal)

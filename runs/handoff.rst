@@ -161,3 +161,32 @@ identical. Against release 1.0's LEF (handoff-1), every line but the pins'
 ``ANTENNA*`` figures is the same (``diff`` with those lines left out is
 empty): pins, shapes, obstructions and size did not change, and the
 antenna figures follow the new wiring behind each pin.
+
+handoff-4: release 1.2
+----------------------
+
+``make handoff`` ran in the clean clone of release-4 (commit 53ec71f) after
+its sign-off, in 57 min 32 s. It wrote and checked the views of the four
+revisions and collected the three that signed off with their databases and
+sign-off reports::
+
+  handoff: build/handoff/lcs: 76 files, sign-off PASS, commit 53ec71f28fbfd2013946d4bb206ba8ce32eec232
+  handoff: build/handoff/lcs_eco1: 76 files, sign-off PASS, commit 53ec71f28fbfd2013946d4bb206ba8ce32eec232
+  handoff: build/handoff/lcs_eco2: 76 files, sign-off PASS, commit 53ec71f28fbfd2013946d4bb206ba8ce32eec232
+  handoff: the sign-off verdict is FAIL, not PASS
+
+The last line is ``lcs_eco1_metal``'s: its views were written and their
+check passed like the others' (39 views checks passed in the run, none
+failed), and the hand-off refused it because its sign-off failed, so the
+run ended with exit status 2. The three LEF views are identical (one
+digest). The base's finished DEF is release-3's, so its LEF is the one
+that handoff-3 compared with release 1.1's: equal in every line but the
+pins' antenna figures.
+
+``lcs_eco1_metal``'s LEF view, written and checked in the same run, holds
+the base's 799 pins with the same shapes, antenna figures and every other
+line, and its signal pins stand in the base's order, but it lists the
+supply pins ``VDD`` and ``VSS`` first, where the base's lists them last.
+The metal-only stage builds its layout from DEF, and the database then
+holds the supply terminals first. The sign-off's frozen check of ports and
+pins passed on the database; the order in the LEF is not among its items.

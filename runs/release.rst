@@ -235,7 +235,7 @@ release-3
 ---------
 
 ``make signoff SIGNOFF_FLAGS=--release`` ran on a fresh clone of commit
-8e006d8 with an empty build folder, on this machine, with the thread counts
+8e006d8 with an empty build folder, with the thread counts
 of release-2 (6 for the ECO stages). The clone stood outside the project's
 working folder, where the sign-off finds no locked files, so its ``lock``
 check was not applicable. The whole run took 2 h 33 min and ended with
@@ -313,8 +313,9 @@ differs from release-3's, from the same stage files and the same base
 layout. A second run of the stage on this machine (metal-repeat-1, in the
 working build at the same commit) gave a finished DEF byte for byte
 release-4's, with every file between equal too (mapping, binding, bound
-layout, scratch route, splice). release-3 ran on the earlier machine, whose
-files are gone, so where the two runs part was not found; release-3 read
+layout, scratch route, splice). release-3's build folders were gone when
+release-4 began (the machine's cache was found empty), so where the two
+runs part was not found; release-3 read
 -4.911 ns of setup at ss and 22 router violations in the stage's own check
 against release-4's -4.883 ns and 21.
 
@@ -403,3 +404,21 @@ ci-dry-1 and ci-dry-2
 ci-dry-1 (commit aff13ed) passed in 27 min 39 s beside a whole sign-off of
 another revision. ci-dry-2 (commit 53ec71f, the build of release-4) passed in 22 min
 36 s, beside release-4's own checks and sign-off of the base.
+
+negatives-1 and negatives-2
+---------------------------
+
+``make negatives`` ran in the working build at commit 53ec71f, starting from
+the base alone (13 min 16 s). Eleven of its twelve planted faults failed
+their checks as meant, the landing check's and the splice's among them.
+``eco-base-layers-broken`` failed on its own guard instead: it compares the
+all-layer ``lcs_eco1`` with the base but did not build that layout, and the
+compare reported::
+
+  FAIL: check did not run: cannot read the final layout build/lcs_eco1/layout/finish.gds
+
+so the expected differences on 67/20 and 68/20 were not found. Commit
+3182fda makes the target build ``lcs_eco1`` first; run again
+(negatives-2), the compare failed on 19 base layers of the all-layer
+revision, as meant.
+

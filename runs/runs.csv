@@ -126,3 +126,6 @@ release-4 lcs,2026-12-25,53ec71f (clean clone in the working folder),"make signo
 release-4 lcs_eco1,2026-12-25,53ec71f (clean clone),"SIGNOFF PASS with --release, 30 checks; 116 cells added, 0 removed, 0 moved; 129.15 mW; own checks and both proofs pass",0.232,0,0.101,,0,5460712,release.rst
 release-4 lcs_eco2,2026-12-25,53ec71f (clean clone),"SIGNOFF PASS with --release, 30 checks; 77 cells added (16 flops), 1 removed, 0 moved; 129.27 mW; own checks and both proofs pass",0.231,0,0.101,,0,5460712,release.rst
 release-4 lcs_eco1_metal,2026-12-25,53ec71f (clean clone),"SIGNOFF FAIL with --release: 23 passed; routing (19 shorts), antenna (1 net), lvs (2 shorts), parasitics, slack, electrical (247 slews), record failed, each in signoff/pending; 0 cells added or moved, 112 spares bound; own layout gate 21 router violations; scan, four-state, proofs and 43 base layers pass; 129.20 mW",-4.883,-37.28,0.096,,19,5460712,release.rst
+handoff-4,2026-12-25,53ec71f (clean clone of release-4),"make handoff: lcs, lcs_eco1 and lcs_eco2 built and checked, 76 files each, sign-off PASS, LEF identical; lcs_eco1_metal's views checked, then refused since its sign-off failed (exit 2); 57 min 32 s",,,,,,5460712,handoff.rst
+negatives-1,2026-12-25,53ec71f (working build),"make negatives from an empty build folder: 11 of 12 planted faults failed their checks as meant; eco-base-layers-broken failed on its own guard since it did not build lcs_eco1 (check did not run)",,,,,,,release.rst
+negatives-2,2026-12-25,as negatives-1 with eco-base-layers-broken building lcs_eco1 first,"make eco-base-layers-broken: the compare fails on the all-layer lcs_eco1 with 19 base layers differing, as meant",,,,,,,release.rst
