@@ -168,7 +168,7 @@ handoff-4: release 1.2
 ``make handoff`` ran in the clean clone of release-4 (commit 53ec71f) after
 its sign-off, in 57 min 32 s. It wrote and checked the views of the four
 revisions and collected the three that signed off with their databases and
-sign-off reports::
+sign-off reports (paths given relative to the clone)::
 
   handoff: build/handoff/lcs: 76 files, sign-off PASS, commit 53ec71f28fbfd2013946d4bb206ba8ce32eec232
   handoff: build/handoff/lcs_eco1: 76 files, sign-off PASS, commit 53ec71f28fbfd2013946d4bb206ba8ce32eec232

@@ -297,7 +297,7 @@ both proofs of each (all EQUIVALENT). The finished DEFs of the three are
 byte for byte those of release-3 and of the working build.
 
 ``lcs_eco1_metal`` failed the checks that ``signoff/pending`` lists, and
-its own checks read::
+its own checks read (paths shortened)::
 
   check_layout: 3 failed, 0 pending, 6 passed
   FAIL router violations: 21 in .../lcs_eco1_metal/layout/finish_drc.rpt (6 Short, 10 DeadEnd, 3 Tie, 2 Open)
