@@ -292,7 +292,21 @@ unit-search-$(1): $(UNIT)/search.f
 endef
 $(foreach lanes,$(UNIT_LANES),$(eval $(call unit_search_run,$(lanes))))
 
-unit: $(UNIT_LANES:%=unit-search-%)
+# the front end's unit bench at 16 and 8 depth lanes
+.PHONY: $(UNIT_LANES:%=unit-front-%)
+
+$(UNIT)/front.f: FORCE
+	mkdir -p $(UNIT)
+	printf '%s\n' $(RTL) tb/sram_model.sv tb/unit/front_tb.sv > $@
+
+define unit_front_run
+unit-front-$(1): $(UNIT)/front.f
+	$$(call simulate,$(UNIT)/front.f,front_tb,1,$(UNIT)/front_$(1).log,-GLANES=$(1))
+	grep -qx "front_tb passed" $(UNIT)/front_$(1).log
+endef
+$(foreach lanes,$(UNIT_LANES),$(eval $(call unit_front_run,$(lanes))))
+
+unit: $(UNIT_LANES:%=unit-search-%) $(UNIT_LANES:%=unit-front-%)
 
 # a group gate held open must fail the cycle check, and a write without its deselect the held-write check
 unit-search-broken: $(UNIT)/search.f

@@ -182,6 +182,10 @@ for up to 6,000 cycles in total during each frame before ``aline_tready``
 falls. Beyond that the stream is held for as many cycles as the contour port
 was held over that bound.
 
+At 8 depth lanes a beat takes two cycles, so ``aline_tready`` is also low in
+the cycle after each beat that is taken, and an A-line takes 128 cycles. The
+other rules of this section hold at 8 lanes too.
+
 Contour port
 ------------
 

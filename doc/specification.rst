@@ -108,8 +108,8 @@ Sizing
      - value
      - derivation
    * - ``DEPTH_LANES``
-     - 16
-     - one 16-sample beat a cycle
+     - 16, or 8
+     - one 16-sample beat a cycle, or one in two cycles
    * - ``FORWARD_LANES``
      - 64
      - four per depth lane
@@ -117,8 +117,8 @@ Sizing
      - 4
      - 256 / ``FORWARD_LANES``
    * - cycles per A-line
-     - 64
-     - 1,024 samples / 16 lanes
+     - 64, or 128 at 8 lanes
+     - 1,024 samples / ``DEPTH_LANES``
    * - cycles per stage (search)
      - 8
      - 128 bits of cost banks a cycle; 1,024 bits a stage
@@ -237,8 +237,12 @@ Architecture
 Front end to search
 ~~~~~~~~~~~~~~~~~~~
 
-The framer, edge unit and shadow detector form the front end. It hands the
-search these signals, each from a register:
+The framer, edge unit and shadow detector form the front end. At 8 depth
+lanes the framer takes each 16-sample beat as two beats of 8 samples: the low
+half in the cycle in which the port takes the beat, and the high half, which
+carries the beat's ``aline_tlast``, from a register in the next cycle, in
+which ``aline_tready`` is low. The front end hands the search these signals,
+each from a register:
 
 .. list-table::
    :header-rows: 1

@@ -10,6 +10,7 @@ module lcs_framer #(
   input  logic [127:0]             aline_tdata,
   input  logic                     aline_tvalid,
   output logic                     aline_tready,
+  output logic                     aline_tready_next,
   input  logic                     aline_tlast,
   input  logic                     aline_tuser,
 
@@ -220,6 +221,7 @@ module lcs_framer #(
   end
 
   assign line_hold = beat_take & ~start & last_beat & ~line_count[0] & stall;
+  assign aline_tready_next = ~line_hold & (aline_tready | ~stall);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -53,6 +53,77 @@ module lcs_front #(
   logic                     beat_live;
   logic                     shadow_flag;
 
+  // beat format at the port
+  // a beat carries 16 samples at every lane count. with 8 lanes the framer takes
+  // the low half in the cycle in which the port takes the beat, and the high half,
+  // with the beat's tlast, in the next cycle, while the port's tready is low
+  logic [127:0] half_tdata;
+  logic         half_tvalid;
+  logic         half_tready;
+  logic         half_tready_next;
+  logic         half_tlast;
+  logic         half_tuser;
+
+  if (DEPTH_LANES == 16) begin : g_full_beat
+    assign half_tdata = aline_tdata;
+    assign half_tvalid = aline_tvalid;
+    assign aline_tready = half_tready;
+    assign half_tlast = aline_tlast;
+    assign half_tuser = aline_tuser;
+  end else if (DEPTH_LANES == 8) begin : g_half_beat
+    logic        high_pending;
+    logic [63:0] high_data;
+    logic        high_last;
+    logic        take;
+    logic        high_clk;
+    logic        port_ready;
+
+    assign take = aline_tvalid & aline_tready;
+    assign aline_tready = port_ready;
+    assign half_tvalid = high_pending | aline_tvalid;
+    assign half_tdata = {64'b0, high_pending ? high_data : aline_tdata[63:0]};
+    assign half_tlast = high_pending & high_last;
+    assign half_tuser = ~high_pending & aline_tuser;
+
+    // the high half waits until the framer takes it
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        high_pending <= 1'b0;
+      end else if (take) begin
+        high_pending <= 1'b1;
+      end else if (half_tready) begin
+        high_pending <= 1'b0;
+      end
+    end
+
+    // the port's ready is the framer's, low while a high half waits, from a register of its own
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        port_ready <= 1'b0;
+      end else begin
+        port_ready <= half_tready_next & ~(take | (high_pending & ~half_tready));
+      end
+    end
+
+    assert property (@(posedge clk) disable iff (!rst_n)
+      port_ready == (half_tready & ~high_pending))
+      else $error("front: port ready differs from the framer's ready with no high half waiting");
+
+    lcs_clock_gate u_high_gate (
+      .clk         (clk),
+      .enable      (take),
+      .test_enable (scan_en),
+      .gclk        (high_clk)
+    );
+
+    always_ff @(posedge high_clk) begin
+      high_data <= aline_tdata[127:64];
+      high_last <= aline_tlast;
+    end
+  end else begin : g_unsupported
+    $error("lcs_front: DEPTH_LANES must be 8 or 16");
+  end
+
   // framer
   lcs_framer #(
     .DEPTH_LANES (DEPTH_LANES)
@@ -60,11 +131,12 @@ module lcs_front #(
     .clk                    (clk),
     .rst_n                  (rst_n),
     .scan_en                (scan_en),
-    .aline_tdata            (aline_tdata),
-    .aline_tvalid           (aline_tvalid),
-    .aline_tready           (aline_tready),
-    .aline_tlast            (aline_tlast),
-    .aline_tuser            (aline_tuser),
+    .aline_tdata            (half_tdata),
+    .aline_tvalid           (half_tvalid),
+    .aline_tready           (half_tready),
+    .aline_tready_next      (half_tready_next),
+    .aline_tlast            (half_tlast),
+    .aline_tuser            (half_tuser),
     .cfg_enable             (cfg_enable),
     .cfg_sheath_bins        (cfg_sheath_bins),
     .cfg_qshift             (cfg_qshift),

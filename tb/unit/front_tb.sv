@@ -2,10 +2,14 @@ module front_tb;
 
   parameter int LANES = 16;
 
-  localparam int BEATS = 1024 / LANES;
+  localparam int BEATS = 64;
   localparam int BINS = LANES / 4;
 
-  // cycles from the transfer of beat b+1 to the cost word of beat b
+  // framer beats, which are half beats with 8 lanes
+  localparam int PARTS = 16 / LANES;
+  localparam int LINE_PARTS = 1024 / LANES;
+
+  // cycles from the framer's transfer of part p+1 to the cost word of part p
   localparam int COST_DELAY = 7;
 
   logic         clk = 1'b0;
@@ -169,9 +173,8 @@ module front_tb;
       if (beat == 0) begin
         fill_line(kind, line);
       end
-      item.data = {$urandom, $urandom, $urandom, $urandom};
-      for (int i = 0; i < LANES; i++) begin
-        item.data[8*i +: 8] = image[LANES*beat + i];
+      for (int i = 0; i < 16; i++) begin
+        item.data[8*i +: 8] = image[16*beat + i];
       end
       item.user = with_user && (k == 0);
       item.last = beat == BEATS - 1;
@@ -250,7 +253,7 @@ module front_tb;
   logic [15:0]  word;
 
   bit           in_frame = 1'b0;
-  int           beat_count = 0;
+  int           part_count = 0;
   int           line_count = 0;
   int           frame_id = 0;
   int           next_id = 1;
@@ -297,14 +300,14 @@ module front_tb;
     return best;
   endfunction
 
-  function automatic void finish_beat(int beat, longint due);
+  function automatic void finish_part(int part, longint due);
     int n;
     int value;
     int level;
     int cost;
     item_t item;
     for (int k = 0; k < BINS; k++) begin
-      n = BINS * beat + k;
+      n = BINS * part + k;
       value = bin_at(n);
       if (line_count % 2 == 0) begin
         first_bins[n] = value;
@@ -395,8 +398,7 @@ module front_tb;
     frames_cut++;
   endfunction
 
-  // Processes a transferred beat. Returns 1 when the beat ends an even
-  // A-line of a frame, which is where the stream may be held.
+  // one framer beat, returns 1 at the end of an even A-line of a frame
   function automatic bit transfer(logic [127:0] data, bit user, bit last, bit enable, settings_t now);
     bit boundary;
     boundary = 1'b0;
@@ -422,33 +424,33 @@ module front_tb;
           cut_frame(frame_id, 1);
         end else begin
           in_frame = 1'b1;
-          beat_count = 0;
+          part_count = 0;
           line_count = 0;
         end
       end
-    end else if (in_frame && (last != (beat_count == BEATS - 1))) begin
+    end else if (in_frame && (last != (part_count == LINE_PARTS - 1))) begin
       cut_frame(frame_id, 0);
       in_frame = 1'b0;
     end
     if (in_frame) begin
       for (int i = 0; i < LANES; i++) begin
-        samples[LANES * beat_count + i] = data[8*i +: 8];
+        samples[LANES * part_count + i] = data[8*i +: 8];
       end
-      if (beat_count > 0) begin
-        finish_beat(beat_count - 1, cycle + COST_DELAY);
+      if (part_count > 0) begin
+        finish_part(part_count - 1, cycle + COST_DELAY);
       end
-      if (beat_count == BEATS - 1) begin
-        finish_beat(beat_count, cycle + COST_DELAY + 1);
+      if (part_count == LINE_PARTS - 1) begin
+        finish_part(part_count, cycle + COST_DELAY + 1);
         finish_line(cycle + COST_DELAY + 2);
         boundary = (line_count % 2 == 0) && !user;
-        beat_count = 0;
+        part_count = 0;
         line_count++;
         if (line_count == 512) begin
           in_frame = 1'b0;
           frames_completed++;
         end
       end else begin
-        beat_count++;
+        part_count++;
       end
     end
     return boundary;
@@ -480,6 +482,13 @@ module front_tb;
   int        hold_cycles_high = 0;
   int        line_holds = 0;
 
+  // high half of the last taken beat, with 8 lanes
+  bit          high_pending = 1'b0;
+  logic [63:0] high_data;
+  bit          high_last;
+  int          high_cycles = 0;
+  int          high_resets = 0;
+
   always @(posedge clk) begin
     bit        condition;
     bit        boundary;
@@ -506,6 +515,8 @@ module front_tb;
       held_busy = 1'b0;
       held_frame = 0;
       held_stage = 0;
+      if (high_pending) high_resets++;
+      high_pending = 1'b0;
       after_reset = 1'b1;
     end else begin
       // control outputs known
@@ -561,11 +572,12 @@ module front_tb;
       end
 
       // stream hold
-      if (aline_tready !== predicted_ready) begin
-        fail($sformatf("tready %0b, expected %0b", aline_tready, predicted_ready));
+      if (aline_tready !== (predicted_ready && !high_pending)) begin
+        fail($sformatf("tready %0b, expected %0b", aline_tready, predicted_ready && !high_pending));
       end
-      if (!aline_tready && !after_reset) begin
-        if (!in_frame || (beat_count != 0) || (line_count % 2 == 0)) begin
+      if (high_pending) high_cycles++;
+      if (!aline_tready && !after_reset && !high_pending) begin
+        if (!in_frame || (part_count != 0) || (line_count % 2 == 0)) begin
           fail("tready low away from a pair boundary");
         end
         if (line_count / 2 < 64) hold_cycles_low++;
@@ -589,8 +601,16 @@ module front_tb;
         now.shadow_threshold = cfg_shadow_threshold;
         now.step_penalty = cfg_step_penalty;
         now.flat_cost = cfg_flat_cost;
-        boundary = transfer(aline_tdata, aline_tuser, aline_tlast, cfg_enable, now);
+        boundary = transfer(aline_tdata, aline_tuser, (PARTS == 1) && aline_tlast, cfg_enable, now);
         last_transfer = cycle;
+        if (PARTS > 1) begin
+          high_pending = 1'b1;
+          high_data = aline_tdata[127:64];
+          high_last = aline_tlast;
+        end
+      end else if (high_pending && predicted_ready) begin
+        boundary = transfer(128'(high_data), 1'b0, high_last, 1'b1, settings);
+        high_pending = 1'b0;
       end
 
       if (boundary && predicted_stall) begin
@@ -681,8 +701,9 @@ module front_tb;
     repeat (extra) @(posedge clk);
   endtask
 
-  task automatic core_reset();
+  task automatic core_reset(bit after_beat = 1'b0);
     @(posedge clk);
+    while (after_beat && !(aline_tvalid && aline_tready)) @(posedge clk);
     #2;
     rst_n = 1'b0;
     repeat (4) @(posedge clk);
@@ -781,6 +802,11 @@ module front_tb;
     // reset inside a frame
     $display("phase 5: reset inside a frame");
     add_frame(0, 300);
+    if (PARTS > 1) begin
+      // first a reset while the high half of a beat waits
+      while (stim.size() > 150) @(posedge clk);
+      core_reset(1'b1);
+    end
     drain(0);
     core_reset();
     add_beats(1, 40, 1'b0, -1, 1'b0, 1'b1);
@@ -808,6 +834,10 @@ module front_tb;
              line_holds, hold_cycles_low, hold_cycles_high);
     if ((line_holds == 0) || (hold_cycles_low == 0) || (hold_cycles_high == 0)) begin
       fail("the stall rule was not exercised");
+    end
+    if (PARTS > 1) begin
+      $display("cycles with a high half pending %0d, resets that met one %0d", high_cycles, high_resets);
+      if (high_resets == 0) fail("no reset met a pending high half");
     end
     if (errors != 0) begin
       $fatal(1, "front_tb failed with %0d errors", errors);
