@@ -204,8 +204,10 @@ source's 1.6 MHz an A-line arrives every 67.5 cycles, so the FFT block gains
 low ``aline_tready``.
 
 ``contour_ready`` may be held low for up to 6,000 cycles in total during
-each frame before ``aline_tready`` falls. Beyond that bound the stream is held
-for as many cycles as ``contour_ready`` was held low over it. The bound comes
+each frame (cycles in which ``contour_valid`` is high and ``contour_ready``
+low, counted from the frame's ``aline_tuser`` beat) before ``aline_tready``
+falls. Beyond that bound the stream is held for at most as many cycles as
+``contour_ready`` was held low over it. The bound comes
 from the frame schedule. A frame's search waits for the previous frame's
 contour to be read out, and normally starts about 800 cycles after the frame's
 first beat. Its stage 63 must have started by the second A-line of pair 64,
@@ -216,8 +218,8 @@ offered, and the rest covers the edge pipeline and the registered decision.
 ``contour_ready``.
 
 The last word of a frame's contour leaves within 900 cycles of the frame's
-last beat while ``contour_ready`` is high and the frame's search has not been
-held by an earlier contour. The testbench's sustained workload measures 798
+last beat, plus one cycle for each cycle in which ``contour_ready`` is low
+after that beat. The testbench's sustained workload measures 798
 cycles and one A-line every 64 cycles on the frozen RTL (bench-4).
 
 Feedthrough

@@ -149,7 +149,8 @@ first. A frame is cut, and dropped, by any of these:
 * ``rst_n``.
 
 A dropped frame produces no contour, increments ``DROPPED``, and releases every
-interlock that waits for it. It still consumes a frame number. The beat that
+interlock that waits for it. It still consumes a frame number. A frame cut by
+``rst_n`` is cleared with the counters and the frame number (see Resets). The beat that
 cuts a frame by a wrong ``aline_tlast`` is discarded, and so are the beats that
 follow it until the next beat with ``aline_tuser``. A frame that starts while
 an earlier frame is still being searched does not disturb that search.
@@ -172,15 +173,18 @@ behind the stream:
 * for ``j`` of 64 and above, while the search of this frame has not yet
   started stage ``j-1``.
 
-It rises again once the condition clears. The decision comes from registers
-and never from a combinational path from ``contour_ready``.
+The search stage is not seen at the ports. With legal input ``aline_tready``
+falls only through the bound below. It rises again once the condition clears.
+The decision comes from registers and never from a combinational path from
+``contour_ready``.
 
 With ``contour_ready`` held high and frames sent back to back at one beat per
 cycle, ``aline_tready`` stays high. The search of a frame waits for the
 previous frame's contour to be read out, so ``contour_ready`` can be held low
-for up to 6,000 cycles in total during each frame before ``aline_tready``
-falls. Beyond that the stream is held for as many cycles as the contour port
-was held over that bound.
+for up to 6,000 cycles in total during each frame (cycles in which
+``contour_valid`` is high and ``contour_ready`` low, counted from the frame's
+``aline_tuser`` beat) before ``aline_tready`` falls. Beyond that the stream is
+held for at most as many cycles as the contour port was held over that bound.
 
 At 8 depth lanes a beat takes two cycles, so ``aline_tready`` is also low in
 the cycle after each beat that is taken, and an A-line takes 128 cycles. The
@@ -223,14 +227,15 @@ angles 63 down to 0, then 255 down to 64.
    * - 31:19
      - ``FRAME``
      - frame number, counting every frame started since the core reset,
-       modulo 8,192 (dropped frames included)
+       modulo 8,192 (dropped frames included); the first frame after a core
+       reset is frame 0
 
 A core reset drops every contour not yet fully sent: ``contour_valid`` falls
 with ``rst_n`` and no further word of that contour is sent.
 
 The last word of a frame's contour leaves at most 900 ``clk`` cycles after the
-frame's last beat is transferred, when ``contour_ready`` is high and the
-frame's search has not been held by an earlier contour.
+frame's last beat is transferred, plus one cycle for each cycle in which
+``contour_ready`` is low after that beat.
 
 Feedthrough
 -----------
@@ -243,9 +248,10 @@ APB port
 --------
 
 The port is an APB3 slave on ``pclk``. Every transfer that is carried out has
-at least four wait states, since it is carried out in the ``clk`` domain
-through a four-phase request and acknowledge. A transfer refused because the
-core is in reset ends in its first cycle. ``apb_pready`` and ``apb_pslverr`` are registered.
+at least four wait states, and at most six at the rated clocks, since it is
+carried out in the ``clk`` domain through a four-phase request and
+acknowledge. A transfer refused because the core is in reset ends in its
+second cycle, with no wait state. ``apb_pready`` and ``apb_pslverr`` are registered.
 ``apb_pslverr`` is 1 only where this section says so. A transfer starts in
 any cycle in which ``apb_psel`` is high and the port is idle, whether
 ``apb_penable`` is high or not, and ends in the cycle in which ``apb_pready``
@@ -264,7 +270,9 @@ Registers
 ---------
 
 All registers are in the ``clk`` domain. A write takes effect in one ``clk``
-cycle, on all bits together.
+cycle, on all bits together. A counter counts within two ``clk`` cycles of its
+event (the transfer of a contour's last word, or of the beat that cuts a
+frame).
 
 .. list-table::
    :header-rows: 1
@@ -399,7 +407,8 @@ domain as a synchronized level. ``test_mode`` bypasses both synchronizers.
    * - first accepted transfer
      - a beat at the fourth rising edge of ``clk`` after ``rst_n`` rises; an
        APB transfer that starts at the fourth rising edge of ``pclk`` after
-       ``rst_n`` rises, or later
+       ``rst_n`` rises, or later (a transfer starts at the edge at which the
+       port first samples ``apb_psel`` high)
      - an APB transfer that starts at the fifth rising edge of ``pclk``
        after ``presetn`` rises, or later; one that starts at the third or
        fourth edge ends with ``apb_pslverr``, and one that is presented
