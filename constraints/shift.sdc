@@ -13,14 +13,12 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # test pins held
-# shift mode: every scan mux selects its scan input and every clock gate is held open by its test enable
-set_case_analysis 1 [get_ports scan_en]
 # the tester drives both resets straight to the flops through the synchronizers' bypass muxes
 set_case_analysis 1 [get_ports test_mode]
 
 # ports by interface
 # chains 0 to 14 hold the clk flops and chain 15 the pclk flops
-set core_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_en}]
+set core_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
 set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
 set apb_scan_inputs [get_ports {scan_in[15]}]
 set apb_scan_outputs [get_ports {scan_out[15]}]
@@ -51,6 +49,13 @@ set_input_delay {*}$apb -min 0.0 $apb_scan_inputs
 set_output_delay {*}$apb -max 8.0 $apb_scan_outputs
 set_output_delay {*}$apb -min 0.0 $apb_scan_outputs
 
+# scan enable
+# scan_en switches the scan muxes and the clock gates' test pins of both domains between shift and
+# capture. both clock pins carry the one tester clock, so its budget counts from the core clock's
+# mean arrival and it is timed into the pclk flops as well, on the same edge
+set_input_delay {*}$core -max 8.0 [get_ports scan_en]
+set_input_delay {*}$core -min 0.0 [get_ports scan_en]
+
 # functional ports
 # the neighbours keep their functional budgets while the tester shifts
 set_input_delay {*}$core -max 3.7 $aline_inputs
@@ -78,12 +83,15 @@ set_false_path -hold -from [get_ports {rst_n presetn}]
 
 # clock crossings
 # the two shift clocks come from separate pins with trees of their own and capture pulses one
-# domain per pattern, so crossings stay asynchronous as in functional mode: bounded to the
-# functional clk period, with no hold check
-set_max_delay -ignore_clock_latency 9.259 -from [get_clocks clk] -to [get_clocks pclk]
-set_max_delay -ignore_clock_latency 9.259 -from [get_clocks pclk] -to [get_clocks clk]
-set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
-set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
+# domain per pattern, so crossings between registers stay asynchronous as in functional mode:
+# bounded to the functional clk period, with no hold check. they start at registers, which
+# leaves scan_en timed into both domains
+set clk_registers [all_registers -clock clk]
+set pclk_registers [all_registers -clock pclk]
+set_max_delay -ignore_clock_latency 9.259 -from $clk_registers -to [get_clocks pclk]
+set_max_delay -ignore_clock_latency 9.259 -from $pclk_registers -to [get_clocks clk]
+set_false_path -hold -from $clk_registers -to [get_clocks pclk]
+set_false_path -hold -from $pclk_registers -to [get_clocks clk]
 
 # on-chip variation
 set_timing_derate -early -cell_delay -net_delay 0.95

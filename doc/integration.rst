@@ -197,8 +197,8 @@ the interface document.
 Flow control
 ------------
 
-With ``contour_ready`` held high, the block takes one beat in every cycle,
-one A-line every 64 cycles, and ``aline_tready`` stays high. At the swept
+With ``contour_ready`` held high, the block at 16 depth lanes takes one beat
+in every cycle, one A-line every 64 cycles, and ``aline_tready`` stays high. At the swept
 source's 1.6 MHz an A-line arrives every 67.5 cycles, so the FFT block gains
 3.5 cycles an A-line, about 1,790 cycles a frame, in which to recover from a
 low ``aline_tready``.
@@ -360,7 +360,9 @@ Scan mode
 In functional mode ``scan_en`` and ``test_mode`` must be held at 0. In
 ``shift`` the top provides:
 
-* ``scan_en`` and ``test_mode`` at 1,
+* ``test_mode`` at 1,
+* ``scan_en`` at 1 while the chains shift and at 0 for each capture, with
+  8 ns in against the tester clock, as a data input of both domains,
 * the 25 MHz tester clock on both ``clk`` and ``pclk``,
 * ``scan_in[15:0]`` and ``scan_out[15:0]`` at the east edge, with 8 ns in and
   out, where chains 0 to 14 are on ``clk`` and chain 15 on ``pclk``,
@@ -368,6 +370,9 @@ In functional mode ``scan_en`` and ``test_mode`` must be held at 0. In
   since ``test_mode`` bypasses the reset synchronizers.
 
 Capture uses the functional clock ports and pulses one domain per pattern.
+Since both clock pins carry the same tester edge, ``scan_en`` is timed in
+``shift`` from ``clk``'s mean arrival into the scan flops and clock gates of
+both domains, and the ``shift`` timing models carry its setup and hold.
 On leaving scan, both resets are asserted and held for 4 ``pclk`` plus 4
 ``clk`` periods (320 ns with both on the tester clock) while ``test_mode`` is
 still 1. ``test_mode`` then falls, and the resets are released after it.
@@ -476,9 +481,9 @@ electrical checks.
        673.7 pF at ff
      - pass
    * - SDC
-     - 1,525 path groups and port checks in ``func`` and 1,555 in
-       ``shift``, each within 0.5 ps of the project's own constraints, no
-       unconstrained endpoint
+     - 1,525 path groups and port checks in ``func`` and 1,557 in
+       ``shift`` (views-3, with ``scan_en`` timed), each within 0.5 ps of
+       the project's own constraints, no unconstrained endpoint
      - pass
    * - Liberty against flat timing, setup
      - worst difference 11.7 ps at ss, 3.3 ps at tt, 2.3 ps at ff, limit
@@ -508,7 +513,9 @@ The top must therefore apply its own cell-delay derate to the block's arcs,
 as it does to its own cells. Timed that way, with propagated clocks, no
 external delay and 50 fF on every output, each model should give every port
 the slack that flat timing of the layout gives at the same corner, over
-1,534 port checks in ``func`` and 1,550 in ``shift``. The check allows a
+1,534 port checks in ``func`` and 1,552 in ``shift`` (views-3), where
+every scan port, ``scan_en`` among them, must have its setup and hold in
+both the model and flat timing. The check allows a
 model 25 ps of optimism and 50 ps of pessimism: a model that reads a slack
 lower makes the top over-protect the port and hides nothing. The ss models
 of views-2 read the hold of ``aline_tvalid`` 30.9 ps tighter than flat

@@ -183,8 +183,10 @@ ideal clocks, before setup repair. Its worst setup slack should lie within
 5% of the period (-0.46 ns), so that repair, the clock tree and routing start
 from a netlist that fits its clock.
 
-In ``shift``, ``scan_en`` and ``test_mode`` are 1, every flop is a scan flop,
-and every clock gate is enabled by ``scan_en`` on its test pin. Each chain
+In ``shift``, ``test_mode`` is 1 and every flop is a scan flop. ``scan_en``
+is 1 while the chains shift, and every clock gate is then enabled on its test
+pin. It falls for each capture, so ``shift`` times it as data against both
+shift clocks, with the 8 ns budget of the scan ports. Each chain
 stays inside one clock domain, so no lockup latch is needed: chains 0 to 14
 hold the ``clk`` flops and chain 15 the ``pclk`` flops. Capture uses the
 functional clocks and pulses one domain per pattern.

@@ -129,3 +129,14 @@ release-4 lcs_eco1_metal,2026-12-25,53ec71f (clean clone),"SIGNOFF FAIL with --r
 handoff-4,2026-12-25,53ec71f (clean clone of release-4),"make handoff: lcs, lcs_eco1 and lcs_eco2 built and checked, 76 files each, sign-off PASS, LEF identical; lcs_eco1_metal's views checked, then refused since its sign-off failed (exit 2); 57 min 32 s",,,,,,5460712,handoff.rst
 negatives-1,2026-12-25,53ec71f (working build),"make negatives from an empty build folder: 11 of 12 planted faults failed their checks as meant; eco-base-layers-broken failed on its own guard since it did not build lcs_eco1 (check did not run)",,,,,,,release.rst
 negatives-2,2026-12-25,as negatives-1 with eco-base-layers-broken building lcs_eco1 first,"make eco-base-layers-broken: the compare fails on the all-layer lcs_eco1 with 19 base layers differing, as meant",,,,,,,release.rst
+lanes8-3,2026-12-25,c7066e8 with the locked bench of release 1.3,"bench at 8 depth lanes in the documented 16-sample beat format: 10 of 10 fail, no contour delivered",,,,,,,verification.rst
+lanes8-4,2026-12-25,42087b4,"bench at 8 depth lanes after the half-beat front end: 10 of 10 pass, 128 cycles an A-line, latency 799",,,,,,,verification.rst
+lanes8-5,2026-12-25,42087b4,"bench-lanes8-broken: fails on the planted radius alone",,,,,,,verification.rst
+unit-3,2026-12-25,42087b4,"search and front-end unit benches at 16 and 8 lanes: pass; the front-end bench fails from cycle 6 on the RTL of c7066e8",,,,,,,verification.rst
+bench-6,2026-12-25,42087b4,"locked bench at 16 lanes with lock and design checks: 14 of 14, lock 3 of 3, 64 cycles per A-line, latency 798",,,,,,,verification.rst
+equiv-3,2026-12-25,42087b4,"synthesized netlist (byte for byte release 1.2's) against the repaired RTL: EQUIVALENT",,,,,,,verification.rst
+timing-scan-1,2026-12-25,42087b4 with scan_en against both shift clocks and false paths between them,"signoff --only timing checks on the base: constrained FAIL (crossings without a bound through scan_en); slack, sdc, clocks, electrical pass",0.232,0,0.101,,,5460712,signoff.rst
+timing-scan-2,2026-12-25,42087b4 with scan_en against clk and register crossings,"signoff --only slack, sdc, constrained, exceptions on the base: all pass; shift setup +1.832 ns at ss",0.232,0,0.101,,,5460712,signoff.rst
+views-3,2026-12-25,42087b4 with the new shift constraints,"make check-views: pass; 1,552 shift port checks, scan_en timed in model and layout",,,,,,5460712,signoff.rst
+views-old-1,2026-12-25,c7066e8 views with the new check,"check_views.py slacks on the shift models of release 1.2: FAIL at ss, tt and ff, scan_en max and min untimed",,,,,,5460712,signoff.rst
+record-1,2026-12-25,42087b4 with the new shift constraints,"signoff --record of slack, sdc, constrained, exceptions for lcs, lcs_eco1 and lcs_eco2",0.232,0,0.101,,,5460712,signoff.rst

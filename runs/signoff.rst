@@ -361,3 +361,63 @@ for the hand-off (handoff-lcs-1). The base is signed off at this layout.
 ``make signoff`` from a clean checkout of commit 2662654 then rebuilt the
 same layout byte for byte, ran the own checks, and passed the sign-off with
 ``--release`` (release-1 in ``runs/release.rst``).
+
+Release 1.3: ``scan_en`` timed in ``shift``
+-------------------------------------------
+
+``shift`` held ``scan_en`` at 1 by case analysis and then gave it the scan
+ports' 8 ns input delay, which the constant made void, and ``func`` held it
+at 0. No mode timed the net, which reaches some 18,200 scan flops and every
+clock gate's test pin and changes at each step between shift and capture.
+The hand-off's ``shift`` models had no arc on it: 1,550 port checks, none of
+them on ``scan_en``.
+
+The case analysis on ``scan_en`` is gone from ``shift``, and the port keeps
+the 8 ns budget from ``clk``'s mean arrival. Both clock pins carry the one
+tester clock in ``shift``, so the port is timed on that edge into the flops
+and gates of both domains. The crossings between the two shift clocks stay
+asynchronous as before, but are now named from the registers of each
+domain, since a bound by clock would also have covered ``scan_en``'s paths
+into the ``pclk`` flops. The base needed no repair: its layout is release
+1.2's, byte for byte.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 34 44
+
+   * - run
+     - what ran
+     - result
+   * - timing-scan-1, base of release 1.2
+     - ``signoff run --only`` the timing checks, with ``scan_en`` given
+       against each shift clock by ``-add_delay`` and the paths from one
+       clock's copy into the other domain cut by false paths
+     - slack, electrical, clocks, sdc pass; ``constrained`` fails: ``clk to
+       pclk: no bound on the paths to u_apb_port.address[0]$_DFFE_PP_/SCE
+       ... and 68 more; pclk to clk: no bound on the paths to ... and 19144
+       more``. The false paths removed the crossings' bound
+   * - timing-scan-2, base of release 1.2
+     - the same checks with ``scan_en`` against ``clk`` alone and the
+       crossings named from registers
+     - slack 45 of 45, sdc 23 of 23, constrained 19 of 19, exceptions 3 of
+       3 pass; 98,672 timed endpoints against 79,456 with the case analysis
+   * - views-3, ``make check-views``
+     - the views of the base with the new constraints
+     - pass; the ``shift`` models hold 1,552 port checks (1,590 counted
+       with the untimed ones), ``scan_en`` at +34.06 ns setup and -4.185 ns
+       hold at ss with no external delay and against the clock's ideal
+       edge, within 2.4 ps of flat timing
+   * - views-old-1, the new views check on release 1.2's views
+     - ``check_views.py slacks`` with the new rule on the ``shift`` models
+       written at commit c7066e8
+     - fails at ss, tt and ff: ``the mode's 66 scan port checks are timed
+       in the model and the layout (2 are not: scan_en max, scan_en min)``
+   * - record-1
+     - ``--only slack,sdc,constrained,exceptions --record`` on ``lcs`` and
+       ``lcs_eco1`` and ``lcs_eco2``
+     - figures renewed in ``runs/signoff.csv``: 17 exceptions (18), 98,672
+       timed endpoints (79,456)
+
+The worst ``shift`` setup and hold of the base did not move (+1.832 ns at
+ss, hold as in release 1.2): ``scan_en``'s own paths keep over 20 ns of
+setup at ss against the budget.

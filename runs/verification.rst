@@ -682,3 +682,63 @@ command's rule for RAM pins while idle and redrawn. The survivors:
        beside a port 0 read, which registers a deselect (finding P6). The
        unit bench's gate check fails on it, as on the planted fault of
        cost bank 2 in unit-2, where the missing deselect does change data
+
+Release 1.3: the 8-lane beat format
+-----------------------------------
+
+At 8 depth lanes the framer counted 128 beats an A-line and kept only
+``aline_tdata[63:0]``. A frame sent in the interface's format (64 beats of 16
+samples, ``aline_tlast`` on beat 63) was therefore cut at beat 63 and
+dropped, and ``DROPPED`` counted it. The bench at 8 lanes had sent the
+undocumented narrow format itself, so it passed (lanes8-1, lanes8-2). The
+locked bench now sends the 16-sample beat at every lane count and allows
+``aline_tready`` low in the cycle after a taken beat at 8 lanes.
+
+The front end now takes each beat in two cycles at 8 lanes: the low half at
+once, the high half with the beat's ``aline_tlast`` from a register in the
+next cycle, while the port's ready, itself from a register, is low. At 16
+lanes the framer keeps its own port, and synthesis gives a netlist byte
+for byte release 1.2's (sha256 71507bb3), so the finished DEF of the base
+is release-4's (fc8f6bb2).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 34 44
+
+   * - run
+     - what ran
+     - result
+   * - lanes8-3, ``make bench-lanes8``
+     - the locked bench at 8 lanes, 10 runs, on the RTL of commit c7066e8
+     - fail, 10 of 10: no contour delivered (``contour word not reached``,
+       ``3 contours not delivered``, ``latency checked on 0 frames``)
+   * - lanes8-4, ``make bench-lanes8``
+     - the same on commit 42087b4
+     - pass, 10 of 10; 128 cycles an A-line (``FIGURE cycles_per_aline
+       127.999``), 799 cycles of frame latency, 10 s for the ten runs side
+       by side
+   * - lanes8-5, ``make bench-lanes8-broken``
+     - the workload at 8 lanes with one expected radius raised
+     - fails on that word alone, as it must
+   * - unit-3, ``make unit``
+     - the search unit bench, and the front-end unit bench at 16 and 8
+       lanes, which now sends 16-sample beats and models the half beats
+       and the port's ready
+     - pass at both lane counts (``front_tb passed``); on the RTL of
+       c7066e8 the front-end bench at 8 lanes fails from cycle 6
+       (``tready 1, expected 0``, and ``frame_cut`` where the old framer
+       cut at its beat 63)
+   * - bench-6, ``make bench``
+     - the locked bench at 16 lanes with the lock check
+     - pass, 14 of 14, lock 3 of 3; 64 cycles an A-line, 798 cycles of
+       latency
+   * - equiv-3, ``make equivalence``
+     - the synthesized netlist of release 1.2 against the RTL of 42087b4
+     - EQUIVALENT
+
+The front-end unit bench was also run on four planted faults in copies of
+the front end at 8 lanes (the high half taken from the live data, the live
+``aline_tlast`` on the high half, ``aline_tuser`` not masked on the high
+half, the halves swapped). It failed on each, on the cost data or the frame
+events. Those copies are not kept, and the 8-lane RTL was simulated only,
+not synthesized.

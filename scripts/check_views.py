@@ -20,6 +20,13 @@ ONE_SIDED = {
     "shift": [("rst_n", "min"), ("presetn", "min")],
 }
 
+# ports whose budgets the mode times, so both the layout and the model must hold their setup and
+# hold checks
+TIMED = {
+    "func": [],
+    "shift": ["scan_en", "scan_in[*", "scan_out[*"],
+}
+
 failures = []
 
 
@@ -302,6 +309,13 @@ def check_slacks(args):
         return
     report(set(flat) == set(model) and len(flat) > 0,
            f"{args.model}: the model and the layout have the same {len(flat)} port checks")
+    required = [key for key in sorted(flat) if any(
+        key[0] == pattern or pattern.endswith("*") and key[0].startswith(pattern[:-1]) for pattern in TIMED[args.mode])]
+    untimed = [f"{key[0]} {key[1]}" for key in required if flat[key] is None or model.get(key) is None]
+    if TIMED[args.mode]:
+        report(required and not untimed,
+               f"{args.model}: the mode's {len(required)} scan port checks are timed in the model and the layout"
+               + (f" ({len(untimed)} are not: {', '.join(untimed[:4])})" if untimed else ""))
     allowed = ONE_SIDED[args.mode]
     # A model that reads a port's slack lower than the layout makes the top
     # over-protect it, which costs margin but hides nothing, so pessimism is
