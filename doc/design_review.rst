@@ -132,10 +132,11 @@ release 1.0 layout for the margins that it quotes.
      - medium
      - Lane ``i`` owns 256 / ``FORWARD_LANES`` states, and cost loading and
        bank ranges follow.
-     - the front-end and search unit testbenches run at ``DEPTH_LANES`` 8,
-       and so do all ten runs of the top-level bench (``make bench-lanes8``,
-       lanes8-1), with every contour checked against the case files or the
-       model and 128 cycles an A-line
+     - the front-end and search unit testbenches run at ``DEPTH_LANES`` 8
+       (unit-3), and so do all ten runs of the top-level bench in the
+       interface's 16-sample beat format (``make bench-lanes8``, lanes8-4),
+       with every contour checked against the case files or the model and
+       128 cycles an A-line
    * - R12
      - The contour had no framing. After a reset mid-contour a sink counting
        256 words misassembled all later contours, the closure flag had no

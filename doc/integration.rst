@@ -563,6 +563,12 @@ for its antenna check. ``lcs_eco1_metal``, ECO 1 made on the spares with
 every base layer unchanged, is not signed off in release 1.2 and has no
 hand-off (see the README).
 
+Release 1.3 keeps release 1.2's layouts, byte for byte, and so its LEF
+view, netlists, GDS and parasitics. Its ``shift`` timing models add the
+setup and hold of ``scan_en`` against ``clk`` and ``pclk``, so a top that
+times scan shift and capture must read them again. The ``func`` models come
+from release 1.2's layouts and constraints.
+
 ``lcs_eco1`` rounds the edge cost to nearest and saturates it, and
 ``lcs_eco2`` adds ``SEARCH.SHADOW_PENALTY`` on top of it (see the interface
 specification of each revision). Both keep the base's ports, pin shapes and

@@ -422,3 +422,70 @@ so the expected differences on 67/20 and 68/20 were not found. Commit
 (negatives-2), the compare failed on 19 base layers of the all-layer
 revision, as meant.
 
+Release 1.3
+===========
+
+Release 1.3 keeps release 1.2's layouts and corrects two faults: the
+front end at 8 depth lanes takes the interface's 16-sample beat (commit
+42087b4), and ``shift`` times ``scan_en`` (commit ca09dd8). At 16 lanes the
+synthesized netlist is release 1.2's byte for byte, and the new timing
+needed no repair, so no stage or ECO script changed.
+
+release-5
+---------
+
+``make signoff SIGNOFF_FLAGS=--release`` ran on a fresh clone of commit
+ca09dd8 inside the project's working folder, with an empty build folder and
+the thread counts of release-4, from 21:33 to 00:17 UTC (2 h 44 min,
+beside ci-dry-3 and the first hand-offs). It ended with exit status 2,
+from the metal-only revision::
+
+  SIGNOFF PASS lcs: 30 passed; not applicable: frozen, rebuilt, levels, faults
+  SIGNOFF PASS lcs_eco1: 30 passed; not applicable: lock, rebuilt, levels, faults
+  SIGNOFF PASS lcs_eco2: 30 passed; not applicable: lock, rebuilt, levels, faults
+  SIGNOFF FAIL lcs_eco1_metal (not signed off): 23 passed; failed: routing, antenna, lvs, parasitics, slack, electrical, record; not applicable: lock, rebuilt, levels, faults
+
+The base's ``lock`` check passed (3 of 3), with the locked bench of this
+release. The record checks of the three signed-off revisions passed against
+the rows renewed in record-1 (18 figures for the base). Every own check of
+``lcs``, ``lcs_eco1`` and ``lcs_eco2`` passed, the views check with its new
+rule on the scan ports among them (1,552 ``shift`` port checks on the base,
+66 on scan ports). The finished DEFs of all four revisions are byte for byte
+release-4's (``lcs`` fc8f6bb2, ``lcs_eco1`` eb6b8674, ``lcs_eco2``
+c1f1745b, ``lcs_eco1_metal`` 25762c92), and so are the figures of
+release-4's table: power 129.00, 129.15, 129.27 and 129.20 mW, ``func``
+setup at ss +0.232, +0.232, +0.231 and -4.883 ns, ``shift`` setup at ss
++1.832, +1.833, +1.832 and +1.827 ns, hold at ff +0.101, +0.101, +0.101 and
++0.096 ns. With ``scan_en`` timed, the base has 98,672 timed endpoints,
+against 79,456 recorded with the case analysis, and none of these worst
+figures moved.
+
+``lcs_eco1_metal`` failed as ``signoff/pending`` lists, with release-4's
+figures: setup at ss -4.883 ns (14 endpoints, TNS -37.28 ns), 247 pins
+over the slew limit at ss, 19 router-rule shorts around
+``spare_quantizers_5_tie_lo``. Its scan shift, four-state run, both proofs
+and the compare of its 43 base layers passed.
+
+handoff-5
+---------
+
+The hand-off of each revision ran in the same clone once its sign-off had
+passed, ``make handoff-revision`` for the base (24 s, its views already
+checked by the sign-off run) and ``make eco-handoff`` for the others (17 min
+44 s and 17 min 10 s)::
+
+  handoff: build/handoff/lcs: 76 files, sign-off PASS, commit ca09dd82c847cc1aaf19edb3bf242cf723886d58
+  handoff: build/handoff/lcs_eco1: 76 files, sign-off PASS, commit ca09dd82c847cc1aaf19edb3bf242cf723886d58
+  handoff: build/handoff/lcs_eco2: 76 files, sign-off PASS, commit ca09dd82c847cc1aaf19edb3bf242cf723886d58
+
+The three LEF views are one file (sha256 98ad6354), release-4's. Each
+``shift`` model holds the setup and hold of ``scan_en`` against ``clk`` and
+``pclk``.
+
+ci-dry-3
+--------
+
+``.ci/run`` ran on a fresh clone of commit ca09dd8 with an empty ``HOME``,
+beside release-5, and passed in 25 min 55 s, the front-end unit bench and
+the views check with its new rule among its steps.
+
