@@ -443,7 +443,8 @@ a stage.
 The bench measures 798 cycles of frame latency and 64 cycles per A-line,
 the same in release 1.0 and release 1.1, since the clock gates change no
 cycle of the schedule. The input is busy every cycle, so one A-line takes 64
-cycles. Each extra
+cycles. At 8 depth lanes the bench measures 799 cycles and 128 cycles per
+A-line (lanes8-4). Each extra
 cycle in a replay stage costs 64 cycles of latency, which is why the 8-cycle
 stage is an assertion.
 
