@@ -480,7 +480,11 @@ checked by the sign-off run) and ``make eco-handoff`` for the others (17 min
 
 The three LEF views are one file (sha256 98ad6354), release-4's. Each
 ``shift`` model holds the setup and hold of ``scan_en`` against ``clk`` and
-``pclk``.
+``pclk``. ``make eco-handoff REVISION=lcs_eco1_metal`` then wrote and
+checked that revision's views (16 min 34 s; every views check passed, the
+scan port rule among them) and refused it, with exit status 2::
+
+  handoff: the sign-off verdict is FAIL, not PASS
 
 ci-dry-3
 --------

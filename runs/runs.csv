@@ -144,5 +144,5 @@ release-5 lcs,2026-12-25,ca09dd8 (clean clone in the working folder),"make signo
 release-5 lcs_eco1,2026-12-25,ca09dd8 (clean clone),"SIGNOFF PASS with --release, 30 checks; 116 cells added, 0 removed, 0 moved; 129.15 mW; own checks and both proofs pass",0.232,0,0.101,,0,5460712,release.rst
 release-5 lcs_eco2,2026-12-25,ca09dd8 (clean clone),"SIGNOFF PASS with --release, 30 checks; 77 cells added (16 flops), 1 removed, 0 moved; 129.27 mW; own checks and both proofs pass",0.231,0,0.101,,0,5460712,release.rst
 release-5 lcs_eco1_metal,2026-12-25,ca09dd8 (clean clone),"SIGNOFF FAIL with --release: 23 passed; routing, antenna, lvs, parasitics, slack, electrical, record failed, each in signoff/pending; layout release-4's byte for byte; scan, four-state, proofs and 43 base layers pass",-4.883,-37.28,0.096,,19,5460712,release.rst
-handoff-5,2026-12-26,ca09dd8 (clean clone of release-5),"hand-off of lcs, lcs_eco1 and lcs_eco2 built and checked, 76 files each, sign-off PASS, one LEF (98ad6354); shift models carry scan_en",,,,,,5460712,release.rst
+handoff-5,2026-12-26,ca09dd8 (clean clone of release-5),"hand-off of lcs, lcs_eco1 and lcs_eco2 built and checked, 76 files each, sign-off PASS, one LEF (98ad6354); shift models carry scan_en; lcs_eco1_metal views checked, hand-off refused on its failed sign-off",,,,,,5460712,release.rst
 ci-dry-3,2026-12-25,ca09dd8 (clean clone; empty HOME),".ci/run passed in 25 min 55 s beside release-5",,,,,,,release.rst
